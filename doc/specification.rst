@@ -1,0 +1,435 @@
+TENC specification
+==================
+
+TENC is the VP8 token encoder of the conferencing-camera chip. It counts the
+coefficient tokens of a frame, spills them to frame memory, decides at the end
+of the frame which of the 1,056 coefficient probabilities to update, reports
+those decisions to the header writer, and codes the returned tokens with four
+boolean encoders. It is one flat block, top module ``tenc``, in IHP SG13G2 at
+115 MHz, with ten SRAM macros.
+
+This document is the plan of record. The port-level behaviour that a testbench
+checks is in the interface notes, and the review findings are in the design
+review table.
+
+Frame sequence
+--------------
+
+We process frames in five steps.
+
+#. Ingest of frame N. Each token record is counted in the count bank of its
+   block type and queued for the spill stream. Configuration records on the
+   same port set the mode and load the probability tables.
+#. End of frame N. The end-of-frame record is accepted and ``tok_ready`` goes
+   low. The count pipelines drain, and the search waits until every encoder has
+   finished frame N-1, because the search reads and writes the probability
+   copies that the encoders use.
+#. Search. The counts are streamed out of the banks and cleared behind the
+   read. New probabilities go to copy 0 and update flags to the update table.
+   ``tok_ready`` rises once the last count has been read and cleared.
+#. Report pass. The header reports of frame N are sent in bitstream order, and
+   copy 1 is brought level with copy 0.
+#. Coding of frame N. The refill stream returns frame N and the encoders code
+   it with the new probabilities while frame N+1 is ingested.
+
+Three rules keep overlapping frames apart.
+
+- We keep a count of frames between their end-of-frame record and the end of
+  their coding (frames in flight). A table load (coefficient or update
+  probability) waits with ``tok_ready`` low until that count is zero. A key
+  frame that opens with the default table therefore stalls ingest for one
+  coding time of the previous frame.
+- The mode (partition count and partition-resilient bit) of a frame is taken
+  once, at its first token record, or at its end-of-frame record if it has no
+  token. It travels with the frame to the packer, the search, the report pass
+  and the encoders. A mode record affects the next frame that has not yet
+  taken its mode.
+- The outside memory controller follows the rules in the interface notes. In
+  short, it returns no refill beat of frame N+1 before the TLAST of every
+  partition of frame N, and it alternates single beats between even and odd
+  partitions while both have data.
+
+At most two frames are past their end-of-frame record at once: one being
+coded and one waiting for its search. The frame control keeps a two-entry
+queue of frame descriptors (partition count, resilient bit, aborted flag).
+
+Records
+-------
+
+Every record is 32 bits. Bit 31 selects a token record (0) or a control
+record (1).
+
+.. list-table:: Token record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 30:29
+     - block type (0 Y after Y2, 1 Y2, 2 chroma, 3 Y with DC)
+   * - 28:26
+     - band (0 to 7)
+   * - 25:24
+     - context (0 to 2)
+   * - 23:20
+     - token (0 DCT_EOB, 1 ZERO, 2 ONE, 3 TWO, 4 THREE, 5 FOUR, 6 to 11 cat1 to cat6)
+   * - 19:9
+     - extra bits, least significant bits used (cat1 1 bit ... cat6 11 bits)
+   * - 8
+     - sign (1 for negative)
+   * - 7:6
+     - partition field (macroblock row mod 4)
+
+.. list-table:: Control record
+   :header-rows: 1
+
+   * - opcode (30:28)
+     - record
+     - payload
+   * - 0
+     - mode
+     - 2:0 partition count (1, 2 or 4), 3 partition-resilient bit
+   * - 1
+     - coefficient probability
+     - 18:8 address {type[1:0], band[2:0], context[1:0], node[3:0]}, 7:0 value
+   * - 2
+     - update probability
+     - as for opcode 1
+   * - 3
+     - end of frame
+     - none
+   * - 4 to 7
+     - reserved
+     - none
+
+Unused payload bits are ignored. A token's partition is its partition field
+masked to the frame's partition count (``field & (count - 1)``).
+
+A token skips the end-of-block branch when its context is 0 and its band is
+past the first band of its block type (band 1 for type 0, band 0 for the other
+types). In VP8 these contexts hold only tokens that follow a ZERO.
+
+Malformed records
+~~~~~~~~~~~~~~~~~
+
+A record that VP8 cannot produce is accepted and dropped whole. It is not
+counted, spilled or coded, and it changes no state. These records are dropped:
+
+- a token record with context 3, a token of 12 to 15, band 0 of type 0, or a
+  DCT_EOB in a context that skips the end-of-block branch;
+- a mode record whose partition count is not 1, 2 or 4;
+- a probability record with context 3, a node above 10, or a value of 0;
+- a control record with opcode 4 to 7.
+
+The same rules hold for the partition-resilient bit in the base design, which
+decodes the bit, carries it with the frame and ignores it.
+
+Counting
+--------
+
+Each block type has a count bank of 512 32-bit words at address
+{band[2:0], context[1:0], token[3:0]}. A token record adds one to its word by
+read-modify-write, at up to one token per cycle. The update of a token sees
+the result of every older token, so a run of tokens on one address counts
+exactly. Counts wrap at 2^32, which no frame reaches. Words with context 3 or
+token 12 to 15 are never written by counting.
+
+After a core reset the banks are cleared by a sweep of 512 cycles, during
+which ``tok_ready`` is low. The search clears every word it reads, so the
+banks start each frame at zero.
+
+Spill and refill format
+-----------------------
+
+Tokens travel to frame memory and back as 16-bit units, four to a 64-bit beat
+(unit 0 in bits 15:0) and two to a 32-bit queue word (the first in bits 15:0).
+Every unit carries its partition in bits 1:0.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - 15
+     - 14
+     - 13:2
+     - 1:0
+   * - token
+     - 0
+     - 1 if an extension unit follows
+     - 13:12 type, 11:9 band, 8:7 context, 6:3 token, 2 sign
+     - partition
+   * - extension
+     - 1
+     - 0
+     - 13 is 0, 12:2 extra bits
+     - partition
+   * - pad
+     - 1
+     - 1
+     - 13 is 0, 12:2 zero
+     - partition
+   * - end
+     - 1
+     - 1
+     - 13 is 1, 2 abort flag, others zero
+     - partition
+
+A token of cat1 to cat6 takes a token unit and an extension unit; all other
+tokens take one unit. The extension unit follows its token unit directly, in
+the same word or the next. At the end of a frame the packer appends an end
+unit to every partition of the frame (0 to count-1), pads the beat with pad
+units and sends it with TLAST. A partition with no token is one beat: the end
+unit and three pads. The beat's TDEST is the partition. A beat holds units of
+one partition only, and only the last beat of a partition has TLAST.
+
+Probability tables
+------------------
+
+Two copies of the 1,056 coefficient probabilities and one table of update
+probabilities are held in 256 x 48 single-port macros. A word address is
+{type[1:0], band[2:0], context[1:0], half}. Half 0 holds nodes 0 to 5 in
+bytes 0 to 5, half 1 holds nodes 6 to 10 in bytes 0 to 4, and byte 5 of half 1
+is zero. In the update table the word {type, band, 3, 0} holds the 33 update
+flags of that band's three contexts (bit 11c+n for context c and node n).
+
+A coefficient probability record writes its byte in both copies. An update
+probability record writes the update table. After a core reset the tables
+must be loaded again before the next frame; until then their contents are
+undefined.
+
+Search
+------
+
+The search decides for each of the 1,056 (type, band, context, node) entries
+whether to update its probability.
+
+Branch counts. For each context, the twelve token counts give each tree node
+a count of 0 branches (c0) and of 1 branches (c1). With n(t) the count of
+token t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - node
+     - c0
+     - c1
+   * - 0
+     - n(EOB)
+     - all tokens but EOB
+   * - 1
+     - n(ZERO)
+     - ONE to cat6
+   * - 2
+     - n(ONE)
+     - TWO to cat6
+   * - 3
+     - TWO, THREE, FOUR
+     - cat1 to cat6
+   * - 4
+     - n(TWO)
+     - THREE, FOUR
+   * - 5
+     - n(THREE)
+     - n(FOUR)
+   * - 6
+     - cat1, cat2
+     - cat3 to cat6
+   * - 7
+     - n(cat1)
+     - n(cat2)
+   * - 8
+     - cat3, cat4
+     - cat5, cat6
+   * - 9
+     - n(cat3)
+     - n(cat4)
+   * - 10
+     - n(cat5)
+     - n(cat6)
+
+Node 0 of a context that skips the end-of-block branch has c0 = c1 = 0. Branch
+counts saturate at 2^24 - 1. A 720p frame has at most about 2.2 million
+tokens, so saturation never happens in use.
+
+New probability. With t = c0 + c1, the new probability is
+``(256 * c0 + t / 2) / t`` (integer division), clamped to 1..255. A node with
+t = 0 keeps its old probability.
+
+Costs. The cost table gives the cost of coding a bool in 1/256 bit:
+``cost[p] = round(256 * log2(256 / p))`` for p = 1 to 255. A zero coded at
+probability p costs cost[p], and a one costs cost[256 - p].
+
+Savings and decision. With old probability o, new probability q and update
+probability u,
+
+- savings ``S = c0 * (cost[o] - cost[q]) + c1 * (cost[256 - o] - cost[256 - q])``,
+- update cost ``U = 2048 + cost[256 - u] - cost[u]`` (the 8-bit literal, and
+  sending the flag as 1 instead of 0),
+- the entry is updated when ``S > U``.
+
+When q equals o, S is 0 and U is at least 1, so no update is made. An updated
+entry takes q in copy 0; an entry that is not updated keeps o.
+
+Lanes. ``SEARCH_LANES`` (1 to 3, built with 2) sets the number of lanes. With
+two lanes, lane 0 takes types 0 and 2 and lane 1 types 1 and 3, and each lane
+interleaves the contexts of its two types so that two banks feed it. A lane
+evaluates one node a cycle. Each bank streams its contexts in bitstream order,
+tokens from cat6 down to DCT_EOB, and clears each word one cycle after reading
+it. The branch counts come from running sums, so a lane keeps a few partial
+sums and no per-context buffer. Old probabilities come from copy 1 and update
+probabilities from the update table. New probabilities are written to copy 0
+with byte masks, and the flags of a band are written to the update table when
+its three contexts are done.
+
+The search of a frame takes 1,056 / L cycles plus a fill of at most 64, with
+the token port held for that time after the count pipelines have drained.
+
+Aborted frames. A frame marked aborted (see Resets) is streamed and cleared in
+the same way, but nothing is evaluated or written, and its report is a single
+abort word.
+
+Report pass
+-----------
+
+The report pass walks the 96 contexts in bitstream order (type 0 to 3, band 0
+to 7, context 0 to 2). For each word it reads both copies, takes flagged bytes
+from copy 0 and all others from copy 1, and writes the result into both
+copies. It sends on the header port, for each context:
+
+- one flag word, bits 10:0 the update flags of nodes 0 to 10, bits 15:11 zero;
+- then the new values of the updated nodes in node order, two to a word
+  (the first in bits 7:0, bits 15:8 zero when the count is odd).
+
+``hdr_last`` marks the last word of context 95. A frame's report has 96 to 672
+words. The report of an aborted frame is the single word 0x8000 with
+``hdr_last``.
+
+Coding
+------
+
+Encoders k = 0 to 3 code partition k. Only encoders below the frame's
+partition count take part. Copy 0 serves encoders 0 and 2, copy 1 encoders 1
+and 3; both copies hold the same table during coding. Refill queue A holds
+partitions 0 and 2, refill queue B partitions 1 and 3, in two regions of 256
+words each.
+
+Coding of frame N starts when its report pass has ended. Each encoder reads
+its region, fetches the probability words of each token's context (round
+robin between the two encoders of a copy, one-word cache), and expands each
+token into (bit, probability) pairs:
+
+- the tree nodes on the token's path, starting at node 1 when the context
+  skips the end-of-block branch;
+- for cat1 to cat6 the extra bits, most significant first, at the fixed
+  probabilities of the VP8 Data Format and Decoding Guide (RFC 6386), section
+  13.2: cat1 159; cat2 165, 145; cat3 173, 148, 140; cat4 176, 155, 140, 135;
+  cat5 180, 157, 141, 134, 130; cat6 254, 254, 243, 230, 196, 177, 153, 140,
+  133, 130, 129;
+- for every token other than DCT_EOB and ZERO, the sign at probability 128.
+
+The token paths are those of the coefficient token tree of RFC 6386, section
+13.2: EOB 0; ZERO 10; ONE 110; TWO 11100; THREE 111010; FOUR 111011;
+cat1 111100; cat2 111101; cat3 1111100; cat4 1111101; cat5 1111110;
+cat6 1111111 (bits of nodes 0, 1, 2, 3, then 4 and 5 or 6 to 10).
+
+Each bool is coded as by the boolean encoder of RFC 6386, section 7.3
+(``write_bool``), starting with range 255, bottom 0 and a bit count of 24.
+At the partition's end unit the coder is flushed as ``flush_bool_encoder`` in
+that section. The bytes of a partition are exactly those of the RFC's encoder
+for the same bools. Only the range is in the one-cycle loop; the bottom, the
+carry and the byte output run a stage behind.
+
+The bytes go out on the partition port in 32-bit words, the first byte in
+bits 7:0. ``part_bytes`` is the number of valid bytes minus one and is 3 on
+every word but the last of a partition. ``part_last`` marks the last word.
+The four encoders share the port round robin, one word at a time.
+
+A partition is finished when its last word has been accepted. A frame is coded
+when all its partitions are finished, and it then leaves the frames-in-flight
+count.
+
+Sustained rate. The stated token mix for the bool rate is the workload's:
+an inter frame of the testbench's generator, four partitions, about 1.6
+bools a token. The workload reports ``FIGURE bools_per_cycle`` as the bools
+coded by all encoders over the core cycles from the first to the last bool of
+the frame.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released
+through a two-stage reset synchronizer in their own domain. Each domain learns
+of the other's reset only through a synchronizer. The through bus takes no
+reset.
+
+Every port holds off while the logic behind it is in reset (``tok_ready``,
+``part_valid``, ``hdr_valid``, ``spill_tvalid`` and ``refill_tready`` low) and
+accepts a transfer in the first cycle after it is ready.
+
+Both resets together reset the whole block; the controller is reset with the
+fabric domain.
+
+Fabric reset alone.
+
+- The three queues are emptied and the outside controller discards every frame
+  it holds.
+- Every frame past its end-of-frame record and not yet coded is aborted. An
+  encoder with a partition in flight closes it at once with a word that has
+  ``part_last`` and ``part_abort`` set and no valid byte. An aborted frame
+  whose coding has not started is searched in abort mode and then closes each
+  of its partitions with such a word. Each aborted frame counts as coded.
+- The frame being ingested has lost tokens. The packer drops the rest of it,
+  and at its end of frame it is aborted in the same way: its counts are
+  cleared without a search, the tables stay as they were, and its report is
+  the abort word.
+- Coding resumes with the next frame. After a partition with ``part_abort``
+  the user must load the coefficient table that the decoder holds (or the
+  default table before a key frame) before the next frame, because the
+  decoder never saw the aborted frame's updates.
+
+Core reset alone.
+
+- The fabric side is not reset. A spill beat already offered stays valid until
+  it is accepted. Then an abort end beat (end unit with the abort flag, three
+  pads, TLAST) is sent on every TDEST whose partition is open, or on TDEST 0
+  when none is open, so that the controller always learns of the reset.
+  Beats still in the queue are dropped.
+- The refill side accepts and drops beats until the abort end beats have been
+  accepted and every refill partition that was open has reached its TLAST. The
+  controller, on an abort end beat, finishes only a refill partition already
+  started and discards every other frame it holds.
+- The count banks are cleared by the 512-cycle sweep with ``tok_ready`` low.
+  The probability tables must be loaded again before the next frame.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - core_clk
+     - 8.695 ns (115 MHz)
+     - everything but the fabric sides of the queues
+   * - fabric_clk
+     - 10.0 ns (100 MHz), asynchronous
+     - the queues' fabric sides and the spill and refill ports
+   * - both, scan shift
+     - 20.0 ns (50 MHz)
+     - mode ``shift``
+
+Queue pointers cross as Gray codes through two-flop synchronizers. Resets
+cross through synchronizers. The SDC bounds each crossing with
+``set_max_delay -ignore_clock_latency`` of 8.0 ns and ``set_false_path -hold``.
+
+Test
+----
+
+Full scan in eight chains: chains 0 to 6 on ``core_clk`` and chain 7 on
+``fabric_clk``, stitched by placement, with no chain across domains or ending
+on a synchronizer's first stage. ``test_mode`` forces the clock gates' test
+enable and bypasses the reset synchronizers. Mode ``func`` holds
+``test_mode`` and ``scan_en`` at 0, mode ``shift`` holds both at 1 and runs
+both clocks at 50 MHz. Clock gates sit on the count units, the search lanes
+and the encoders.
