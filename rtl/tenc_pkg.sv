@@ -2,7 +2,7 @@
 package tenc_pkg;
 
   // SIZING
-  parameter int SEARCH_LANES = 2;
+  parameter int SEARCH_LANES = 1;          // chosen from the first cell count
 
   // TOKEN CODES
   parameter logic [3:0] TOKEN_EOB  = 4'd0;

@@ -1,0 +1,16 @@
+// Latch-based clock gate from the standard-cell library.
+module tenc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .SCE  (test_mode),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
+endmodule
