@@ -129,8 +129,10 @@ Token port
 ``tok_ready`` is low while the core is in reset, during the 512-cycle count
 sweep after a core reset, from an accepted end-of-frame record until the
 search has read and cleared every count, while a probability record waits for
-the frames in flight to reach zero (the record is not accepted until then),
-and while the packer or the spill queue is full. A record accepted in a cycle
+the frames in flight to reach zero, and while the packer or the spill queue is
+full. ``tok_ready`` is a register, so a probability record that must wait is
+accepted, held in the ingest, and ``tok_ready`` is low from the next cycle
+until it has been written. A record accepted in a cycle
 takes effect in the order of acceptance.
 
 Partition port
@@ -171,16 +173,18 @@ these rules.
   frame N.
 - While both an even and an odd partition of the frame have beats to return,
   it alternates single beats between them. ``refill_tready`` for a beat
-  depends on the queue of its TDEST, so a region that is full holds only its
-  own beats. Within an even or an odd pair it may interleave the two
+  follows the room in the regions, so a full region holds back only the
+  beat that is waiting for it. Within an even or an odd pair it may interleave the two
   partitions in runs of at most 128 beats, the size of one region.
 - On a fabric reset it discards every frame it holds.
 - On a spill beat whose end unit has the abort flag, it finishes a refill
   partition it has already started, up to its TLAST, and then discards every
   frame it holds and every partition of the frame being spilled.
 
-A refill region holds 256 words, 128 beats. ``refill_tready`` is high for a
-beat when the queue of its TDEST has space for it.
+A refill region holds 256 words, 128 beats. ``refill_tready`` is a register.
+It is high when every region has room for a beat, or when the beat that
+waited in the last cycle has room in its own region. While a region is full
+this costs one idle cycle a beat.
 
 Where requests meet
 -------------------
@@ -199,7 +203,7 @@ Where requests meet
      - round robin, one grant a cycle; each gets its word 2 cycles after its
        grant, and the order between them is free
    * - a table load against frames in flight
-     - the probability record waits, not accepted, until no frame is in
+     - the probability record is held in the ingest until no frame is in
        flight; records after it wait behind it
    * - a mode record during a frame
      - the frame keeps the mode it took at its first token; the record sets

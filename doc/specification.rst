@@ -269,9 +269,12 @@ probability u,
 When q equals o, S is 0 and U is at least 1, so no update is made. An updated
 entry takes q in copy 0; an entry that is not updated keeps o.
 
-Lanes. ``SEARCH_LANES`` (1 to 3, built with 2) sets the number of lanes. With
+Lanes. ``SEARCH_LANES`` sets the number of lanes, one or two. The block is
+built with one lane, which takes the four types in turn; two lanes came to
+about 49,000 cells against the planned 30,000 (see the run records). With
 two lanes, lane 0 takes types 0 and 2 and lane 1 types 1 and 3, and each lane
-interleaves the contexts of its two types so that two banks feed it. A lane
+interleaves the contexts of its two types so that two banks feed it. Three
+lanes would need type 3 split by band and are not supported. A lane
 evaluates one node a cycle. Each bank streams its contexts in bitstream order,
 tokens from cat6 down to DCT_EOB, and clears each word one cycle after reading
 it. The branch counts come from running sums, so a lane keeps a few partial
@@ -282,6 +285,9 @@ its three contexts are done.
 
 The search of a frame takes 1,056 / L cycles plus a fill of at most 64, with
 the token port held for that time after the count pipelines have drained.
+
+A lane keeps the cost of a zero, the cost of a one and the update cost U in
+three tables of 256 entries generated from the formulas above.
 
 Aborted frames. A frame marked aborted (see Resets) is streamed and cleared in
 the same way, but nothing is evaluated or written, and its report is a single
@@ -338,6 +344,10 @@ that section. The bytes of a partition are exactly those of the RFC's encoder
 for the same bools. Only the range is in the one-cycle loop; the bottom, the
 carry and the byte output run a stage behind.
 
+A partition holds fewer than 2^25 bytes (a 720p frame has at most 2.2 million
+tokens of at most 19 bools, about 5.2 million bytes), which sizes the count of
+pending 0xFF bytes at 25 bits.
+
 The bytes go out on the partition port in 32-bit words, the first byte in
 bits 7:0. ``part_bytes`` is the number of valid bytes minus one and is 3 on
 every word but the last of a partition. ``part_last`` marks the last word.
@@ -350,8 +360,9 @@ count.
 Sustained rate. The stated token mix for the bool rate is the workload's:
 an inter frame of the testbench's generator, four partitions, about 1.6
 bools a token. The workload reports ``FIGURE bools_per_cycle`` as the bools
-coded by all encoders over the core cycles from the first to the last bool of
-the frame.
+of the frame (counted by the reference model) over the core cycles from the
+acceptance of the frame's last header word to the acceptance of its last
+partition word.
 
 Resets
 ------
@@ -375,8 +386,13 @@ Fabric reset alone.
 - Every frame past its end-of-frame record and not yet coded is aborted. An
   encoder with a partition in flight closes it at once with a word that has
   ``part_last`` and ``part_abort`` set and no valid byte. An aborted frame
-  whose coding has not started is searched in abort mode and then closes each
-  of its partitions with such a word. Each aborted frame counts as coded.
+  whose search has not started is searched in abort mode. An aborted frame
+  whose coding has not started closes each of its partitions with such a word
+  as soon as its search or report pass ends. Each aborted frame counts as
+  coded.
+- A frame is aborted when any of its records is handled while the core side
+  sees the fabric domain in reset. The encoders' ``fabric_abort`` pulses once
+  for each fabric reset.
 - The frame being ingested has lost tokens. The packer drops the rest of it,
   and at its end of frame it is aborted in the same way: its counts are
   cleared without a search, the tables stay as they were, and its report is
@@ -399,6 +415,8 @@ Core reset alone.
   started and discards every other frame it holds.
 - The count banks are cleared by the 512-cycle sweep with ``tok_ready`` low.
   The probability tables must be loaded again before the next frame.
+- When a core reset and a fabric reset overlap, the whole block is reset and
+  no abort end beat is sent; the controller is reset with the fabric domain.
 
 Clocks and crossings
 --------------------

@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. A second reading of
+the plan added the cases S1 to S5. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. The runs named here are those of the top-level testbench (see the
+verification notes) and of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A key frame's default table load arrives right after the end of the
+       previous inter frame. The encoders are idle, so a load gated only on
+       coding would overwrite the copies before the previous frame's report
+       pass and coding.
+     - serious
+     - A count of frames in flight (end of frame to end of coding); every
+       table load waits until it is zero. The mode is latched per frame.
+     - bench run ``table_load``
+   * - R2
+     - Partition 0 of frame N-1 is short and partition 2 long. The controller
+       starts frame N's partition 0, fills region 0 and holds the shared ready
+       low, so partition 2 of N-1 never arrives.
+     - serious
+     - Controller rules in the interface notes: no refill beat of frame N+1
+       before every TLAST of frame N, runs of at most 128 beats; ready follows
+       the TDEST's region.
+     - bench runs ``refill_serial`` and ``refill_interleaved``
+   * - R3
+     - One 32-bit record a queue word gives each encoder about 0.76 bool a
+       cycle on an ordinary inter frame.
+     - serious
+     - 16-bit units, two a word and four a beat.
+     - ``FIGURE bools_per_cycle`` of the workload run
+   * - R4
+     - A reset of one domain alone leaves an encoder waiting for a TLAST that
+       never comes, or drops TVALID before its handshake.
+     - serious
+     - The reset outcomes of the specification: abort words, aborted frames
+       not searched, held spill beat, abort end beats, refill remainder
+       dropped, resets crossing only through synchronizers.
+     - bench runs ``fabric_reset`` and ``core_reset``
+   * - R5
+     - A reset of the through bus turns the reference writes of a long TENC
+       reset into zeros.
+     - serious
+     - The two register stages take no reset.
+     - the bench compares ``ref_out`` with ``ref_in`` two cycles earlier in
+       every cycle of every run
+   * - R6
+     - Holding the partition-resilient mode's deferred state in flops costs
+       about 1,100 flops a lane.
+     - serious
+     - New values go to copy 0 at once; only 11 savings sums per open band are
+       kept. The base report pass merges the copies by the flags.
+     - the revision's cell count and utilization against the base (later
+       revision)
+   * - R7
+     - Three 2P macros and two 60 um channels do not fit a 2:1 core at 0.55
+       mm2 of logic.
+     - serious
+     - Channels sized from the pins they carry (about 20 um north, 40 um
+       south); the outline is checked against the floor.
+     - outline derivation in the floorplan notes, floorplan check in CI
+   * - R8
+     - The back-to-back 1P stack cannot abut because of the Metal2 spacing at
+       the array edge.
+     - minor
+     - At least 2 um between the two macros.
+     - floorplan check in CI; DRC at sign-off
+   * - R9
+     - The report bound assumed packing across contexts.
+     - minor
+     - Two values a word within a context; at most 672 words a frame.
+     - bench run ``all_update``
+   * - R10
+     - Three lanes cannot reach 1,056 / 3 cycles.
+     - minor
+     - 363 cycles plus fill with three lanes; two lanes are built.
+     - the search goal of the limits
+   * - R11
+     - A node with no branch counts had an undefined new probability.
+     - minor
+     - It keeps its old probability.
+     - bench run ``all_update`` (a band with one empty context)
+   * - R12
+     - Two-partition streams used one refill queue and one copy.
+     - minor
+     - Partitions p and p+2 share a queue and a copy.
+     - bench run ``refill_interleaved`` in two-partition mode
+   * - R13
+     - Two encoders in runs of zeros can ask their copy for more than one
+       word a cycle.
+     - minor
+     - Prefetch and a one-word cache; the sustained rate is stated.
+     - ``FIGURE bools_per_cycle``
+   * - R14
+     - SRAM input hold at the slow corner needs padding on about 700 pins.
+     - minor
+     - About 1,000 delay cells in the area estimate; early macro clocks first.
+     - hold slack at both corners and the hold-cell count after the clock
+       tree (not yet run)
+   * - S1
+     - After a core reset alone, the controller goes on refilling the stored
+       partitions of the old frame, which are then coded as the next frame.
+     - serious
+     - Every core reset sends at least one abort end beat; on it the
+       controller discards every stored frame and finishes only a started
+       refill partition, whose rest the block drops.
+     - bench run ``core_reset``
+   * - S2
+     - A fabric reset between a frame's end of frame and its coding loses its
+       last beats; the frame never finishes and the next search waits for
+       ever.
+     - serious
+     - Every frame past its end of frame and not yet coded is aborted, closes
+       its partitions with abort words and counts as coded.
+     - bench run ``fabric_reset``
+   * - S3
+     - Refill in runs of 128 beats to one queue feeds four encoders at about
+       0.7 bool a cycle.
+     - serious
+     - The controller alternates single beats between even and odd
+       partitions; each refill queue has a one-beat input register, so both
+       queues write a word every fabric cycle.
+     - ``FIGURE bools_per_cycle`` of the workload run
+   * - S4
+     - A mode record sent before the end of frame gives the packer and the
+       encoders different partition counts, and the next search waits for
+       ever.
+     - serious
+     - A frame takes its mode once, at its first token, and that copy travels
+       with it.
+     - bench run ``table_load``
+   * - S5
+     - After an aborted frame the block's tables can differ from the
+       decoder's, which never saw the frame's updates.
+     - serious
+     - After a partition with ``part_abort`` the user loads the table that
+       the decoder holds before the next frame (specification, Resets).
+     - bench runs ``fabric_reset`` and ``core_reset`` reload the tables

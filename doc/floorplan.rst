@@ -1,0 +1,201 @@
+TENC floorplan
+==============
+
+TENC is one flat block with ten SRAM macros in three rows across a core of
+about 2:1, east to west. Logic sits in two bands between the rows, band N
+between the north and middle rows and band S between the middle and south
+rows. The count banks and the search use band N, and the queues and the
+boolean encoders use band S. A gap at the west end of the middle row joins the
+two bands at the ingest. Every size below is set in ``flow/config.tcl`` and
+checked on the placed database by ``tests/check_floorplan.tcl``.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 7
+     - 1,054,551
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - 3
+     - 212,550
+
+The macro area is 1,267,101 um2. Every signal pin of both macros lies on the
+bottom edge of the LEF view (Metal2), so R0 faces the pins south and MX faces
+them north. The supply pins VDD!, VDDARRAY! and VSS! are upright Metal4 stripes
+across the macro.
+
+Rows
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros, west to east
+     - orientation
+     - placement
+   * - north
+     - count banks 0, 1, 2
+     - R0 (pins south)
+     - flush with the north and east core edges, 20 um channels
+   * - middle
+     - count bank 3, the update table over copy 0, copy 1
+     - MX, MX over R0, R0
+     - 150 um from the west edge, copy 1 flush east
+   * - south
+     - spill queue, refill queue A (even), refill queue B (odd)
+     - MX (pins north)
+     - flush with the south and east core edges, 40 um channels
+
+The update table and copy 0 stand back to back with 2.5 um between them.
+VDDARRAY! on Metal2 runs to 0.025 um of the array edge, so two abutted 1P
+macros would break the 0.21 um Metal2 spacing, and we need at least 2 um.
+Count bank 3 is aligned with the top of the stack, so every pin edge of the
+middle row that faces north meets band N at one height. Copy 1 is aligned with
+the bottom of the stack.
+
+The macros are found by master and by the instance name of their wrapper
+(``g_count[k]``, ``g_memory[k]`` in the probability store, ``u_spill_queue``,
+``u_refill_even``, ``u_refill_odd``). A macro that matches no role stops the
+floorplan. Macros are placed on the 5 nm manufacturing grid and marked FIRM.
+
+A hard placement blockage 6 um wide surrounds every macro. It keeps cells off
+the pin edges, so the pin escapes on Metal2 have room, and it fills the stack
+gap.
+
+Channels and pins
+-----------------
+
+The channels between macros of the north and south rows carry the pins of
+those edges into the bands, so we size them from their pin counts. Pins go on
+Metal2 and Metal4 at a minimum distance of 0.96 um, two tracks of Metal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - place
+   * - north
+     - core_clk, fabric_clk, core_rst_n, fabric_rst_n, scan_en, test_mode,
+       scan_in, scan_out
+     - 22
+     - the two north channels: the core clock, core reset, test pins and
+       chains 0 to 3 in the west one, the fabric clock and reset and chains
+       4 to 7 in the east one
+   * - west
+     - tok_*, ref_in
+     - 34, 136
+     - tok_* beside the middle row's west gap, ref_in beside band N
+   * - east
+     - ref_out, part_*, hdr_*
+     - 136, 59
+     - ref_out beside band N, part_* and hdr_* beside band S
+   * - south
+     - spill_*, refill_*
+     - 69, 69
+     - spill_* in the west south channel, refill_* in the east one
+
+A 20 um channel holds 20 pin places on each of two layers, so 40 against 12
+pins. A 40 um channel holds 41 on each layer, 82 against the 69 pins of one
+AXI4-Stream port. The east and west pins use Metal3 along the band edges,
+where band N alone gives over 300 places on each side for the 136 bits of the
+through bus.
+
+The middle row's two channels are not sized by pins. They take what is left
+of the core width and join the two bands.
+
+Outline
+-------
+
+Utilization is the standard-cell area over the core area less the macro area.
+The requirement sets the outline at RTL freeze for 51% on the base netlist, so
+that the final drop (about 8% more logic) lands near 55%. We size the core
+from the placed cell area L of the base netlist, with scan, repair buffers and
+an allowance for the clock tree and about 1,000 hold cells:
+
+- core area A = L / 0.51 + 1,267,101 um2
+- height H = sqrt(A / 2), rounded to whole rows of 3.78 um
+- width W = 2 H, rounded to whole sites of 0.48 um
+
+The first placed run of the full RTL (its first synthesis gave 968,669 um2 of
+cells) placed 1,184,887 um2, so placement adds about 22% to the synthesized
+area. The RTL has since changed to 894,299 um2 synthesized, which gives
+L = 894,299 x 1.223 + 35,000 = 1,129,000 um2 with the tree and hold cells.
+That gives A = 3,481,000 um2, H = 1,319.22 um (349 rows) and W = 2,638.08 um
+(5,496 sites). The die adds 10.08 um on the east and west and 11.34 um on the
+north and south for the pins and their buffers.
+
+With H fixed, each band is (H - 2 x 219.77 - 240.06) / 2, about 320 um. The
+middle row is 2 x 118.78 + 2.5 = 240.06 um high. The plan's bands of about
+190 um belonged to a 1,100 um core sized for 0.6 mm2 of logic, and they grow
+with the logic.
+
+The outline has a floor. A 2:1 core cannot get narrower than the south row,
+3 x 685.49 + 2 x 40 = 2,136.5 um, which with the macros holds
+(2,136.5^2 / 2 - 1,267,101) x 0.51 = 518,000 um2 of logic at 51%. Below that
+the aspect ratio widens rather than a row being broken up. The check holds
+the placed utilization within 3 points of 51% and the logic above the floor,
+so a netlist that moves by more than that makes us derive the outline again.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - Metal1
+     - rails on every row, VDD and VSS
+     - 0.44 um
+     - 3.78 um
+   * - Metal5
+     - straps over each SRAM, across its Metal4 VDD!, VDDARRAY! and VSS!
+     - 2.0 um
+     - 20 um per net, offset 5 um
+   * - TopMetal1
+     - straps over the whole core, the block's supply pins
+     - 2.2 um
+     - 75.6 um per net, offset 13.6 um
+
+The core grid alone never reaches an SRAM pin, so each macro gets its own
+grid of Metal5 straps. These connect down to the Metal4 pins and up to the
+TopMetal1 straps that cross the macro. VDD! and VDDARRAY! both join VDD. The
+Metal5 straps end 1 um past each macro, so the channels keep their Metal5
+tracks for signals. The flow stops when
+``check_power_grid`` finds a supply pin that the grid does not reach.
+
+Static IR drop must stay within 3% per rail, fed at the TopMetal1 pins. The
+drop has not been measured yet, because it needs the routed database and the
+workload's activity.
+
+Layers
+------
+
+Signals and clocks route on Metal2 to TopMetal1. TopMetal2 is the chip's
+power layer and stays empty in the block: no wire, via or pin of ours is on
+it. Metal1 holds only the cells and their rails.
+
+Scan chains
+-----------
+
+The flops are swapped for scan flops before the power grid is built, because
+scan_replace fails on this kit once the grid exists. The chains are stitched
+after global placement, eight of them: chains 0 to 6 share the core_clk flops
+equally and chain 7 holds the fabric_clk flops. The stitcher numbers its
+chains by clock, so the flow moves the fabric_clk chain to scan_in[7] and
+scan_out[7]. A chain that would end on a synchronizer's first stage gets its
+last ordinary flop moved to the end.
