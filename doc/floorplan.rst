@@ -109,7 +109,7 @@ Metal2 and Metal4 at a minimum distance of 0.96 um, two tracks of Metal2.
 A 20 um channel holds 20 pin places on each of two layers, so 40 against 12
 pins. A 40 um channel holds 41 on each layer, 82 against the 69 pins of one
 AXI4-Stream port. The east and west pins use Metal3 along the band edges,
-where band N alone gives over 300 places on each side for the 136 bits of the
+where band N alone gives over 280 places on each side for the 136 bits of the
 through bus.
 
 The middle row's two channels are not sized by pins. They take what is left
@@ -119,8 +119,8 @@ Outline
 -------
 
 Utilization is the standard-cell area over the core area less the macro area.
-The requirement sets the outline at RTL freeze for 51% on the base netlist, so
-that the final drop (about 8% more logic) lands near 55%. We size the core
+The outline is set at RTL freeze for 51% on the base netlist, so that the
+final drop (about 8% more logic) lands near 55%. We size the core
 from the placed cell area L of the base netlist, with scan, repair buffers and
 an allowance for the clock tree and about 1,000 hold cells:
 
@@ -128,18 +128,18 @@ an allowance for the clock tree and about 1,000 hold cells:
 - height H = sqrt(A / 2), rounded to whole rows of 3.78 um
 - width W = 2 H, rounded to whole sites of 0.48 um
 
-The first placed run of the full RTL (its first synthesis gave 968,669 um2 of
-cells) placed 1,184,887 um2, so placement adds about 22% to the synthesized
-area. The RTL has since changed to 894,299 um2 synthesized, which gives
-L = 894,299 x 1.223 + 35,000 = 1,129,000 um2 with the tree and hold cells.
-That gives A = 3,481,000 um2, H = 1,319.22 um (349 rows) and W = 2,638.08 um
-(5,496 sites). The die adds 10.08 um on the east and west and 11.34 um on the
-north and south for the pins and their buffers.
+We measure L on the placed database before the clock tree. The current RTL,
+with one search lane, synthesizes to 726,928 um2 of cells and places to
+887,343 um2, so scan and repair add about 22%. With 35,000 um2 more for the
+tree and the hold cells, L = 922,000 um2. That gives A = 3,075,000 um2,
+H = 1,239.84 um (328 rows) and W = 2,479.68 um (5,166 sites). The die adds
+10.08 um on the east and west and 11.34 um on the north and south for the pins
+and their buffers.
 
-With H fixed, each band is (H - 2 x 219.77 - 240.06) / 2, about 320 um. The
-middle row is 2 x 118.78 + 2.5 = 240.06 um high. The plan's bands of about
-190 um belonged to a 1,100 um core sized for 0.6 mm2 of logic, and they grow
-with the logic.
+With H fixed, each band is (H - 2 x 219.77 - 240.06) / 2, about 280 um. The
+middle row is 2 x 118.78 + 2.5 = 240.06 um high. Bands of about 190 um
+would suit a 1,100 um core with 0.6 mm2 of logic, and they grow with the
+logic.
 
 The outline has a floor. A 2:1 core cannot get narrower than the south row,
 3 x 685.49 + 2 x 40 = 2,136.5 um, which with the macros holds

@@ -167,6 +167,9 @@ The controller on the fabric side stores the spilled beats and returns them
 on the refill stream, unchanged, with the same TDEST and TLAST. It must keep
 these rules.
 
+- It is told each frame's partition count by the software that sends TENC
+  its mode records, and takes a frame as spilled when every partition below
+  that count has ended with TLAST.
 - It returns each partition's beats in the order spilled.
 - It may start the refill of frame N before the spill of frame N+1 ends.
 - It sends no refill beat of frame N+1 before the TLAST of every partition of
@@ -178,8 +181,10 @@ these rules.
   partitions in runs of at most 128 beats, the size of one region.
 - On a fabric reset it discards every frame it holds.
 - On a spill beat whose end unit has the abort flag, it finishes a refill
-  partition it has already started, up to its TLAST, and then discards every
-  frame it holds and every partition of the frame being spilled.
+  partition it has already started (a beat offered counts as started), up to
+  its TLAST, and then discards every frame it holds and every partition of the
+  frame being spilled. The abort end beat closes the open spill partition on
+  its TDEST.
 
 A refill region holds 256 words, 128 beats. ``refill_tready`` is a register.
 It is high when every region has room for a beat, or when the beat that

@@ -101,7 +101,8 @@ record (1).
      - reserved
      - none
 
-Unused payload bits are ignored. A token's partition is its partition field
+Unused payload bits are ignored. After a core reset the mode is one
+partition with the resilient bit clear until a mode record arrives. A token's partition is its partition field
 masked to the frame's partition count (``field & (count - 1)``).
 
 A token skips the end-of-block branch when its context is 0 and its band is
@@ -174,7 +175,8 @@ Every unit carries its partition in bits 1:0.
      - partition
 
 A token of cat1 to cat6 takes a token unit and an extension unit; all other
-tokens take one unit. The extension unit follows its token unit directly, in
+tokens take one unit. The token unit carries the record's sign bit and the
+extension unit its 11 extra bits as received, used or not. The extension unit follows its token unit directly, in
 the same word or the next. At the end of a frame the packer appends an end
 unit to every partition of the frame (0 to count-1), pads the beat with pad
 units and sends it with TLAST. A partition with no token is one beat: the end
@@ -306,7 +308,9 @@ copies. It sends on the header port, for each context:
   (the first in bits 7:0, bits 15:8 zero when the count is odd).
 
 ``hdr_last`` marks the last word of context 95. A frame's report has 96 to 672
-words. The report of an aborted frame is the single word 0x8000 with
+words. A legal frame gives at most 627, because band 0 of type 0 never holds a
+token and node 0 of the 27 contexts that skip the end-of-block branch never
+updates. The report of an aborted frame is the single word 0x8000 with
 ``hdr_last``.
 
 Coding
@@ -372,6 +376,9 @@ through a two-stage reset synchronizer in their own domain. Each domain learns
 of the other's reset only through a synchronizer. The through bus takes no
 reset.
 
+Each reset must stay asserted for at least four cycles of the slower of the
+two clocks, so that the other domain sees it through its synchronizer.
+
 Every port holds off while the logic behind it is in reset (``tok_ready``,
 ``part_valid``, ``hdr_valid``, ``spill_tvalid`` and ``refill_tready`` low) and
 accepts a transfer in the first cycle after it is ready.
@@ -394,6 +401,7 @@ Fabric reset alone.
   sees the fabric domain in reset. The encoders' ``fabric_abort`` pulses once
   for each fabric reset.
 - The frame being ingested has lost tokens. The packer drops the rest of it,
+  including its end units, so nothing more of that frame is spilled,
   and at its end of frame it is aborted in the same way: its counts are
   cleared without a search, the tables stay as they were, and its report is
   the abort word.
