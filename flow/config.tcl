@@ -1,0 +1,68 @@
+# PLATFORM
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set stdcell_lef  $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_2p      RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_1p      RM_IHPSG13_1P_256x48_c2_bm_bist
+set sram_lefs    [list $kit_dir/sg13g2_sram/lef/$sram_2p.lef $kit_dir/sg13g2_sram/lef/$sram_1p.lef]
+set corner_suffix {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set sram_suffix   {slow slow_1p08V_125C fast fast_1p32V_m55C}
+foreach corner {slow fast} {
+  set libs($corner) [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_suffix $corner].lib]
+  foreach sram [list $sram_2p $sram_1p] {
+    lappend libs($corner) $kit_dir/sg13g2_sram/lib/${sram}_[dict get $sram_suffix $corner].lib
+  }
+}
+set threads 8
+set site CoreSite
+
+# SYNTHESIS
+set top tenc
+# Scan flops are left to the scan stage, and the clock gates come only from the RTL's own wrapper.
+set synth_dont_use {sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+                    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set abc_delay_ps 7000                  ;# below the 8.695 ns period to leave room for scan and wires
+
+# FLOORPLAN
+set target_utilization 51              ;# cell area over core area less macro area, at placement
+set core_width   2479.68               ;# 5166 sites
+set core_height  1239.84               ;# 328 rows
+set core_margin_x 10.08
+set core_margin_y 11.34
+set channel_north 20.0                 ;# 22 clock, reset and scan pins
+set channel_south 40.0                 ;# 69 AXI4-Stream pins each
+set west_gap     150.0                 ;# middle row, joins the bands at the ingest
+set stack_gap    2.5                   ;# update table over copy 0, at least 2 um
+set macro_halo   6.0
+# Macro instances by role, matched against their flat names from west to east
+set macro_roles {
+  north  {*count?0?* *count?1?* *count?2?*}
+  middle {*count?3?*}
+  stack  {*g_memory?2?* *g_memory?0?*}
+  copy1  {*g_memory?1?*}
+  south  {*spill_queue* *refill_even* *refill_odd*}
+}
+set north_pins  {core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode scan_in* scan_out*}
+set west_pins   {tok_* ref_in*}
+set east_pins   {ref_out* part_* hdr_*}
+set south_pins  {spill_* refill_*}
+set min_route_layer Metal2
+set max_route_layer TopMetal1
+
+# SCAN
+set scan_chains 8
+set core_chains 7                      ;# chain 7 is the fabric_clk chain
+
+# POWER GRID
+set rail_width     0.44
+set strap_width    2.2                 ;# TopMetal1, the block's supply pins
+set strap_pitch    75.6
+set strap_offset   13.6
+set sram_strap_width  2.0              ;# Metal5 over each SRAM
+set sram_strap_pitch  20.0
+set sram_strap_offset 5.0
+
+# PLACEMENT
+set place_density   0.60
+set timing_driven   0                  ;# not yet tried with the scan flops on this kit
+set setup_margin    0.0
