@@ -207,11 +207,14 @@ module tenc_byte_packer (
         word_valid <= 1'b0;
       end
       if (emit & ~drop) begin
-        if (byte_position == 2'd0) begin
-          word_data <= {24'd0, emit_byte};
-        end else begin
-          word_data[8 * byte_position +: 8] <= emit_byte;
-        end
+        // Constant slices, because Yosys turns a variable part-select on the left into a
+        // shift by a negative amount that Verilator reads back as zero.
+        case (byte_position)
+          2'd0: word_data <= {24'd0, emit_byte};
+          2'd1: word_data[15:8] <= emit_byte;
+          2'd2: word_data[23:16] <= emit_byte;
+          default: word_data[31:24] <= emit_byte;
+        endcase
         word_last  <= emit_last;
         word_bytes <= byte_position;
         word_abort <= 1'b0;

@@ -117,9 +117,11 @@ module tenc_search
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic gated_clk;
 
+    // The clock also runs in reset. A reset held low from time zero has no edge, so the
+    // lane flops would otherwise keep their start values in simulation.
     tenc_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (lane_busy[lane] || begin_search),
+      .enable    (lane_busy[lane] || begin_search || !rst_n),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
@@ -286,6 +288,9 @@ module tenc_search
   end
 
   // ACCESS CHECKS
+  // Simulation only. Yosys reads the flag below as a constant zero, because it keeps the
+  // declaration value and drops the reset load.
+`ifndef SYNTHESIS
   logic [LANES-1:0] lane_update_access;
   logic [2:0][3:0]  read_history;
 
@@ -298,10 +303,26 @@ module tenc_search
 
   assign lane_update_access = lane_table_read | lane_flags_write;
 
+  // Flops can start at any value and the reset can be low from time zero without an edge,
+  // so the checks wait for a first reset. The bank check also waits until the read history
+  // has refilled after the release.
+  logic       reset_seen = 1'b0;
+  logic [1:0] history_fill;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      history_fill <= '0;
+    end else if (history_fill != 2'd3) begin
+      history_fill <= history_fill + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (bank_data_valid == read_history[2])
-        else $error("bank data not three cycles after the read");
+    if (rst_n && reset_seen) begin
+      if (history_fill == 2'd3)
+        assert (bank_data_valid == read_history[2])
+          else $error("bank data not three cycles after the read");
       assert ((lane_copy_write & (lane_copy_write - 1'b1)) == '0)
         else $error("two lanes write copy 0 in one cycle");
       assert ((lane_table_read & (lane_table_read - 1'b1)) == '0)
@@ -310,5 +331,6 @@ module tenc_search
         else $error("two accesses to the update table in one cycle");
     end
   end
+`endif
 
 endmodule

@@ -528,10 +528,20 @@ module tenc_search_lane
   assign exit_byte = exit_node >= 4'd6 ? 3'(exit_node - 4'd6) : exit_node[2:0];
   assign half_end = exit_node == 4'd6 || exit_node == 4'd0;
 
+  // The byte is placed by a case on constant slices. A variable part-select on the left
+  // becomes a shift by a negative amount in Yosys, which Verilator reads back as zero.
   always_comb begin
     merged_data = half_data;
-    merged_data[8*exit_byte +: 8] = decide_prob;
     merged_mask = half_mask;
+    case (exit_byte)
+      3'd0: merged_data[7:0] = decide_prob;
+      3'd1: merged_data[15:8] = decide_prob;
+      3'd2: merged_data[23:16] = decide_prob;
+      3'd3: merged_data[31:24] = decide_prob;
+      3'd4: merged_data[39:32] = decide_prob;
+      3'd5: merged_data[47:40] = decide_prob;
+      default: ;
+    endcase
     merged_mask[exit_byte] = decide_update;
   end
 
