@@ -119,8 +119,7 @@ Handshakes
 All valid/ready ports follow the AXI4-Stream rules: a transfer happens on a
 rising clock edge where valid and ready are both high; once valid is high the
 payload and valid hold until the transfer. ``tok_ready`` and ``refill_tready``
-may depend on nothing but internal state and, for ``refill_tready``, on
-``refill_tdest``. ``part_valid``, ``hdr_valid`` and ``spill_tvalid`` never
+may depend on nothing but internal state. ``part_valid``, ``hdr_valid`` and ``spill_tvalid`` never
 depend on the ready in the same cycle.
 
 Token port
@@ -175,10 +174,11 @@ these rules.
 - It sends no refill beat of frame N+1 before the TLAST of every partition of
   frame N.
 - While both an even and an odd partition of the frame have beats to return,
-  it alternates single beats between them. ``refill_tready`` for a beat
-  follows the room in the regions, so a full region holds back only the
-  beat that is waiting for it. Within an even or an odd pair it may interleave the two
-  partitions in runs of at most 128 beats, the size of one region.
+  it alternates single beats between them. A beat for a full region waits
+  at the head of the refill input buffer, one more beat is accepted behind
+  it, and ``refill_tready`` then stays low until the region has room. Within
+  an even or an odd pair it may interleave the two partitions in runs of at
+  most 128 beats, the size of one region.
 - On a fabric reset it discards every frame it holds.
 - On a spill beat whose end unit has the abort flag, it finishes a refill
   partition it has already started (a beat offered counts as started), up to
@@ -186,10 +186,11 @@ these rules.
   frame being spilled. The abort end beat closes the open spill partition on
   its TDEST.
 
-A refill region holds 256 words, 128 beats. ``refill_tready`` is a register.
-It is high when every region has room for a beat, or when the beat that
-waited in the last cycle has room in its own region. While a region is full
-this costs one idle cycle a beat.
+A refill region holds 256 words, 128 beats. Accepted beats pass in order
+through a two-beat input buffer, each leaving when its region has room.
+``refill_tready`` is a register, high while the second buffer entry is free,
+so beats that alternate between even and odd partitions are taken every
+cycle.
 
 Where requests meet
 -------------------
@@ -219,7 +220,8 @@ Where requests meet
    * - full spill queue
      - tok_ready falls until there is space; no record is lost
    * - full refill region
-     - refill_tready is low for that region's TDEST
+     - its beat waits at the head of the refill input buffer, and one more
+       beat is accepted behind it
    * - empty refill region
      - its encoder waits
    * - part_ready or hdr_ready low

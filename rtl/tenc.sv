@@ -112,8 +112,13 @@ module tenc
   logic             fabric_cleanup;
   logic [1:0]       refill_space_even;
   logic [1:0]       refill_space_odd;
-  logic             refill_accept_even;
-  logic             refill_accept_odd;
+  logic             refill_offer_even;
+  logic             refill_offer_odd;
+  logic             refill_open_even;
+  logic             refill_open_odd;
+  logic [63:0]      refill_beat_data;
+  logic             refill_beat_last;
+  logic             refill_beat_region;
   logic [1:0]       fill_valid_even;
   logic [1:0][31:0] fill_word_even;
   logic [1:0]       fill_pop_even;
@@ -340,21 +345,29 @@ module tenc
     .fabric_rst_n  (fabric_reset_n),
     .refill_tvalid (refill_tvalid),
     .refill_tready (refill_tready),
+    .refill_tdata  (refill_tdata),
+    .refill_tlast  (refill_tlast),
     .refill_tdest  (refill_tdest),
     .space_even    (refill_space_even),
     .space_odd     (refill_space_odd),
-    .accept_even   (refill_accept_even),
-    .accept_odd    (refill_accept_odd)
+    .open_even     (refill_open_even),
+    .open_odd      (refill_open_odd),
+    .offer_even    (refill_offer_even),
+    .offer_odd     (refill_offer_odd),
+    .beat_data     (refill_beat_data),
+    .beat_last     (refill_beat_last),
+    .beat_region   (refill_beat_region)
   );
 
   tenc_refill_queue u_refill_even (
     .fabric_clk     (fabric_clk),
     .fabric_rst_n   (fabric_reset_n),
-    .beat_accept    (refill_accept_even),
+    .beat_offer     (refill_offer_even),
     .beat_space     (refill_space_even),
-    .beat_data      (refill_tdata),
-    .beat_last      (refill_tlast),
-    .beat_region    (refill_tdest[1]),
+    .beat_open      (refill_open_even),
+    .beat_data      (refill_beat_data),
+    .beat_last      (refill_beat_last),
+    .beat_region    (refill_beat_region),
     .fabric_cleanup (fabric_cleanup),
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
@@ -366,11 +379,12 @@ module tenc
   tenc_refill_queue u_refill_odd (
     .fabric_clk     (fabric_clk),
     .fabric_rst_n   (fabric_reset_n),
-    .beat_accept    (refill_accept_odd),
+    .beat_offer     (refill_offer_odd),
     .beat_space     (refill_space_odd),
-    .beat_data      (refill_tdata),
-    .beat_last      (refill_tlast),
-    .beat_region    (refill_tdest[1]),
+    .beat_open      (refill_open_odd),
+    .beat_data      (refill_beat_data),
+    .beat_last      (refill_beat_last),
+    .beat_region    (refill_beat_region),
     .fabric_cleanup (fabric_cleanup),
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),

@@ -31,20 +31,28 @@ module tenc_count_unit (
   logic        update_search;
   logic [8:0]  update_addr;
   logic [31:0] read_data;          // bank output, registered at the macro
+  logic [2:0]  read_ones;          // bytes 0 to 2 of read_data all ones
   logic        hit_write;
   logic        hit_older;
   logic        hit_oldest;
   logic [31:0] update_base;
+  logic [2:0]  update_ones;
+  logic [3:0]  carry;
+  logic [31:0] update_sum;
+  logic [2:0]  update_sum_ones;
 
   // WRITE STAGE AND WRITES ALREADY IN THE BANK
   logic        write_valid;
   logic [8:0]  write_addr;
   logic [31:0] write_data;
+  logic [2:0]  write_ones;
   logic        older_valid;
   logic [8:0]  older_addr;
   logic [31:0] older_data;
+  logic [2:0]  older_ones;
   logic        oldest_valid;
   logic [31:0] oldest_data;
+  logic [2:0]  oldest_ones;
 
   // RESET SWEEP
   logic        sweep_active;
@@ -108,10 +116,22 @@ module tenc_count_unit (
     update_addr   <= access_addr;
     read_data     <= port_a_rdata;
     write_addr    <= update_addr;
-    write_data    <= update_base + 32'd1;
+    write_data    <= update_sum;
     older_addr    <= write_addr;
     older_data    <= write_data;
     oldest_data   <= older_data;
+  end
+
+  // BYTE FLAGS
+  // Each count carries a registered flag per low byte that is all ones. The
+  // increment takes its byte carries from these flags, so no carry ripples
+  // through more than one byte in the update stage.
+  always_ff @(posedge gated_clk) begin
+    for (int g = 0; g < 3; g++)
+      read_ones[g] <= &port_a_rdata[8*g +: 8];
+    write_ones  <= update_sum_ones;
+    older_ones  <= write_ones;
+    oldest_ones <= older_ones;
   end
 
   assign search_data = read_data;
@@ -126,17 +146,36 @@ module tenc_count_unit (
   end
 
   always_comb begin
-    if (hit_write)
+    if (hit_write) begin
       update_base = write_data;
-    else if (hit_older)
+      update_ones = write_ones;
+    end else if (hit_older) begin
       update_base = older_data;
-    else if (hit_oldest)
+      update_ones = older_ones;
+    end else if (hit_oldest) begin
       update_base = oldest_data;
-    else
+      update_ones = oldest_ones;
+    end else begin
       update_base = read_data;
+      update_ones = read_ones;
+    end
+  end
+
+  // INCREMENT BY BYTES
+  always_comb begin
+    carry[0] = 1'b1;
+    for (int g = 1; g < 4; g++)
+      carry[g] = carry[g-1] & update_ones[g-1];
+    for (int g = 0; g < 4; g++)
+      update_sum[8*g +: 8] = update_base[8*g +: 8] + {7'd0, carry[g]};
+    for (int g = 0; g < 3; g++)
+      update_sum_ones[g] = carry[g] ? update_base[8*g +: 8] == 8'hfe
+                                    : update_base[8*g +: 8] == 8'hff;
   end
 
   // RESET SWEEP
+  // The ready rises while the last address is cleared, a cycle early,
+  // because the ingest registers the four readies before it uses them.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_active <= 1'b1;
@@ -145,7 +184,7 @@ module tenc_count_unit (
     end else if (sweep_active) begin
       sweep_addr   <= sweep_addr + 9'd1;
       sweep_active <= sweep_addr != 9'd511;
-      count_ready  <= sweep_addr == 9'd511;
+      count_ready  <= count_ready | (sweep_addr == 9'd510);
     end
   end
 

@@ -46,6 +46,7 @@ module tenc_ingest
   logic        next_is_eof;
   logic        next_is_prob;
 
+  logic        counts_ready;     // every count unit has finished its sweep
   logic        push;
   logic        pop;
   logic        push_is_eof;
@@ -119,11 +120,20 @@ module tenc_ingest
   // waits for the frames in flight, tokens and frame ends wait for the packer.
   assign output_free = ~pack_valid | pack_ready;
 
+  // The count units sit far from here, so their readies are registered
+  // once. Each unit raises its ready a cycle early to make up for it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      counts_ready <= 1'b0;
+    else
+      counts_ready <= &count_ready;
+  end
+
   always_comb begin
     if (!head_valid)
       pop = 1'b0;
     else if (is_token)
-      pop = output_free & (&count_ready);
+      pop = output_free & counts_ready;
     else if (is_eof)
       pop = output_free;
     else if (is_prob)
@@ -201,7 +211,7 @@ module tenc_ingest
       tok_ready <= 1'b0;
     else
       tok_ready <= ~next_valid_n
-                 & (&count_ready)
+                 & counts_ready
                  & ~hold_tokens
                  & ~frame_end
                  & ~(pop & is_eof)

@@ -2,8 +2,9 @@
 module tenc_refill_queue (
   input  logic             fabric_clk,
   input  logic             fabric_rst_n,
-  input  logic             beat_accept,      // a beat of this queue is taken this cycle
-  output logic [1:0]       beat_space,       // by region, room for a beat in the next cycle
+  input  logic             beat_offer,       // a beat of this queue is offered this cycle
+  output logic [1:0]       beat_space,       // by region, room for a beat in this cycle
+  output logic             beat_open,        // beats are taken or dropped from the next cycle
   input  logic [63:0]      beat_data,
   input  logic             beat_last,
   input  logic             beat_region,
@@ -40,7 +41,6 @@ module tenc_refill_queue (
 
   // FABRIC WRITE SIDE
   logic             accept;
-  logic [1:0]       space_n;
   logic             input_valid;
   logic             input_valid_n;
   logic             input_second;
@@ -101,7 +101,7 @@ module tenc_refill_queue (
   // DROP MODE AFTER A CORE RESET
   // Beats are taken and dropped until the abort beats have gone out and
   // every partition that was open here has reached its last beat.
-  assign accept = beat_accept;
+  assign accept = beat_offer & beat_space[beat_region];
 
   always_comb begin
     drop_mode_n = drop_mode;
@@ -181,17 +181,17 @@ module tenc_refill_queue (
     end
   end
 
-  // ROOM FOR THE NEXT BEAT
-  // This is the next-state view of the queue, so that the port can register
-  // its ready from it.
+  // ROOM FOR A BEAT
+  // Only registered state is used, so that the port's ready never waits on
+  // the pointer arithmetic of a beat taken in the same cycle.
   always_comb begin
     for (int r = 0; r < 2; r++)
-      space_n[r] = drop_mode_n
-                 | (fabric_run & ~drop_mode & (~input_valid_n | input_second_n)
-                    & (reserve_pointer_n[r] - read_pointer_fabric[r] <= 9'd254));
+      beat_space[r] = drop_mode
+                    | (fabric_run & (~input_valid | input_second)
+                       & (reserve_pointer[r] - read_pointer_fabric[r] <= 9'd254));
   end
 
-  assign beat_space = space_n;
+  assign beat_open = drop_mode_n | fabric_run;
 
   always_ff @(posedge fabric_clk) begin
     if (accept) begin

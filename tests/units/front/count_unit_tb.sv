@@ -125,6 +125,35 @@ module count_unit_tb;
     read_and_clear(37);
     repeat (6) @(negedge clk);
 
+    // CARRIES INTO EVERY BYTE
+    // Counts are preset in the bank just below a byte carry, and tokens then
+    // run back to back and interleaved so that each bypass source carries.
+    begin
+      logic [31:0] preset [4];
+      preset = '{32'h0000_00fa, 32'h0000_fff9, 32'h00ff_fff8, 32'hffff_fff7};
+      for (int a = 0; a < 4; a++) begin
+        dut.u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[100 + a] = preset[a];
+        expected[100 + a] = preset[a];
+      end
+    end
+    for (int n = 0; n < 48; n++) begin
+      int addr;
+      addr = 100 + ((n < 12) ? 0 : (n < 24) ? n % 2 + 1 : (n < 36) ? n % 3 + 1 : $urandom_range(0, 3));
+      count_valid = 1'b1;
+      count_addr  = addr[8:0];
+      expected[addr]++;
+      @(negedge clk);
+      if (n >= 36 && $urandom_range(0, 1) == 0) begin
+        count_valid = 1'b0;
+        repeat ($urandom_range(1, 3)) @(negedge clk);
+      end
+    end
+    count_valid = 1'b0;
+    while (count_busy) @(negedge clk);
+    for (int a = 0; a < 4; a++)
+      read_and_clear(100 + a);
+    repeat (6) @(negedge clk);
+
     if (read_cycle.size() != 0) begin
       $display("ERROR %0d search reads without data", read_cycle.size());
       errors++;

@@ -31,8 +31,13 @@ module queue_tb
   logic [1:0]       refill_tdest = '0;
   logic [1:0]       space_even;
   logic [1:0]       space_odd;
-  logic             accept_even;
-  logic             accept_odd;
+  logic             open_even;
+  logic             open_odd;
+  logic             offer_even;
+  logic             offer_odd;
+  logic [63:0]      beat_data;
+  logic             beat_last;
+  logic             beat_region;
   logic [1:0]       fill_valid_even;
   logic [1:0][31:0] fill_word_even;
   logic [1:0]       fill_pop_even;
@@ -61,6 +66,10 @@ module queue_tb
   logic             last_odd = 1'b0;
   logic             driving = 1'b0;
   logic             stall_first = 1'b0;
+  logic             refill_hold = 1'b0;
+  logic             burst = 1'b0;
+  int               burst_beats = 0;
+  int               burst_stalls = 0;
 
   always #4.3475 core_clk = ~core_clk;
   always #5 fabric_clk = ~fabric_clk;
@@ -99,11 +108,12 @@ module queue_tb
   tenc_refill_queue u_refill_even (
     .fabric_clk     (fabric_clk),
     .fabric_rst_n   (fabric_rst_n),
-    .beat_accept    (accept_even),
+    .beat_offer     (offer_even),
     .beat_space     (space_even),
-    .beat_data      (refill_tdata),
-    .beat_last      (refill_tlast),
-    .beat_region    (refill_tdest[1]),
+    .beat_open      (open_even),
+    .beat_data      (beat_data),
+    .beat_last      (beat_last),
+    .beat_region    (beat_region),
     .fabric_cleanup (fabric_cleanup),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
@@ -115,11 +125,12 @@ module queue_tb
   tenc_refill_queue u_refill_odd (
     .fabric_clk     (fabric_clk),
     .fabric_rst_n   (fabric_rst_n),
-    .beat_accept    (accept_odd),
+    .beat_offer     (offer_odd),
     .beat_space     (space_odd),
-    .beat_data      (refill_tdata),
-    .beat_last      (refill_tlast),
-    .beat_region    (refill_tdest[1]),
+    .beat_open      (open_odd),
+    .beat_data      (beat_data),
+    .beat_last      (beat_last),
+    .beat_region    (beat_region),
     .fabric_cleanup (fabric_cleanup),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
@@ -133,11 +144,18 @@ module queue_tb
     .fabric_rst_n  (fabric_rst_n),
     .refill_tvalid (refill_tvalid),
     .refill_tready (refill_tready),
+    .refill_tdata  (refill_tdata),
+    .refill_tlast  (refill_tlast),
     .refill_tdest  (refill_tdest),
     .space_even    (space_even),
     .space_odd     (space_odd),
-    .accept_even   (accept_even),
-    .accept_odd    (accept_odd)
+    .open_even     (open_even),
+    .open_odd      (open_odd),
+    .offer_even    (offer_even),
+    .offer_odd     (offer_odd),
+    .beat_data     (beat_data),
+    .beat_last     (beat_last),
+    .beat_region   (beat_region)
   );
   assign fill_valid    = {fill_valid_odd[1], fill_valid_even[1], fill_valid_odd[0], fill_valid_even[0]};
   assign fill_word     = {fill_word_odd[1], fill_word_even[1], fill_word_odd[0], fill_word_even[0]};
@@ -224,7 +242,13 @@ module queue_tb
 
   // REFILL DRIVER
   // Alternates even and odd partitions and holds a beat until it is taken.
+  // In a burst the next beat is offered in the cycle after every transfer,
+  // and a beat that waits while both parities still have beats is counted.
   always @(posedge fabric_clk) begin
+    if (refill_tvalid && !refill_tready && burst
+        && refill_beats[0].size() + refill_beats[2].size() != 0
+        && refill_beats[1].size() + refill_beats[3].size() != 0)
+      burst_stalls++;
     if (refill_tvalid && refill_tready) begin
       if (refill_beats[refill_tdest].size() != 0 && refill_beats[refill_tdest][0] == refill_tdata)
         void'(refill_beats[refill_tdest].pop_front());
@@ -236,12 +260,21 @@ module queue_tb
       end
       refill_open[refill_tdest] = ~refill_tlast;
       refill_tvalid <= 1'b0;
-    end else if (!refill_tvalid && fabric_rst_n && $urandom_range(0, 3) != 0) begin
+      if (burst)
+        burst_beats++;
+    end
+    if ((!refill_tvalid || refill_tready) && fabric_rst_n && !refill_hold
+        && (burst || $urandom_range(0, 3) != 0)) begin
       int choice;
+      int side;
       choice = -1;
+      side   = $urandom_range(0, 1);
       for (int k = 0; k < 4; k++) begin
         int p;
-        p = (k + (last_odd ? 0 : 1) + 2 * $urandom_range(0, 1)) % 4;
+        if (burst)
+          p = ((last_odd ? 0 : 1) + 2 * ((side + k) % 2) + k / 2) % 4;
+        else
+          p = (k + (last_odd ? 0 : 1) + 2 * $urandom_range(0, 1)) % 4;
         if (choice < 0 && refill_beats[p].size() != 0)
           choice = p;
       end
@@ -276,7 +309,7 @@ module queue_tb
 
   always @(negedge core_clk) begin
     for (int p = 0; p < 4; p++)
-      fill_pop[p] <= ($urandom_range(0, 2) != 0) && !(stall_first && p == 0);
+      fill_pop[p] <= (burst || $urandom_range(0, 2) != 0) && !(stall_first && p == 0);
   end
 
   task automatic wait_drained(input int limit);
@@ -327,6 +360,25 @@ module queue_tb
     stall_first = 1'b0;
     wait_drained(20000);
     $display("normal traffic: %0d spill beats, %0d refill words", spill_beats, refill_words);
+
+    // FULL RATE WITH ALTERNATING PARITIES
+    // The beats are spilled first, then returned back to back while every
+    // encoder pops each cycle, so only the port and the queue inputs limit the rate.
+    refill_hold = 1'b1;
+    for (int f = 0; f < 30; f++)
+      make_frame();
+    while (write_words.size() != 0 || spill_expected.size() != 0)
+      @(negedge core_clk);
+    @(negedge fabric_clk);
+    burst       = 1'b1;
+    refill_hold = 1'b0;
+    wait_drained(20000);
+    burst = 1'b0;
+    $display("full rate: %0d beats, %0d waits with both parities offered", burst_beats, burst_stalls);
+    if (burst_stalls != 0) begin
+      $display("ERROR refill port waited while beats alternated");
+      errors++;
+    end
 
     // CORE RESET IN MID-TRAFFIC
     for (int f = 0; f < 20; f++)
