@@ -145,18 +145,23 @@ Runs
      - R4, R5
    * - ``+test=core_reset``
      - core reset in mid-traffic; later a core reset when a whole frame is
-       spilled and its refill has started on partition 0 only
+       spilled and its refill has started on partition 0 only; then four
+       core resets 0, 1, 2 and 3 cycles after an end-of-frame record was
+       accepted
      - held spill beat completed, one abort end beat on each open TDEST (or
        TDEST 0), the 512-cycle sweep, tables reloaded, and nothing of the old
-       frame coded into the next
+       frame coded into the next; a frame cut off at its end of frame gives
+       no report and no partition word
      - R4, R5
    * - ``+test=every_node``
      - flat table with update probability 1 and a frame with every token in
        every context but one, then a frame with no token, then a frame with
-       update probability 255
+       update probability 255; then, at a flat table, a paired frame and four
+       frames of short partitions (below)
      - report length against the model and the 672-word bound, the empty
-       context reports no flag
-     - R6, R9, R11
+       context reports no flag; in the paired frame neither partition of a
+       probability copy finishes before the other has sent half of its bytes
+     - R6, R9, R11, copy sharing, flush
    * - ``+test=malformed``
      - every kind of malformed record mixed into a frame, including a
        malformed token as a frame's first record
@@ -164,11 +169,87 @@ Runs
        which drops the records
      - malformed records
    * - ``+test=stalls``
-     - 40% stalls on ``part_ready`` and ``hdr_ready``, 50% on
+     - 40% stalls on ``part_ready``, which also falls for blocks of 16 to 256
+       cycles (a block starts with 1% chance a cycle), 50% on
        ``spill_tready``, interleaved refill, and 1,500 cycles with the spill
-       stream stopped in mid-frame
-     - ``tok_ready`` falls with the spill queue full and no record is lost
+       stream stopped in mid-frame; ``hdr_ready`` takes a new pattern with
+       each report: 40% stalls, toggling every cycle, and single ready cycles
+       with 1 to 15 low cycles between them
+     - ``tok_ready`` falls with the spill queue full and no record is lost;
+       the byte queues of the encoders fill, so the bool pipelines stall
      - full queues, port stalls
+
+Coding corner frames
+~~~~~~~~~~~~~~~~~~~~
+
+The last five frames of ``+test=every_node`` hold only DCT_EOB tokens, taken
+in turn from the 66 contexts that can hold one, so neighbouring tokens never
+share a probability word. The coefficient table is 128 everywhere and the
+update probability 255. No context gets more than 12 tokens in a frame, so the
+savings of node 0 (at most 12 x 255) stay below the update cost of 4,095, no
+probability changes, and each report is 96 zero flag words.
+
+- The paired frame gives partitions 0 and 2 the same 180 tokens, and
+  partitions 1 and 3 another 180. Each bool needs its own probability word,
+  so both encoders of a copy ask for a word in nearly every cycle. Under
+  round-robin grants they move in step, and the run fails when a partition
+  finishes while its partner has sent less than half of its bytes.
+- The four short frames give every encoder 7, 8, 15 and 16 tokens in turn.
+  These shift out 6, 7, 14 and 15 bits, so the flush starts one or two bits
+  short of the first or second byte. Every partition must be four bytes.
+
+Mutant survivors
+----------------
+
+The mutant check of the sign-off command left the survivors below. Four are
+now caught by the checks added for them. The other three change nothing that
+the ports show in functional mode, for the reasons given after the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answered by
+   * - ``tenc_header_port``: ``hdr_last`` not loaded from the spare entry
+     - single ``hdr_ready`` cycles in ``+test=stalls``, which send the last
+       word of a report through the spare entry
+   * - ``tenc_prob_store``: ``favor[1]`` stuck at 0, so encoder 1 wins every
+       tie with encoder 3
+     - the paired frame of ``+test=every_node``
+   * - ``tenc_range_coder``: ``bytes_made`` of encoder 3 also counts a byte
+       at the flush bool
+     - the short frames of ``+test=every_node``
+   * - ``tenc_range_coder``: ``split_shift`` of encoder 0 loads while the
+       byte queue is full
+     - ``part_ready`` blocks in ``+test=stalls``
+   * - ``tenc_queue_link``: ``fabric_idle_seen`` set instead of cleared when
+       the core side starts
+     - not visible
+   * - ``tenc_ingest``: ``frame_end`` without reset
+     - not visible
+   * - ``tenc_token_fetch``: ``flight1_valid`` of encoder 2 inverted in
+       ``fetch_busy``
+     - not visible
+
+- ``fabric_idle_seen`` is read only together with ``core_idle``. The two
+  ways in which ``core_idle`` is set, the core reset and the fabric-idle
+  branch, also write the flag, with the same value in both versions. The
+  value written when the core side starts is therefore never read. A Yosys
+  induction proof of the module alone (``sat -tempinduct``, one clock)
+  agrees.
+- A flop without reset keeps loading ``pop & is_eof`` during a core reset.
+  The record buffer is in reset, so ``pop`` is low and ``frame_end`` clears
+  at the first ``core_clk`` edge of the reset. The internal reset lasts at
+  least two edges because it is released through the synchronizer, so the
+  frame control is still in reset at that edge. Only a reset pulse shorter
+  than one cycle with ``test_mode`` high would show it. The resets after an
+  end-of-frame record in ``+test=core_reset`` cover the legal case.
+- ``fetch_busy`` only enables the encoder's clock gate. Whenever
+  ``flight1_valid`` is high the encoder also has a partition in flight, so
+  the fault only opens the gate more often, while the encoder is idle. On
+  such an edge an idle encoder changes only pipeline data that is loaded
+  again before it is used. We checked the first point with an assertion
+  over all runs on a copy of the RTL.
 
 Limits of the bench
 -------------------

@@ -166,4 +166,22 @@ package tenc_stim_pkg;
     end
   endfunction
 
+  // DCT_EOB tokens taken in turn from the 66 contexts that can hold one, so
+  // that neighbouring tokens never share a probability word.
+  function automatic void eob_tokens(ref logic [31:0] records [$], input int count, input int first,
+                                     input int partition);
+    /*verilator no_inline_task*/
+    int contexts [$];
+    int pick;
+    for (int t = 0; t < 4; t++)
+      for (int b = 0; b < 8; b++)
+        for (int c = 0; c < 3; c++)
+          if (!(t == 0 && b == 0) && !(c == 0 && b > ((t == 0) ? 1 : 0)))
+            contexts.push_back((t << 5) | (b << 2) | c);
+    for (int i = 0; i < count; i++) begin
+      pick = contexts[(first + i) % contexts.size()];
+      records.push_back(token_record(pick >> 5, (pick >> 2) & 7, pick & 3, 0, 0, 1'b0, partition));
+    end
+  endfunction
+
 endpackage

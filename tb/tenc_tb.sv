@@ -137,9 +137,15 @@ module tenc_tb;
   bit pause_tokens = 1'b0;
   bit flush_tokens = 1'b0;
   int part_stall_percent = 0;
+  int part_block_percent = 0;
   int hdr_stall_percent = 0;
   int spill_stall_percent = 0;
   bit spill_hold = 1'b0;
+
+  // Header ready patterns: 0 random stalls, 1 toggling every cycle, 2 single
+  // ready cycles with 1 to 15 low cycles between them, 3 the three in turn
+  // by report.
+  int hdr_pattern = 0;
 
   // Refill orders: 0 single beats in turn, 1 serial (whole frame stored,
   // runs of 128 within a pair), 2 interleaved (cut through, random runs
@@ -160,6 +166,7 @@ module tenc_tb;
   int search_hold [MAX_FRAMES];
   bit predecessor_out [MAX_FRAMES];
   int report_length [MAX_FRAMES];
+  int paired_frame = -1;
 
   // TOKEN PORT
   logic [31:0] send_queue [$];
@@ -169,6 +176,7 @@ module tenc_tb;
   bit awaiting_ready = 1'b0;
   longint core_release_cycle = 0;
   int accepted_records = 0;
+  int accepted_ends = 0;
   bit saw_ready_low = 1'b0;
 
   function automatic void take_model_events();
@@ -232,6 +240,8 @@ module tenc_tb;
       if (core_live && tok_valid && tok_ready) begin
         accept(tok_data);
         accepted_records++;
+        if (tok_data == frame_end_record())
+          accepted_ends++;
         last_progress = core_cycle;
         take_model_events();
         void'(send_queue.pop_front());
@@ -295,9 +305,29 @@ module tenc_tb;
   bit hdr_pending = 1'b0;
   logic [16:0] hdr_previous;
   int hdr_reset_mark = 0;
+  int hdr_gap = 0;
+
+  function automatic bit next_hdr_ready();
+    int pattern;
+    pattern = hdr_pattern;
+    if (pattern == 3)
+      pattern = (hdr_frames.size() > 0) ? hdr_frames[0] % 3 : 0;
+    case (pattern)
+      1: return !hdr_ready;
+      2: begin
+        if (hdr_gap > 0) begin
+          hdr_gap--;
+          return 1'b0;
+        end
+        hdr_gap = $urandom_range(1, 15);
+        return 1'b1;
+      end
+      default: return $urandom_range(0, 99) >= hdr_stall_percent;
+    endcase
+  endfunction
 
   always @(posedge core_clk) begin
-    hdr_ready <= ($urandom_range(0, 99) >= hdr_stall_percent);
+    hdr_ready <= next_hdr_ready();
     if (core_live && core_rst_n) begin
       if (hdr_pending && core_reset_events == hdr_reset_mark && (!hdr_valid || {hdr_last, hdr_data} != hdr_previous))
         fail("header word changed or withdrawn before its handshake");
@@ -349,9 +379,19 @@ module tenc_tb;
   bit part_pending = 1'b0;
   logic [37:0] part_previous;
   int part_reset_mark = 0;
+  int part_block = 0;
 
+  // Long blocks of part_ready low fill the encoders' byte queues, so that
+  // their bool pipelines stall.
   always @(posedge core_clk) begin
-    part_ready <= ($urandom_range(0, 99) >= part_stall_percent);
+    if (part_block_percent > 0 && part_block == 0 && $urandom_range(0, 99) < part_block_percent)
+      part_block = $urandom_range(16, 256);
+    if (part_block > 0) begin
+      part_block--;
+      part_ready <= 1'b0;
+    end
+    else
+      part_ready <= ($urandom_range(0, 99) >= part_stall_percent);
     if (core_live && core_rst_n) begin
       if (part_pending && core_reset_events == part_reset_mark &&
           (!part_valid || {part_abort, part_bytes, part_last, part_id, part_data} != part_previous))
@@ -414,8 +454,23 @@ module tenc_tb;
       if (part_index[p] != expected_length[id][p])
         fail($sformatf("frame %0d partition %0d: ended after %0d bytes, expected %0d", id, p, part_index[p],
                        expected_length[id][p]));
+      if (id == paired_frame)
+        check_partner(p, id);
       finish_partition(p, id);
     end
+  endfunction
+
+  // Partitions p and p ^ 2 share a probability copy. In the paired frame they
+  // carry the same tokens, so under round-robin grants neither may finish
+  // before the other has sent half of its bytes.
+  function automatic void check_partner(int p, int id);
+    int partner;
+    partner = p ^ 2;
+    if (part_head[partner] == part_tail[partner] || part_list[partner][part_head[partner]] != id)
+      return;
+    if (2 * part_index[partner] < expected_length[id][partner])
+      fail($sformatf("frame %0d partition %0d: finished while partition %0d, on the same copy, had sent %0d of %0d bytes",
+                     id, p, partner, part_index[partner], expected_length[id][partner]));
   endfunction
 
   function automatic void finish_partition(int p, int id);
@@ -704,7 +759,7 @@ module tenc_tb;
     end
   end
 
-  // SCRIPT HELPERS
+  // SCRIPT TASKS
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -967,6 +1022,7 @@ module tenc_tb;
   endtask
 
   task automatic test_core_reset();
+    int ends;
     refill_order = 0;
     start_block();
     send_frame(4, 6, 70, 1'b1);
@@ -997,11 +1053,28 @@ module tenc_tb;
     send_frame(6, 6, 60, 1'b1);
     send_frame(4, 6, 70, 1'b1);
     wait_done();
+
+    // Core reset 0 to 3 cycles after an end-of-frame record was accepted,
+    // while the frame end is still on its way to the frame control.
+    for (int delay = 0; delay < 4; delay++) begin
+      ends = accepted_ends;
+      send_frame(2, 4, 70, 1'b1);
+      while (accepted_ends == ends)
+        @(posedge core_clk);
+      core_cycles(delay);
+      core_reset_pulse(8);
+      send_record(mode_record(4, 1'b0));
+      load_tables(0, 3);
+    end
+    send_frame(4, 6, 70, 1'b1);
+    wait_done();
   endtask
 
   task automatic test_every_node();
     logic [31:0] records [$];
     int first;
+    int short_first;
+    int short_lengths [4] = '{7, 8, 15, 16};
     start_block();
     load_tables(2, 4);
     records.delete();
@@ -1022,6 +1095,38 @@ module tenc_tb;
       fail($sformatf("stimulus: only %0d report words in the every-node frame", report_words[first].size()));
     if (report_words[first][flag_word_index(first, entry(2, 3, 1, 0) / 11)] != 16'h0000)
       fail("stimulus: the empty context has flags");
+
+    // DCT_EOB runs at a flat table, so every bool needs its own probability
+    // word. The two partitions of each copy carry the same tokens.
+    load_tables(2, -1);
+    wait_sent();
+    paired_frame = next_frame;
+    records.delete();
+    for (int p = 0; p < 4; p++)
+      eob_tokens(records, 180, (p % 2) * 33, p);
+    records.push_back(frame_end_record());
+    queue_records(records);
+
+    // Short partitions of 7, 8, 15 and 16 tokens shift out 6, 7, 14 and 15
+    // bits, so the flush starts just short of the first or second byte.
+    // Every encoder takes each length once.
+    wait_sent();
+    short_first = next_frame;
+    for (int f = 0; f < 4; f++) begin
+      records.delete();
+      for (int p = 0; p < 4; p++)
+        eob_tokens(records, short_lengths[(p + f) % 4], 16 * p, p);
+      records.push_back(frame_end_record());
+      queue_records(records);
+    end
+    wait_done();
+    for (int p = 0; p < 4; p++)
+      if (expected_length[paired_frame][p] < 16)
+        fail($sformatf("stimulus: paired partition %0d has only %0d bytes", p, expected_length[paired_frame][p]));
+    for (int id = short_first; id < short_first + 4; id++)
+      for (int p = 0; p < 4; p++)
+        if (expected_length[id][p] != 4)
+          fail($sformatf("stimulus: short partition %0d of frame %0d has %0d bytes", p, id, expected_length[id][p]));
   endtask
 
   task automatic test_malformed();
@@ -1070,7 +1175,9 @@ module tenc_tb;
 
   task automatic test_stalls();
     part_stall_percent = 40;
+    part_block_percent = 1;
     hdr_stall_percent = 40;
+    hdr_pattern = 3;
     spill_stall_percent = 50;
     refill_order = 2;
     start_block();
