@@ -21,20 +21,24 @@ module tenc_search_divide_stage #(
   // The dividend is 256 * c0 + t / 2, so its bits below 8 are bits 8:1 of the divisor
   // and only the upper part of the remainder is carried from stage to stage. The
   // remainder is signed and lies in [-t, t); a negative one adds the divisor back in the
-  // next stage instead of being restored, which keeps the mux out of the carry path.
-  logic [26:0] upper;
-  logic        subtract;
-  logic [26:0] result;
+  // next stage instead of being restored.
+  logic [25:0] upper;
+  logic [25:0] result;
 
   if (SHIFT == 8) begin : g_first_bits
-    assign upper = {1'b0, remainder_in};
-    assign subtract = 1'b1;
+    assign upper = remainder_in;
+    assign result = upper - 26'(divisor_in);
   end else begin : g_next_bits
-    assign upper = {remainder_in, divisor_in[SHIFT+1]};
-    assign subtract = !remainder_in[25];
-  end
+    logic [25:0] added;
+    logic [25:0] subtracted;
 
-  assign result = upper + ({27{subtract}} ^ {2'b0, divisor_in}) + 27'(subtract);
+    // Both outcomes are formed and the sign of the incoming remainder picks one at the end.
+    // The sign then drives only the output muxes and stays off the carry chain.
+    assign upper = {remainder_in[24:0], divisor_in[SHIFT+1]};
+    assign added = upper + 26'(divisor_in);
+    assign subtracted = upper - 26'(divisor_in);
+    assign result = remainder_in[25] ? added : subtracted;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -46,7 +50,7 @@ module tenc_search_divide_stage #(
   always_ff @(posedge clk) begin
     divisor_out <= divisor_in;
     payload_out <= payload_in;
-    remainder_out <= result[25:0];
+    remainder_out <= result;
   end
 
   if (SHIFT == 8) begin : g_first_quotient

@@ -43,10 +43,6 @@ module tenc_search_lane
     return 2'(LANE + LANES * type_index);
   endfunction
 
-  function automatic logic [23:0] saturate(input logic [24:0] value);
-    return value[24] ? 24'hFFFFFF : value[23:0];
-  endfunction
-
   // READ SEQUENCE
   logic [3:0] read_phase;
   logic       read_valid;
@@ -135,20 +131,28 @@ module tenc_search_lane
   // The current count is taken from the bank of the context that the stream reaches next
   // cycle. The last word of a context (DCT_EOB) arrives together with the first word of
   // the next one, so it is kept apart for node 0.
-  logic [1:0]  next_type_index;
-  logic [31:0] arriving;
-  logic [23:0] current;
-  logic [23:0] eob_count;
+  // The bank select is a one-hot register that follows the stream counter one cycle ahead,
+  // so the 32-bit mux does not wait for the counter decode.
+  logic [TYPES-1:0] arriving_select;
+  logic [31:0]      arriving;
+  logic [23:0]      current;
+  logic [23:0]      eob_count;
 
-  always_comb begin
-    next_type_index = type_index;
-    if (start_delay[STREAM_DELAY-1])
-      next_type_index = '0;
-    else if (phase == 4'd10)
-      next_type_index = type_index == 2'(TYPES - 1) ? 2'd0 : type_index + 2'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      arriving_select <= TYPES'(1);
+    else if (start_delay[STREAM_DELAY-2])
+      arriving_select <= TYPES'(1);
+    else if (phase == 4'd9 && !start_delay[STREAM_DELAY-1])
+      arriving_select <= {arriving_select[TYPES-2:0], arriving_select[TYPES-1]};
   end
 
-  assign arriving = bank_data[next_type_index];
+  always_comb begin
+    arriving = '0;
+    for (int index = 0; index < TYPES; index++)
+      if (arriving_select[index])
+        arriving |= bank_data[index];
+  end
 
   always_ff @(posedge clk) begin
     current <= arriving[31:24] != 8'd0 ? 24'hFFFFFF : arriving[23:0];
@@ -159,66 +163,115 @@ module tenc_search_lane
   // RUNNING SUMS
   // With n(k) arriving at phase 11 - k, the registers hold:
   // previous = n(12 - phase), above = n(13 - phase) .. n(11), pair = n(12 - phase) + n(13 - phase).
+  // A sum keeps its low 24 bits and a sticky flag for a carry out of them. The saturation is
+  // applied at emission, so that the carry does not select all 24 bits of the adder.
   logic [23:0] previous;
   logic [23:0] above;
   logic [23:0] pair;
   logic [23:0] upper;
   logic [23:0] middle;
+  logic        above_full;
+  logic        pair_full;
+  logic        upper_full;
+  logic        middle_full;
+  logic [24:0] above_sum;
+  logic [24:0] middle_sum;
+
+  assign above_sum = 25'(above) + 25'(previous);
+  assign middle_sum = 25'(current) + 25'(pair);
 
   always_ff @(posedge clk) begin
     previous <= current;
-    pair <= saturate(current + previous);
-    if (phase == 4'd1)
+    {pair_full, pair} <= 25'(current) + 25'(previous);
+    if (phase == 4'd1) begin
       above <= previous;
-    else
-      above <= saturate(above + previous);
-    if (phase == 4'd3 || phase == 4'd5 || phase == 4'd7)
+      above_full <= 1'b0;
+    end else begin
+      above <= above_sum[23:0];
+      above_full <= above_full || above_sum[24];
+    end
+    if (phase == 4'd3 || phase == 4'd5 || phase == 4'd7) begin
       upper <= above;
-    if (phase == 4'd8)
-      middle <= saturate(current + pair);
+      upper_full <= above_full;
+    end
+    if (phase == 4'd8) begin
+      middle <= middle_sum[23:0];
+      middle_full <= pair_full || middle_sum[24];
+    end
   end
 
   // NODE EMISSION
+  // The sources of the two branch counts are decoded from the next phase into one-hot
+  // registers, so the 24-bit selects below see only flop outputs.
+  localparam int FROM_PREVIOUS = 0;
+  localparam int FROM_EOB      = 1;
+  localparam int FROM_CURRENT  = 2;
+  localparam int FROM_PAIR     = 3;
+  localparam int FROM_MIDDLE   = 4;
+  localparam int FROM_ABOVE    = 1;
+  localparam int FROM_UPPER    = 2;
+
+  logic [3:0]  next_phase;
+  logic        next_skip;
+  logic [4:0]  zero_select;    // previous, EOB count, current, pair, middle
+  logic [3:0]  one_select;     // previous, above, upper, pair
   logic        emit;
   logic [23:0] emit_zero;
   logic [23:0] emit_one;
 
-  always_comb begin
-    emit = 1'b0;
-    emit_zero = previous;
-    emit_one = above;
-    if (phase >= 4'd2) begin
-      emit = slot_valid;
-      case (phase)
+  assign next_phase = start_delay[STREAM_DELAY-1] || phase == 4'd10 ? 4'd0 : phase + 4'd1;
+  assign next_skip = skips_eob(block_type(previous_type_index), previous_band, previous_ctx);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_select <= '0;
+      one_select <= '0;
+    end else begin
+      zero_select <= '0;
+      one_select <= '0;
+      case (next_phase)
+        4'd1: begin
+          if (!next_skip) begin
+            zero_select[FROM_EOB] <= 1'b1;
+            one_select[FROM_ABOVE] <= 1'b1;
+          end
+        end
         4'd3, 4'd5, 4'd7: begin
-          emit_zero = current;
-          emit_one = previous;
+          zero_select[FROM_CURRENT] <= 1'b1;
+          one_select[FROM_PREVIOUS] <= 1'b1;
         end
         4'd4, 4'd6: begin
-          emit_zero = pair;
-          emit_one = upper;
+          zero_select[FROM_PAIR] <= 1'b1;
+          one_select[FROM_UPPER] <= 1'b1;
         end
         4'd8: begin
-          emit_zero = current;
-          emit_one = pair;
+          zero_select[FROM_CURRENT] <= 1'b1;
+          one_select[FROM_PAIR] <= 1'b1;
         end
         4'd9: begin
-          emit_zero = middle;
-          emit_one = upper;
+          zero_select[FROM_MIDDLE] <= 1'b1;
+          one_select[FROM_UPPER] <= 1'b1;
         end
-        default: ;
+        default: begin
+          zero_select[FROM_PREVIOUS] <= 1'b1;
+          one_select[FROM_ABOVE] <= 1'b1;
+        end
       endcase
-    end else begin
-      emit = previous_valid;
-      if (phase == 4'd1) begin
-        emit_zero = eob_count;
-        if (skips_eob(block_type(previous_type_index), previous_band, previous_ctx)) begin
-          emit_zero = '0;
-          emit_one = '0;
-        end
-      end
     end
   end
+
+  assign emit = phase >= 4'd2 ? slot_valid : previous_valid;
+
+  assign emit_zero = ({24{zero_select[FROM_PREVIOUS]}} & previous)
+                   | ({24{zero_select[FROM_EOB]}} & eob_count)
+                   | ({24{zero_select[FROM_CURRENT]}} & current)
+                   | ({24{zero_select[FROM_PAIR]}} & (pair | {24{pair_full}}))
+                   | ({24{zero_select[FROM_MIDDLE]}} & (middle | {24{middle_full}}));
+
+  assign emit_one = ({24{one_select[FROM_PREVIOUS]}} & previous)
+                  | ({24{one_select[FROM_ABOVE]}} & (above | {24{above_full}}))
+                  | ({24{one_select[FROM_UPPER]}} & (upper | {24{upper_full}}))
+                  | ({24{one_select[FROM_PAIR]}} & (pair | {24{pair_full}}));
 
   // EMITTED NODE
   logic        node_valid;
@@ -244,6 +297,7 @@ module tenc_search_lane
   logic [24:0] dividend;
   logic [24:0] total;
   logic [23:0] dividend_zero;
+  logic        dividend_empty;    // t = 0
 
   assign carry_low = (10'(node_zero[8:0]) + 10'(node_one[8:0])) >= 10'd512;
 
@@ -258,15 +312,17 @@ module tenc_search_lane
     total <= node_zero + node_one;
     dividend <= 25'(node_zero) + 25'(node_zero[23:9]) + 25'(node_one[23:9]) + 25'(carry_low);
     dividend_zero <= node_zero;
+    dividend_empty <= node_zero == '0 && node_one == '0;
   end
 
   // DIVISION
-  // Nine stages, one quotient bit each, for a quotient of 0 to 256.
+  // Nine stages, one quotient bit each, for a quotient of 0 to 256. The payload carries
+  // c0 and the t = 0 flag.
   logic [8:0]       stage_valid;
   logic [8:0][25:0] stage_remainder;
   logic [8:0][24:0] stage_divisor;
   logic [8:0][8:0]  stage_quotient;
-  logic [8:0][23:0] stage_zero;
+  logic [8:0][24:0] stage_payload;
 
   for (genvar shift = 8; shift >= 0; shift--) begin : g_divide
     localparam int QUOTIENT_IN = shift == 8 ? 1 : 8 - shift;
@@ -275,7 +331,7 @@ module tenc_search_lane
     logic [25:0]            remainder_in;
     logic [24:0]            divisor_in;
     logic [QUOTIENT_IN-1:0] quotient_in;
-    logic [23:0]            zero_in;
+    logic [24:0]            payload_in;
     logic [8-shift:0]       quotient_out;
 
     if (shift == 8) begin : g_head
@@ -283,28 +339,28 @@ module tenc_search_lane
       assign remainder_in = 26'(dividend);
       assign divisor_in = total;
       assign quotient_in = 1'b0;
-      assign zero_in = dividend_zero;
+      assign payload_in = {dividend_empty, dividend_zero};
     end else begin : g_chain
       assign valid_in = stage_valid[shift+1];
       assign remainder_in = stage_remainder[shift+1];
       assign divisor_in = stage_divisor[shift+1];
       assign quotient_in = stage_quotient[shift+1][QUOTIENT_IN-1:0];
-      assign zero_in = stage_zero[shift+1];
+      assign payload_in = stage_payload[shift+1];
     end
 
-    tenc_search_divide_stage #(.SHIFT(shift), .PAYLOAD(24)) u_stage (
+    tenc_search_divide_stage #(.SHIFT(shift), .PAYLOAD(25)) u_stage (
       .clk           (clk),
       .rst_n         (rst_n),
       .valid_in      (valid_in),
       .remainder_in  (remainder_in),
       .divisor_in    (divisor_in),
       .quotient_in   (quotient_in),
-      .payload_in    (zero_in),
+      .payload_in    (payload_in),
       .valid_out     (stage_valid[shift]),
       .remainder_out (stage_remainder[shift]),
       .divisor_out   (stage_divisor[shift]),
       .quotient_out  (quotient_out),
-      .payload_out   (stage_zero[shift])
+      .payload_out   (stage_payload[shift])
     );
 
     assign stage_quotient[shift] = 9'(quotient_out);
@@ -342,21 +398,28 @@ module tenc_search_lane
   end
 
   // NEW PROBABILITY AND COST LOOKUP
+  // The tables look up the clamped quotient even when t = 0, which keeps the t = 0 select
+  // off the table inputs. Such a node has no counts, so its savings are zero whatever the costs.
   logic [8:0]  quotient;
+  logic        quotient_empty;
+  logic [23:0] quotient_zero;
+  logic [7:0]  clamped;
   logic [7:0]  new_prob;
 
   assign quotient = stage_quotient[0];
+  assign quotient_empty = stage_payload[0][24];
+  assign quotient_zero = stage_payload[0][23:0];
 
   always_comb begin
-    if (stage_divisor[0] == '0)
-      new_prob = quotient_old;
-    else if (quotient == 9'd0)
-      new_prob = 8'd1;
+    if (quotient == 9'd0)
+      clamped = 8'd1;
     else if (quotient[8])
-      new_prob = 8'd255;
+      clamped = 8'd255;
     else
-      new_prob = quotient[7:0];
+      clamped = quotient[7:0];
   end
+
+  assign new_prob = quotient_empty ? quotient_old : clamped;
 
   logic        cost_valid;
   logic [7:0]  cost_prob;
@@ -377,12 +440,12 @@ module tenc_search_lane
 
   always_ff @(posedge clk) begin
     cost_prob <= new_prob;
-    cost_zero <= stage_zero[0];
-    cost_one <= 24'(stage_divisor[0] - 25'(stage_zero[0]));
+    cost_zero <= quotient_zero;
+    cost_one <= 24'(stage_divisor[0] - 25'(quotient_zero));
     cost_old_zero <= zero_cost(quotient_old);
     cost_old_one <= one_cost(quotient_old);
-    cost_new_zero <= zero_cost(new_prob);
-    cost_new_one <= one_cost(new_prob);
+    cost_new_zero <= zero_cost(clamped);
+    cost_new_one <= one_cost(clamped);
     cost_update <= update_cost(quotient_update);
   end
 
@@ -456,24 +519,57 @@ module tenc_search_lane
     product_one <= 38'($signed(part_one[0])) + (38'($signed(part_one[1])) <<< 8) + (38'($signed(part_one[2])) <<< 16);
   end
 
-  // DECISION
-  logic signed [38:0] margin;
-  logic               decide_valid;
-  logic               decide_update;
-  logic [7:0]         decide_prob;
+  // SAVINGS
+  // The sum of the two products is split at bit 20 so that each half is a short adder.
+  // The carry out of the low half is kept and added in by the decision.
+  logic        savings_valid;
+  logic [7:0]  savings_prob;
+  logic [12:0] savings_update;
+  logic [20:0] savings_low;     // bits 19:0 and the carry into bit 20
+  logic [18:0] savings_high;    // signed, bits 38:20 without that carry
 
-  assign margin = 39'(product_zero) + 39'(product_one) - $signed({26'd0, product_update});
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      savings_valid <= 1'b0;
+    else
+      savings_valid <= product_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    savings_prob <= product_prob;
+    savings_update <= product_update;
+    savings_low <= 21'(product_zero[19:0]) + 21'(product_one[19:0]);
+    savings_high <= {product_zero[37], product_zero[37:20]} + {product_one[37], product_one[37:20]};
+  end
+
+  // DECISION
+  // With H = savings_high + low_carry, S > U holds when H is at least 1, or when H is 0 and the
+  // low 20 bits exceed U. A negative H makes S negative.
+  logic       low_carry;
+  logic       high_zero;
+  logic       high_ones;
+  logic       high_positive;
+  logic       low_above;
+  logic       decide_valid;
+  logic       decide_update;
+  logic [7:0] decide_prob;
+
+  assign low_carry = savings_low[20];
+  assign high_zero = savings_high == '0;
+  assign high_ones = savings_high == '1;
+  assign high_positive = (!savings_high[18] && !high_zero) || (high_zero && low_carry);
+  assign low_above = savings_low[19:13] != '0 || savings_low[12:0] > savings_update;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       decide_valid <= 1'b0;
     else
-      decide_valid <= product_valid;
+      decide_valid <= savings_valid;
   end
 
   always_ff @(posedge clk) begin
-    decide_update <= margin > 0;
-    decide_prob <= product_prob;
+    decide_update <= high_positive || (((high_zero && !low_carry) || (high_ones && low_carry)) && low_above);
+    decide_prob <= savings_prob;
   end
 
   // DECISION SEQUENCE

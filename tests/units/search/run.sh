@@ -2,7 +2,8 @@
 set -e
 cd "$(dirname "$0")"
 root=../../..
-out=$root/build/rtl_search
+out=${UNIT_OUT:-$root/build/rtl_search}
+mkdir -p $out
 sources="$root/rtl/tenc_pkg.sv $root/rtl/tenc_cost_pkg.sv $root/rtl/tenc_search.sv $root/rtl/tenc_search_lane.sv \
   $root/rtl/tenc_search_slot_counter.sv $root/rtl/tenc_search_divide_stage.sv $root/rtl/tenc_search_report.sv \
   $root/rtl/tenc_header_port.sv $root/rtl/tenc_prob_store.sv $root/rtl/tenc_clock_gate.sv $root/rtl/tenc_sram_1p_256x48.sv \

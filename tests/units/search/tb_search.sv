@@ -406,21 +406,21 @@ module tb_search;
     end
   endtask
 
-  // Savings exactly equal to the update cost must not update: node 0 with c0 = k and
-  // c1 = 0 gets q = 255 and S = k * (cost[o] - cost[255]).
-  task automatic load_tie();
+  // Node 0 of every context gets c0 = k and c1 = 0, so q = 255 and S = k * (cost[o] - cost[255]).
+  // k, o and u are chosen so that S exceeds the update cost by excess. A tie must not update.
+  task automatic load_tie(int excess);
     int found_old, found_update, found_count;
     found_count = 0;
     for (int count = 1; count <= 8 && found_count == 0; count++)
       for (int old = 1; old < 255 && found_count == 0; old++)
         for (int update = 1; update < 256 && found_count == 0; update++)
-          if (count * (cost_table[old] - cost_table[255]) == 2048 + cost_table[256 - update] - cost_table[update]) begin
+          if (count * (cost_table[old] - cost_table[255]) == 2048 + cost_table[256 - update] - cost_table[update] + excess) begin
             found_old = old;
             found_update = update;
             found_count = count;
           end
     if (found_count == 0) begin
-      $display("ERROR no tie of savings and update cost found");
+      $display("ERROR no savings found at update cost plus %0d", excess);
       errors++;
     end
     load_counts(0);
@@ -494,10 +494,19 @@ module tb_search;
     end
 
     load_probabilities(0);
-    load_tie();
+    load_tie(0);
     run_frame("savings equal to cost", 0);
     if (updates != 0) begin
       $display("ERROR tie frame made %0d updates", updates);
+      errors++;
+    end
+
+    // Contexts that skip the end-of-block branch have no count on node 0.
+    load_probabilities(0);
+    load_tie(1);
+    run_frame("savings one above cost", 0);
+    if (updates != 96 - 27) begin
+      $display("ERROR frame one above cost made %0d updates, expected %0d", updates, 96 - 27);
       errors++;
     end
 
