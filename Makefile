@@ -65,7 +65,7 @@ early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/tenc.toml --early $(BUILD_DIR)/placed.odb --out build/signoff/tenc.early
 
 bench:
-	signoff run signoff/tenc.toml --only lock,design,bench --out build/signoff/tenc.bench
+	signoff run signoff/tenc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/tenc.bench
 
 ci: bench report flow_checks early check_floorplan check_floorplan_bad
 
