@@ -5,7 +5,7 @@ export BUILD_DIR RTL_FILES
 
 SETTINGS := flow/config.tcl flow/scripts/open.tcl constraints/tenc.sdc
 
-.PHONY: all synth floorplan scan pdn global_place place report picture flow_checks \
+.PHONY: all synth floorplan scan pdn global_place place global_route report picture flow_checks \
         check_floorplan check_floorplan_bad early bench ci clean
 
 all: report picture
@@ -31,6 +31,10 @@ $(BUILD_DIR)/global_place.odb: flow/scripts/global_place.tcl $(SETTINGS) $(BUILD
 $(BUILD_DIR)/placed.odb: flow/scripts/place.tcl $(SETTINGS) $(BUILD_DIR)/global_place.odb
 	$(OPENROAD) flow/scripts/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; exit 1)
 
+$(BUILD_DIR)/global_route.odb: flow/scripts/global_route.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
+	$(OPENROAD) flow/scripts/global_route.tcl > $(BUILD_DIR)/global_route.log 2>&1 || (tail -20 $(BUILD_DIR)/global_route.log; exit 1)
+	grep -E "GRT-0096|overflow|Total" $(BUILD_DIR)/global_route.log | tail -8
+
 $(BUILD_DIR)/place_report.txt: flow/scripts/report.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
 	$(OPENROAD) flow/scripts/report.tcl > $(BUILD_DIR)/report.log 2>&1 || (tail -20 $(BUILD_DIR)/report.log; exit 1)
 	head -12 $@
@@ -44,6 +48,7 @@ scan: $(BUILD_DIR)/scan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/placed.odb
+global_route: $(BUILD_DIR)/global_route.odb
 report: $(BUILD_DIR)/place_report.txt
 picture: $(BUILD_DIR)/placed.png
 
