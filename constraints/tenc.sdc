@@ -33,10 +33,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST MODE
-# Functional mode holds the scan enable and the test mode low, shift mode holds both high.
+# Functional mode holds the scan enable and the test mode low, shift mode holds both high. The
+# flow's own mode leaves both free, because repair skips a net held constant: the scan enable and
+# the tie-offs then get their buffer trees, and the shift paths get their hold repair.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
-} else {
+} elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
@@ -110,7 +112,7 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # In functional mode the scan ports carry nothing, because scan_en holds every flop on its
 # functional input, so their paths are false there and timed in shift mode alone.
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set_false_path -from [get_ports {scan_in[*]}]
   set_false_path -to [get_ports {scan_out[*]}]
 }

@@ -66,3 +66,33 @@ set sram_strap_offset 5.0
 set place_density   0.60
 set timing_driven   0                  ;# not yet tried with the scan flops on this kit
 set setup_margin    0.0
+set tie_fanout      8                  ;# the kit's fanout limit
+set tie_band_um     30.0               ;# height of the bands in which tied loads are grouped
+
+# CLOCK TREE
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set cts_cluster_size     8             ;# Liberty fanout limit of 8 holds on the tree too
+set cts_cluster_diameter 60
+set cts_buffer_distance  100           ;# um between root buffers
+set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer  sg13g2_buf_16
+set sram_clock_buffer       sg13g2_buf_8
+set sram_clock_advance      0.6        ;# ns ahead of the register mean, slow corner
+set sram_clock_buffer_delay 0.15       ;# ns, the tap buffer and its wire
+set cts_setup_margin 0.1
+set hold_margin      0.05
+
+# ROUTING
+# Metal2 carries the cell pins and the SRAM pin escapes, so it keeps the most reserve.
+set route_adjust_metal2 0.65
+set route_adjust_metal3 0.5
+set route_adjust_upper  0.15           ;# Metal4 to TopMetal1
+set route_setup_margin  0.05
+set antenna_diode       sg13g2_antennanp
+set antenna_ratio_margin 10            ;# percent below the rule
+set antenna_rounds      3
+
+# FINISH
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Empty placeholder cells of the SRAM views
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

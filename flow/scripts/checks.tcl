@@ -1,4 +1,6 @@
 set checkpoint $::env(CHECK_DB)
+# The checks judge the design in the functional mode, as sign-off does.
+set ::env(SIGNOFF_MODE) func
 source flow/scripts/open.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

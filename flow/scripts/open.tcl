@@ -26,6 +26,9 @@ if {[info exists checkpoint]} {
 # CONSTRAINTS
 # The SDC's messages are captured so that a name matching nothing stops the flow instead of
 # leaving a warning in the log.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set ::env(SIGNOFF_MODE) flow
+}
 set sdc_file constraints/tenc.sdc
 if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)

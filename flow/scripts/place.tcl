@@ -1,6 +1,54 @@
 set checkpoint global_place.odb
 source flow/scripts/open.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, which drives every tied pin of the block (flop
+# resets, SRAM masks and test pins). Repair skips a constant net, so each net is split here into
+# groups of at most tie_fanout loads, taken in location order, each with its own tie cell at the
+# group's centre. One tie cell a load would add about 9,000 instances.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tie_count 0
+set tie_band [expr {round($tie_band_um * [$block getDbUnitsPerMicron])}]
+foreach {tie_master tie_port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set master [$db findMaster $tie_master]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    set net [[$inst findITerm $tie_port] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [expr {$y / $tie_band}] $x $y $iterm]
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+      set group [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+      set tie [odb::dbInst_create $block $master tie_$tie_count]
+      set tie_net [odb::dbNet_create $block tie_net_$tie_count]
+      [$tie findITerm $tie_port] connect $tie_net
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $tie_net
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $tie setPlacementStatus PLACED
+      incr tie_count
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+global_connect
+puts "tie cells after grouping: $tie_count"
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 

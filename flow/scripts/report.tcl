@@ -1,4 +1,6 @@
 set checkpoint placed.odb
+# Reports are in the functional mode, the main mode of sign-off.
+set ::env(SIGNOFF_MODE) func
 source flow/scripts/open.tcl
 estimate_parasitics -placement
 set report [open $out/place_report.txt w]
