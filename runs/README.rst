@@ -1,0 +1,90 @@
+Runs
+====
+
+Every run of the flow that decided something is in the table, failed ones
+too. Placed timing is at the slow corner (setup) and the fast corner (hold),
+with placement parasitics, ideal clocks, 5% derates and the specification's
+uncertainty. Hold has not been repaired in any run yet, because hold repair
+belongs after the clock tree. Overflow is that of global routing where it was
+run, otherwise the final density overflow of global placement (marked gpl).
+No run has reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - instances
+     - cell area (um2)
+     - utilization
+     - core_clk WNS / TNS (ns)
+     - fabric_clk WNS / TNS (ns)
+     - hold WNS core / fabric (ns)
+     - overflow
+     - DRC
+   * - place-01
+     - none (two lanes, working copy)
+     - placement
+     - 58,428
+     - not kept
+     - not kept
+     - -1.80 / not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+   * - place-02
+     - none (two lanes, working copy)
+     - placement
+     - 55,862
+     - not kept
+     - not kept
+     - -2.18 / not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+   * - place-03
+     - 57eb34b
+     - placement
+     - 44,050
+     - 888,049
+     - 49.1%
+     - -0.909 / -2.592
+     - -1.304 / -1.304
+     - -0.249 / -0.280
+     - 0.0997 (gpl)
+     - not run
+   * - place-04
+     - 60b0386
+     - placement
+     - 44,482
+     - 903,101
+     - 50.0%
+     - -0.991 / -5.556
+     - +0.429 / 0
+     - -0.253 / -0.274
+     - not kept
+     - not run
+   * - place-05
+     - c684709
+     - placement, global route
+     - 44,595
+     - 908,339
+     - 50.3%
+     - -0.134 / -0.829
+     - +0.556 / 0
+     - -0.248 / -0.276
+     - 0 (global route)
+     - not run
+
+Records
+-------
+
+- ``synth-01.rst``: the first synthesis counts and the choice of one search
+  lane.
+- ``place-03.rst``: the first placement at full size with one lane, and the
+  three RTL fixes it called for.
+- ``place-05.rst``: placement after those fixes, within 5% of the period on
+  both clocks, and the first global route.
