@@ -101,7 +101,10 @@ module tenc_token_expand
   // NEXT BOOL
   // A context that skips the end-of-block branch starts the path at node 1.
   assign tree_position = (tree_index == 3'd0) ? {2'd0, head_skip} : tree_index;
-  assign go            = head_valid & advance & ~drop & ~start;
+
+  // Drop and start stay out of go, because every register that go loads
+  // gives them priority. The late drop then reaches only the final select.
+  assign go = head_valid & advance;
 
   always_comb begin
     next_bit   = head_sign;

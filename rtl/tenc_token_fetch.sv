@@ -39,23 +39,35 @@ module tenc_token_fetch
   logic        consume;
   logic        stop;
   logic        abort_unit;
+  logic        load;
+  logic        load_end;
+  logic [15:0] load_unit;
+  logic [10:0] load_extra;
 
   // TOKEN UNIT WAITING FOR ITS EXTENSION
   logic        pending_valid;
   logic [15:0] pending_unit;
 
+  // TOKEN WAITING FOR A QUEUE ENTRY
+  logic        stage_valid;
+  logic        stage_free;
+  logic        stage_end;
+  logic        stage_two_halves;
+  logic [6:0]  stage_context;             // {type, band, ctx}
+  logic [3:0]  stage_token;
+  logic        stage_sign;
+  logic [10:0] stage_extra;
+
   // TOKEN QUEUE
   logic [1:0]  write_index;
   logic [1:0]  read_index;
+  logic [DEPTH-1:0] read_select;         // the same pointer, one-hot
   logic [COUNT_BITS-1:0] queue_count;
   logic        queue_full;
   logic        push;
-  logic        push_end;
-  logic [15:0] push_unit;
-  logic [10:0] push_extra;
   logic        entry_end     [DEPTH];
   logic [3:0]  entry_token   [DEPTH];
-  logic [6:0]  entry_context [DEPTH];     // {type, band, ctx}
+  logic [6:0]  entry_context [DEPTH];
   logic        entry_skip    [DEPTH];
   logic        entry_sign    [DEPTH];
   logic [10:0] entry_extra   [DEPTH];
@@ -64,28 +76,41 @@ module tenc_token_fetch
   logic        entry_high    [DEPTH];     // half 1 written or not needed
 
   // FETCH POINTER
+  logic        fetch_valid;               // fetch has an entry that still needs a word
   logic [1:0]  fetch_index;
-  logic [COUNT_BITS-1:0] fetch_count;     // entries the fetch has not passed
   logic        fetch_half;
-  logic        fetch_pending;
+  logic [7:0]  fetch_address;
+  logic        fetch_end;
+  logic        fetch_two_halves;
+  logic [1:0]  fetch_behind;              // entries queued after the fetch entry
+  logic [1:0]  following_index;
+
+  // FETCH STEP
+  logic        target_valid;
+  logic [1:0]  target_index;
+  logic        target_half;
+  logic [7:0]  target_address;
   logic        target_end;
   logic        target_two_halves;
-  logic [7:0]  target_address;
   logic        target_in_flight;
   logic        cache_hit;
   logic        issue;
   logic        copy;
-  logic        advance;
-  logic [7:0]  push_address;
-  logic        push_in_flight;
-  logic        push_issue;               // request for the token being pushed
+  logic        step;
+  logic        step_half;                 // on to half 1 of the same entry
+  logic        step_following;            // on to the entry after it
 
-  // REQUEST AND WORDS IN FLIGHT
+  // REQUESTS AND WORDS IN FLIGHT
   logic        request_valid;
   logic        request_stale;             // left over from a dropped partition
   logic [7:0]  request_address;
   logic [1:0]  request_entry;
   logic        request_half;
+  logic        request_free;              // the port takes a new request at the edge
+  logic        queued_valid;              // next request, waiting behind the one on the port
+  logic [7:0]  queued_address;
+  logic [1:0]  queued_entry;
+  logic        queued_half;
   logic        flight1_valid;
   logic [7:0]  flight1_address;
   logic [1:0]  flight1_entry;
@@ -100,11 +125,12 @@ module tenc_token_fetch
   logic        cache_valid;
   logic [7:0]  cache_address;
   logic [47:0] cache_data;
+  logic        cache_write;               // the queue write this cycle takes the cache word
+  logic        cache_write_next;
 
   // WRITE INTO THE QUEUE
-  logic        write_enable;
-  logic [1:0]  write_entry;
-  logic        write_half;
+  logic [DEPTH-1:0] write_low;
+  logic [DEPTH-1:0] write_high;
   logic [47:0] write_data;
 
   // UNIT DECODE
@@ -113,35 +139,37 @@ module tenc_token_fetch
   assign unit_extension = unit[15:13] == UNIT_EXTENSION;
   assign unit_end       = unit[15:13] == UNIT_END;
   assign queue_full     = queue_count == COUNT_BITS'(DEPTH);
+  assign push           = stage_valid & ~queue_full;
+  assign stage_free     = ~stage_valid | ~queue_full;
 
   always_comb begin
     consume    = 1'b0;
     stop       = 1'b0;
     abort_unit = 1'b0;
-    push       = 1'b0;
-    push_end   = 1'b0;
-    push_unit  = unit;
-    push_extra = 11'd0;
+    load       = 1'b0;
+    load_end   = 1'b0;
+    load_unit  = unit;
+    load_extra = 11'd0;
     if (reading & fill_valid) begin
       if (unit_token & unit[14]) begin
         consume = 1'b1;
       end else if (unit_token) begin
-        push    = ~queue_full;
-        consume = ~queue_full;
+        load    = stage_free;
+        consume = stage_free;
       end else if (unit_extension) begin
-        push       = pending_valid & ~queue_full;
-        consume    = ~pending_valid | ~queue_full;
-        push_unit  = pending_unit;
-        push_extra = unit[12:2];
+        load       = pending_valid & stage_free;
+        consume    = ~pending_valid | stage_free;
+        load_unit  = pending_unit;
+        load_extra = unit[12:2];
       end else if (unit_end & unit[2]) begin
         consume    = 1'b1;
         stop       = 1'b1;
         abort_unit = 1'b1;
       end else if (unit_end) begin
-        push     = ~queue_full;
-        push_end = 1'b1;
-        consume  = ~queue_full;
-        stop     = ~queue_full;
+        load     = stage_free;
+        load_end = 1'b1;
+        consume  = stage_free;
+        stop     = stage_free;
       end else begin
         consume = 1'b1;
       end
@@ -166,10 +194,12 @@ module tenc_token_fetch
       reading       <= 1'b0;
       region_high   <= 1'b0;
       pending_valid <= 1'b0;
+      stage_valid   <= 1'b0;
     end else if (drop | start) begin
       reading       <= start & ~drop;
       region_high   <= 1'b0;
       pending_valid <= 1'b0;
+      stage_valid   <= 1'b0;
     end else begin
       if (stop) begin
         reading <= 1'b0;
@@ -179,8 +209,13 @@ module tenc_token_fetch
       end
       if (consume & unit_token) begin
         pending_valid <= unit[14];
-      end else if (push & unit_extension) begin
+      end else if (load & unit_extension) begin
         pending_valid <= 1'b0;
+      end
+      if (load) begin
+        stage_valid <= 1'b1;
+      end else if (push) begin
+        stage_valid <= 1'b0;
       end
     end
   end
@@ -188,6 +223,14 @@ module tenc_token_fetch
   always_ff @(posedge clk) begin
     if (consume & unit_token) begin
       pending_unit <= unit;
+    end
+    if (load) begin
+      stage_end        <= load_end;
+      stage_two_halves <= ~load_end & has_extra(load_unit[6:3]);
+      stage_context    <= load_unit[13:7];
+      stage_token      <= load_unit[6:3];
+      stage_sign       <= load_unit[2];
+      stage_extra      <= load_extra;
     end
   end
 
@@ -200,71 +243,52 @@ module tenc_token_fetch
     if (!rst_n) begin
       write_index <= 2'd0;
       read_index  <= 2'd0;
+      read_select <= DEPTH'(1);
       queue_count <= '0;
-      fetch_index <= 2'd0;
-      fetch_count <= '0;
-      fetch_half  <= 1'b0;
     end else if (drop | start) begin
       write_index <= 2'd0;
       read_index  <= 2'd0;
+      read_select <= DEPTH'(1);
       queue_count <= '0;
-      fetch_index <= 2'd0;
-      fetch_count <= '0;
-      fetch_half  <= 1'b0;
     end else begin
       if (push) begin
         write_index <= next_index(write_index);
       end
       if (head_pop) begin
-        read_index <= next_index(read_index);
+        read_index  <= next_index(read_index);
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       queue_count <= queue_count + COUNT_BITS'(push) - COUNT_BITS'(head_pop);
-      if (push_issue & has_extra(push_unit[6:3])) begin
-        fetch_half  <= 1'b1;
-        fetch_count <= fetch_count + COUNT_BITS'(push);
-      end else if (push_issue) begin
-        fetch_index <= next_index(fetch_index);
-        fetch_count <= fetch_count + COUNT_BITS'(push) - COUNT_BITS'(1);
-      end else if (advance & ~target_end & ~fetch_half & target_two_halves) begin
-        fetch_half  <= 1'b1;
-        fetch_count <= fetch_count + COUNT_BITS'(push);
-      end else if (advance) begin
-        fetch_index <= next_index(fetch_index);
-        fetch_half  <= 1'b0;
-        fetch_count <= fetch_count + COUNT_BITS'(push) - COUNT_BITS'(1);
-      end else begin
-        fetch_count <= fetch_count + COUNT_BITS'(push);
-      end
     end
   end
 
   // QUEUE ENTRIES
   // A push and a probability write never meet on one entry, since an entry
-  // is written only after the fetch has passed it.
+  // is written only after the fetch has reached it.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (push & (write_index == 2'(e))) begin
-        entry_end[e]     <= push_end;
-        entry_token[e]   <= push_unit[6:3];
-        entry_context[e] <= push_unit[13:7];
-        entry_skip[e]    <= skips_eob(push_unit[13:12], push_unit[11:9], push_unit[8:7]);
-        entry_sign[e]    <= push_unit[2];
-        entry_extra[e]   <= push_extra;
+        entry_end[e]     <= stage_end;
+        entry_token[e]   <= stage_token;
+        entry_context[e] <= stage_context;
+        entry_skip[e]    <= skips_eob(stage_context[6:5], stage_context[4:2], stage_context[1:0]);
+        entry_sign[e]    <= stage_sign;
+        entry_extra[e]   <= stage_extra;
       end
       if (push & (write_index == 2'(e))) begin
-        entry_low[e]  <= push_end;
-        entry_high[e] <= push_end | ~has_extra(push_unit[6:3]);
-      end else if (write_enable & (write_entry == 2'(e))) begin
-        entry_low[e]  <= entry_low[e] | ~write_half;
-        entry_high[e] <= entry_high[e] | write_half;
+        entry_low[e]  <= stage_end;
+        entry_high[e] <= stage_end | ~stage_two_halves;
+      end else if (write_low[e] | write_high[e]) begin
+        entry_low[e]  <= entry_low[e] | write_low[e];
+        entry_high[e] <= entry_high[e] | write_high[e];
       end
-      if (write_enable & (write_entry == 2'(e)) & ~write_half) begin
+      if (write_low[e]) begin
         entry_probs[e][31:0] <= write_data[31:0];
         if (!has_extra(entry_token[e])) begin
           entry_probs[e][47:32] <= write_data[47:32];
         end
       end
-      if (write_enable & (write_entry == 2'(e)) & write_half) begin
+      if (write_high[e]) begin
         entry_probs[e][39:32] <= write_data[7:0];
         if (entry_token[e] <= TOKEN_CAT1 + 4'd1) begin
           entry_probs[e][47:40] <= write_data[15:8];
@@ -281,77 +305,165 @@ module tenc_token_fetch
   end
 
   // HEAD
+  // The read pointer is kept twice. The binary copy selects the few fields
+  // that decide the next bool, and the one-hot copy the wide data, so that
+  // neither drives a deep buffer tree in front of the expansion.
   assign head_valid = (queue_count != '0) & entry_low[read_index] & entry_high[read_index];
   assign head_end   = entry_end[read_index];
   assign head_token = entry_token[read_index];
   assign head_skip  = entry_skip[read_index];
-  assign head_sign  = entry_sign[read_index];
-  assign head_extra = entry_extra[read_index];
-  assign head_probs = entry_probs[read_index];
 
-  // FETCH STEP
-  // A word already requested is waited for rather than asked again, so a run
-  // of tokens in one context costs the copy one read.
-  assign fetch_pending     = fetch_count != '0;
-  assign target_end        = entry_end[fetch_index];
-  assign target_two_halves = has_extra(entry_token[fetch_index]);
-  assign target_address    = {entry_context[fetch_index], fetch_half};
-  assign target_in_flight  = (request_valid & ~request_stale & (request_address == target_address))
-                           | (flight1_valid & (flight1_address == target_address))
-                           | (flight2_valid & (flight2_address == target_address));
-  assign cache_hit         = cache_valid & (cache_address == target_address);
-
-  // Writes in the cycle of a drop are harmless, since the queue is emptied
-  // at the same edge. Only a new request must not go out.
   always_comb begin
-    issue   = 1'b0;
-    copy    = 1'b0;
-    advance = 1'b0;
-    if (fetch_pending) begin
-      if (target_end) begin
-        advance = 1'b1;
-      end else if (target_in_flight) begin
-        advance = 1'b0;
-      end else if (cache_hit) begin
-        copy    = ~arrival;
-        advance = ~arrival;
-      end else if (~request_valid | prob_grant) begin
-        issue   = ~drop;
-        advance = 1'b1;
+    head_sign  = 1'b0;
+    head_extra = 11'd0;
+    head_probs = 56'd0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_select[e]) begin
+        head_sign  = head_sign | entry_sign[e];
+        head_extra = head_extra | entry_extra[e];
+        head_probs = head_probs | entry_probs[e];
       end
     end
   end
 
-  // REQUEST IN THE PUSH CYCLE
-  // When the fetch has caught up, half 0 of the token being pushed is asked
-  // for at once, which saves a cycle of prefetch. A hit or a match in flight
-  // is left to the fetch step of the next cycle.
-  assign push_address   = {push_unit[13:7], 1'b0};
-  assign push_in_flight = (request_valid & ~request_stale & (request_address == push_address))
-                        | (flight1_valid & (flight1_address == push_address))
-                        | (flight2_valid & (flight2_address == push_address))
-                        | (cache_valid & (cache_address == push_address));
-  assign push_issue     = push & ~push_end & ~fetch_pending & ~push_in_flight & (~request_valid | prob_grant) & ~drop;
+  // FETCH TARGET
+  // Once the fetch has caught up, the token being pushed is looked at in its
+  // push cycle, which saves a cycle of prefetch.
+  assign target_valid      = fetch_valid | push;
+  assign target_index      = fetch_valid ? fetch_index : write_index;
+  assign target_half       = fetch_valid & fetch_half;
+  assign target_address    = fetch_valid ? fetch_address : {stage_context, 1'b0};
+  assign target_end        = fetch_valid ? fetch_end : stage_end;
+  assign target_two_halves = fetch_valid ? fetch_two_halves : stage_two_halves;
+
+  // FETCH STEP
+  // A word already requested is waited for rather than asked again, so a run
+  // of tokens in one context costs the copy one read.
+  assign target_in_flight = (request_valid & ~request_stale & (request_address == target_address))
+                          | (queued_valid & (queued_address == target_address))
+                          | (flight1_valid & (flight1_address == target_address))
+                          | (flight2_valid & (flight2_address == target_address));
+  assign cache_hit        = cache_valid & (cache_address == target_address);
+
+  // A new request needs only a free queued slot. This keeps the grant, which
+  // comes late from the store, off the fetch pointer.
+  always_comb begin
+    issue = 1'b0;
+    copy  = 1'b0;
+    step  = 1'b0;
+    if (target_valid) begin
+      if (target_end) begin
+        step = 1'b1;
+      end else if (target_in_flight) begin
+        step = 1'b0;
+      end else if (cache_hit) begin
+        copy = ~arrival;
+        step = ~arrival;
+      end else if (~queued_valid) begin
+        issue = ~drop;
+        step  = 1'b1;
+      end
+    end
+  end
+
+  assign step_half       = step & target_two_halves & ~target_half;
+  assign step_following  = step & ~step_half;
+  assign following_index = next_index(fetch_index);
+
+  // FETCH POINTER
+  // A pointer that stays put reloads its own target, which for a fetch that
+  // had caught up is the token being pushed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid  <= 1'b0;
+      fetch_behind <= 2'd0;
+    end else if (drop | start) begin
+      fetch_valid  <= 1'b0;
+      fetch_behind <= 2'd0;
+    end else if (!fetch_valid) begin
+      fetch_valid  <= push & ~step_following;
+      fetch_behind <= 2'd0;
+    end else if (step_following & (fetch_behind != 2'd0)) begin
+      fetch_behind <= fetch_behind - 2'd1 + 2'(push);
+    end else if (step_following) begin
+      fetch_valid  <= push;
+    end else begin
+      fetch_behind <= fetch_behind + 2'(push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_following & fetch_valid & (fetch_behind != 2'd0)) begin
+      fetch_index      <= following_index;
+      fetch_half       <= 1'b0;
+      fetch_address    <= {entry_context[following_index], 1'b0};
+      fetch_end        <= entry_end[following_index];
+      fetch_two_halves <= ~entry_end[following_index] & has_extra(entry_token[following_index]);
+    end else if (step_following) begin
+      fetch_index      <= write_index;
+      fetch_half       <= 1'b0;
+      fetch_address    <= {stage_context, 1'b0};
+      fetch_end        <= stage_end;
+      fetch_two_halves <= stage_two_halves;
+    end else begin
+      fetch_index      <= target_index;
+      fetch_half       <= target_half | step_half;
+      fetch_address    <= {target_address[7:1], target_half | step_half};
+      fetch_end        <= target_end;
+      fetch_two_halves <= target_two_halves;
+    end
+  end
 
   // PROBABILITY REQUEST
   // A request stays up until it is granted, even after a drop; its word is
-  // then thrown away.
+  // then thrown away. The queued request is dropped at once.
+  assign request_free = ~request_valid | prob_grant;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_stale <= 1'b0;
+      queued_valid  <= 1'b0;
+    end else if (drop) begin
+      queued_valid <= 1'b0;
+      if (prob_grant) begin
+        request_valid <= 1'b0;
+      end else begin
+        request_stale <= 1'b1;
+      end
+    end else if (request_free) begin
+      request_valid <= queued_valid | issue;
+      request_stale <= 1'b0;
+      queued_valid  <= 1'b0;
+    end else begin
+      queued_valid <= queued_valid | issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_free & queued_valid) begin
+      request_address <= queued_address;
+      request_entry   <= queued_entry;
+      request_half    <= queued_half;
+    end else if (request_free) begin
+      request_address <= target_address;
+      request_entry   <= target_index;
+      request_half    <= target_half;
+    end
+    if (!queued_valid) begin
+      queued_address <= target_address;
+      queued_entry   <= target_index;
+      queued_half    <= target_half;
+    end
+  end
+
+  // WORDS IN FLIGHT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       flight1_valid <= 1'b0;
       flight2_valid <= 1'b0;
       cache_valid   <= 1'b0;
     end else begin
-      if (issue | push_issue) begin
-        request_valid <= 1'b1;
-        request_stale <= 1'b0;
-      end else if (prob_grant) begin
-        request_valid <= 1'b0;
-      end else if (drop) begin
-        request_stale <= 1'b1;
-      end
       flight1_valid <= request_valid & prob_grant & ~request_stale & ~drop;
       flight2_valid <= flight1_valid & ~drop;
       if (drop | start) begin
@@ -363,15 +475,6 @@ module tenc_token_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (push_issue) begin
-      request_address <= push_address;
-      request_entry   <= write_index;
-      request_half    <= 1'b0;
-    end else if (issue) begin
-      request_address <= target_address;
-      request_entry   <= fetch_index;
-      request_half    <= fetch_half;
-    end
     flight1_address <= request_address;
     flight1_entry   <= request_entry;
     flight1_half    <= request_half;
@@ -384,14 +487,50 @@ module tenc_token_fetch
     end
   end
 
+  // The store gives each word exactly two cycles after its grant, and
+  // prob_data_valid is only checked in simulation.
+  assign arrival      = flight2_valid;
   assign prob_request = request_valid;
   assign prob_addr    = request_address;
-  assign arrival      = flight2_valid & prob_data_valid;
   assign fetch_busy   = request_valid | flight1_valid | flight2_valid;
 
-  assign write_enable = arrival | copy;
-  assign write_entry  = arrival ? flight2_entry : fetch_index;
-  assign write_half   = arrival ? flight2_half : fetch_half;
-  assign write_data   = arrival ? prob_data : cache_data;
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n & flight2_valid)
+      assert (prob_data_valid)
+        else $error("probability word not two cycles after the grant");
+  end
+`endif
+
+  // QUEUE WRITES
+  // A copy from the cache is written in the cycle after the hit. A word that
+  // arrives in that cycle waits in the cache and is written one cycle late.
+  // The enables and the data select come from registers to keep the fetch
+  // step and the arrival off the wide entry load.
+  assign cache_write_next = (copy | (arrival & cache_write)) & ~drop & ~start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cache_write <= 1'b0;
+      write_low   <= '0;
+      write_high  <= '0;
+    end else begin
+      cache_write <= cache_write_next;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (cache_write_next & arrival) begin
+          write_low[e]  <= (flight2_entry == 2'(e)) & ~flight2_half;
+          write_high[e] <= (flight2_entry == 2'(e)) & flight2_half;
+        end else if (cache_write_next) begin
+          write_low[e]  <= (target_index == 2'(e)) & ~target_half;
+          write_high[e] <= (target_index == 2'(e)) & target_half;
+        end else begin
+          write_low[e]  <= flight1_valid & ~drop & (flight1_entry == 2'(e)) & ~flight1_half;
+          write_high[e] <= flight1_valid & ~drop & (flight1_entry == 2'(e)) & flight1_half;
+        end
+      end
+    end
+  end
+
+  assign write_data = cache_write ? cache_data : prob_data;
 
 endmodule
