@@ -67,6 +67,13 @@ proc swap_ports {first second} {
     $port_b disconnect
     $port_a connect $net_b
     $port_b connect $net_a
+
+    # The netlist writer names a port's wire after its net, so nets named after ports follow them.
+    if {[$net_a getName] eq [$port_a getName] && [$net_b getName] eq [$port_b getName]} {
+      $net_a rename "${side}_swap"
+      $net_b rename [$port_a getName]
+      $net_a rename [$port_b getName]
+    }
   }
 }
 

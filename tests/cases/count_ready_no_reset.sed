@@ -1,0 +1,1 @@
+/count_ready  <= 1'b0;/d
