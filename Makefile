@@ -6,7 +6,7 @@ export BUILD_DIR RTL_FILES
 SETTINGS := flow/config.tcl flow/scripts/open.tcl constraints/tenc.sdc
 
 .PHONY: all synth floorplan scan pdn global_place place global_route report picture flow_checks \
-        check_floorplan check_floorplan_bad early bench ci clean
+        check_floorplan check_floorplan_bad early bench ci clean cts grt route finish signoff
 
 all: report picture
 
@@ -35,6 +35,21 @@ $(BUILD_DIR)/global_route.odb: flow/scripts/global_route.tcl $(SETTINGS) $(BUILD
 	$(OPENROAD) flow/scripts/global_route.tcl > $(BUILD_DIR)/global_route.log 2>&1 || (tail -20 $(BUILD_DIR)/global_route.log; exit 1)
 	grep -E "GRT-0096|overflow|Total" $(BUILD_DIR)/global_route.log | tail -8
 
+$(BUILD_DIR)/cts.odb: flow/scripts/cts.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
+	$(OPENROAD) flow/scripts/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || (tail -20 $(BUILD_DIR)/cts.log; exit 1)
+	grep -A3 "^after repair" $(BUILD_DIR)/cts.log
+
+$(BUILD_DIR)/grt.odb: flow/scripts/grt.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb
+	$(OPENROAD) flow/scripts/grt.tcl > $(BUILD_DIR)/grt.log 2>&1 || (tail -20 $(BUILD_DIR)/grt.log; exit 1)
+	grep -A4 "^after repair" $(BUILD_DIR)/grt.log
+
+$(BUILD_DIR)/routed.odb: flow/scripts/drt.tcl $(SETTINGS) $(BUILD_DIR)/grt.odb
+	$(OPENROAD) flow/scripts/drt.tcl > $(BUILD_DIR)/drt.log 2>&1 || (tail -20 $(BUILD_DIR)/drt.log; exit 1)
+	grep -E "DRT-0199|Number of violations" $(BUILD_DIR)/drt.log | tail -2
+
+$(BUILD_DIR)/final.gds: flow/scripts/finish.tcl $(SETTINGS) $(BUILD_DIR)/routed.odb
+	$(OPENROAD) flow/scripts/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; exit 1)
+
 $(BUILD_DIR)/place_report.txt: flow/scripts/report.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
 	$(OPENROAD) flow/scripts/report.tcl > $(BUILD_DIR)/report.log 2>&1 || (tail -20 $(BUILD_DIR)/report.log; exit 1)
 	head -12 $@
@@ -49,6 +64,10 @@ pdn: $(BUILD_DIR)/pdn.odb
 global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/placed.odb
 global_route: $(BUILD_DIR)/global_route.odb
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/routed.odb
+finish: $(BUILD_DIR)/final.gds
 report: $(BUILD_DIR)/place_report.txt
 picture: $(BUILD_DIR)/placed.png
 
@@ -69,10 +88,73 @@ check_floorplan_bad: $(BUILD_DIR)/placed.odb
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/tenc.toml --early $(BUILD_DIR)/placed.odb --out build/signoff/tenc.early
 
+# The configuration reads build/tenc, so this runs on the default BUILD_DIR.
+signoff: $(BUILD_DIR)/final.gds
+	signoff run signoff/tenc.toml
+
 bench:
 	signoff run signoff/tenc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/tenc.bench
 
 ci: bench report flow_checks early check_floorplan check_floorplan_bad
+
+# FOUR-STATE CHECK
+# Icarus runs the RTL as Yosys elaborates it (see tests/four_state/convert.tcl).
+OWN_CHECKS := build/own_checks
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+                 RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/, sg13g2_stdcell.v sg13g2_udp.v)
+FOUR_STATE_BENCH := tests/four_state/tenc_four_state_tb.sv
+.PHONY: four_state four_state_bad four_state_case
+
+define four_state_run
+	mkdir -p $(1)
+	RTL_FILES="$(2)" FOUR_STATE_OUT=$(1)/tenc_rtl.v yosys -q -c tests/four_state/convert.tcl > $(1)/convert.log 2>&1 || (tail -20 $(1)/convert.log; exit 1)
+	iverilog -g2012 -DFUNCTIONAL -s tenc_four_state_tb -o $(1)/tenc_four_state.vvp \
+	  $(FOUR_STATE_BENCH) $(1)/tenc_rtl.v $(SRAM_MODELS) $(CELL_MODELS) > $(1)/compile.log 2>&1 || (grep -v "sorry" $(1)/compile.log; exit 1)
+	timeout 300 vvp -n $(1)/tenc_four_state.vvp > $(1)/run.log 2>&1; status=$$?; grep -E "unknown|cycles|PASS|FAIL" $(1)/run.log; exit $$status
+endef
+
+four_state: $(RTL_FILES) $(FOUR_STATE_BENCH) tests/four_state/convert.tcl
+	$(call four_state_run,$(OWN_CHECKS)/four_state,$(RTL_FILES))
+
+# The copy without the count_ready reset must fail, so success here means the check caught it.
+four_state_bad: $(RTL_FILES) $(FOUR_STATE_BENCH) tests/four_state/convert.tcl tests/cases/count_ready_no_reset.sed
+	mkdir -p $(OWN_CHECKS)/four_state_bad
+	sed -f tests/cases/count_ready_no_reset.sed rtl/tenc_count_unit.sv > $(OWN_CHECKS)/four_state_bad/tenc_count_unit.sv
+	! $(MAKE) --no-print-directory four_state_case
+	grep -q "^FAIL" $(OWN_CHECKS)/four_state_bad/run.log
+
+four_state_case:
+	$(call four_state_run,$(OWN_CHECKS)/four_state_bad,$(subst rtl/tenc_count_unit.sv,$(OWN_CHECKS)/four_state_bad/tenc_count_unit.sv,$(RTL_FILES)))
+
+# SCAN SHIFT CHECK
+# The flops' Q gets 0.1 ns in a build copy of the kit's model, because with zero delay Icarus lets
+# a flop behind a clock gate take its neighbour's new value in the same time step.
+SCAN_SHIFT_BENCH := tests/scan_shift/tenc_scan_shift_tb.sv
+.PHONY: scan_shift scan_shift_bad scan_shift_case
+
+define scan_shift_run
+	mkdir -p $(1)
+	sed 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $(1)/sg13g2_stdcell_q_delay.v
+	iverilog -g2012 -DFUNCTIONAL -s tenc_scan_shift_tb -o $(1)/tenc_scan_shift.vvp $(SCAN_SHIFT_BENCH) $(2) $(SRAM_MODELS) \
+	  $(1)/sg13g2_stdcell_q_delay.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v > $(1)/compile.log 2>&1 || (grep -v "sorry" $(1)/compile.log; exit 1)
+	timeout 1200 vvp -n $(1)/tenc_scan_shift.vvp $$(python3 tests/scan_shift/chain_lengths.py $(BUILD_DIR)/scan_chains.txt) > $(1)/run.log 2>&1; \
+	  status=$$?; grep -E "^chain|is .* after|PASS|FAIL" $(1)/run.log | head -40; exit $$status
+endef
+
+scan_shift: $(BUILD_DIR)/placed.odb $(SCAN_SHIFT_BENCH) tests/scan_shift/chain_lengths.py
+	$(call scan_shift_run,$(OWN_CHECKS)/scan_shift,$(BUILD_DIR)/placed.v)
+
+# The copy with a link of chain 3 cut must fail on that chain, so success here means the check caught it.
+scan_shift_bad: $(BUILD_DIR)/placed.odb $(SCAN_SHIFT_BENCH) tests/scan_shift/chain_lengths.py tests/cases/scan_link_cut.py
+	mkdir -p $(OWN_CHECKS)/scan_shift_bad
+	python3 tests/cases/scan_link_cut.py $(BUILD_DIR)/placed.v $(OWN_CHECKS)/scan_shift_bad/placed_cut.v
+	! $(MAKE) --no-print-directory scan_shift_case
+	grep "^chain 3: .*FAIL" $(OWN_CHECKS)/scan_shift_bad/run.log
+
+scan_shift_case:
+	$(call scan_shift_run,$(OWN_CHECKS)/scan_shift_bad,$(OWN_CHECKS)/scan_shift_bad/placed_cut.v)
 
 clean:
 	rm -rf $(BUILD_DIR)

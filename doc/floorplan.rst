@@ -199,3 +199,95 @@ equally and chain 7 holds the fabric_clk flops. The stitcher numbers its
 chains by clock, so the flow moves the fabric_clk chain to scan_in[7] and
 scan_out[7]. A chain that would end on a synchronizer's first stage gets its
 last ordinary flop moved to the end.
+
+Clock tree
+----------
+
+Both clocks get their own tree, built after placement. IHP's Liberty limits
+every pin to a fanout of 8, clock pins included, so the leaves are clustered
+in groups of at most 8 within 60 um, and buffers are set at most 100 um apart
+from the root. The tree uses sg13g2_buf_4 and sg13g2_buf_8, with
+sg13g2_buf_16 at the root. It is built without non-default rules, because
+timing repair after the tree is known to stop with ODB-0445 when they are
+applied. Each clock gate (sg13g2_slgcp_1) heads its own subtree, and the
+tree builder adds delay buffers on the other branches to balance them.
+
+At the slow corner the SRAM inputs need about 1.05 ns of hold on DIN and BM
+and up to 0.85 ns on ADDR. We cut that by clocking every macro early, not by
+padding about 700 pins with delay cells. The flow takes the 17 macro clock
+pins off their nets before the tree is built, so that the tree builder
+doesn't balance them with the registers. Once the tree stands, each macro
+gets one sg13g2_buf_8 per clock, driven from the tree net that arrives about
+0.6 ns ahead of the mean register arrival of that clock, and the nearest such
+driver is chosen. A tree net already at the fanout limit is passed over.
+
+The early clock also helps the read paths, which bind in a 2P macro (clock to
+DOUT 7.04 ns with the derate). It costs the write paths into the macro the
+same amount, and those had several nanoseconds to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean register arrival (ns)
+     - macro clock pins (ns)
+   * - core_clk, count banks (behind the count units' gates)
+     - 2.95 to 3.07
+     - 2.59 to 2.78
+   * - core_clk, probability store and queue core sides
+     - 2.93
+     - 2.23 to 2.41
+   * - fabric_clk, queue fabric sides
+     - 1.97
+     - 1.31 to 1.39
+
+These are slow-corner arrivals on placement parasitics. The count banks end
+up only 0.3 ns early, since the count units' gate outputs are the earliest
+points of their subtrees.
+
+After the tree the SDC is read again with the tree flagged as built. The port
+delays then count from the mean register arrival of the built tree, and
+setup is repaired with 0.1 ns of margin. Hold is repaired at both corners with
+0.05 ns of margin.
+
+Setup repair can string dozens of rebuffer cells on one side load, which
+detailed placement then spreads apart and makes slower than the path it
+replaced. Chains of four or more such cells are removed and the path is sized
+again. On the current netlist one chain of 30 cells took the core_clk setup
+slack from +0.10 ns to -0.51 ns.
+
+Routing
+-------
+
+Signals and clocks route on Metal2 to TopMetal1. The tracks follow the cells'
+own pitches, 0.48 um across and 0.42 um up, on Metal1 to Metal5, because the
+platform's tracks miss the pin grid and slow the router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global route capacity reduction
+     - reason
+   * - Metal2
+     - 65%
+     - cell pins and the SRAM pin escapes
+   * - Metal3
+     - 50%
+     - the through bus and the east and west pins
+   * - Metal4 to TopMetal1
+     - 15%
+     - power straps over the SRAMs
+
+We judge the global route before detailed routing starts: it must show no
+overflow, and setup must be within 5% of the period. Repair on the
+global-route parasitics uses a slew margin of 20%, because the bit-mask pins
+of an SRAM sit at the end of a long wire, and their 0.6 ns limit is broken
+past a driver that meets it.
+
+The kit's SRAM LEF views carry their pins' gate and diffusion areas, so the
+antenna check sees the macro pins. Antenna violations are repaired after
+global routing with sg13g2_antennanp diodes or layer jumpers, 10% below the
+rule. Each later round of diodes needs another detailed route. The core is
+filled with sg13g2_fill cells only, because the decap cells break Metal1
+spacing (M1.b) beside routed wires.

@@ -1,0 +1,222 @@
+set checkpoint placed.odb
+source flow/scripts/open.tcl
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The macro clock pins are taken off their nets here and hung on the built tree later, at a point
+# that clocks each macro earlier than its registers. The tree builder would otherwise balance
+# them with the flops and leave the full SRAM input hold to delay cells.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^[AB]_CLK$} $pin]} continue
+    set net [$iterm getNet]
+    dict lappend sram_clocks [list [$inst getName] [$net getName]] $iterm
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength [concat {*}[dict values $sram_clocks]]]"
+
+# CLOCK TREE
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# TREE TIMING
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc tree_walk {net_name} {
+  set nets [list $net_name]
+  set sinks {}
+  set queue [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match sram_clock_tap* [$inst getName]]} continue
+      if {[[$inst getMaster] isSequential] || [string match *lgcp* [$master getName]]} {
+        lappend sinks $iterm
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [[$out getNet] getName]
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+proc net_driver {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc driver_arrival {net_name} {
+  set driver [net_driver $net_name]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  return [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+}
+
+proc net_loads {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+
+# SRAM TAPS
+# Each macro gets its own buffer, driven from the tree net that arrives about sram_clock_advance
+# ahead of the mean register arrival of its clock. Among those nets the driver nearest the macro
+# pin wins. A net already at the fanout limit of 8 is passed over.
+set tap_master [[ord::get_db] findMaster $sram_clock_buffer]
+set tap_index 0
+foreach key [dict keys $sram_clocks] {
+  lassign $key macro_name source_net
+  set iterms [dict get $sram_clocks $key]
+  lassign [tree_walk $source_net] tree_nets sinks
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [pin_arrival "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]}]
+  }
+  set mean [expr {$total / max(1, [llength $sinks])}]
+  set target [expr {$mean - $sram_clock_advance - $sram_clock_buffer_delay}]
+
+  lassign [[lindex $iterms 0] getAvgXY] pin_found pin_x pin_y
+  set best ""
+  set best_score 1e18
+  foreach net_name $tree_nets {
+    if {[net_loads $net_name] >= 8} continue
+    set arrival [driver_arrival $net_name]
+    if {$arrival > $target} continue
+    set driver [net_driver $net_name]
+    if {$driver eq ""} {
+      set location [[lindex [[$block findNet $net_name] getBTerms] 0] getFirstPinLocation]
+    } else {
+      set location [[$driver getInst] getLocation]
+    }
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    # Later arrivals are preferred, one tree level (about 0.2 ns) counting as 400 um.
+    set score [expr {$distance + 2000.0 * $dbu * ($target - $arrival)}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best $net_name
+      set best_location [list $x $y]
+    }
+  }
+  if {$best eq ""} {
+    set best $source_net
+    set best_location [list $pin_x $pin_y]
+  }
+
+  set name "sram_clock_tap_[incr tap_index]"
+  set buffer [odb::dbInst_create $block $tap_master $name]
+  set tap_net [odb::dbNet_create $block $name]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $best]
+  [$buffer findITerm X] connect $tap_net
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+  }
+  lassign $best_location x y
+  $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %s on %s (%.3f ns, register mean %.3f ns)" $name $macro_name $best \
+          [driver_arrival $best] $mean]
+}
+
+# Edits made through odb leave the estimated parasitics stale, and every resizer command then
+# stops with EST-0104 until they are estimated again.
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# CONSTRAINTS AFTER THE TREE
+# The SDC is read again so that the port delays refer to the mean arrival of the built tree.
+read_sdc $sdc_file
+report_clock_skew -digits 3
+foreach key [dict keys $sram_clocks] {
+  foreach iterm [dict get $sram_clocks $key] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts [format "%-60s %.3f" $pin [pin_arrival $pin]]
+  }
+}
+puts "after the tree"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+
+# REBUFFER CHAINS
+# Setup repair can string dozens of rebuffer cells on a side load, which legalization then spreads
+# apart. Chains of four or more are taken out and the paths sized again instead.
+set chained {}
+foreach cell [get_cells -quiet rebuffer*] {
+  set chain [list [get_full_name $cell]]
+  while {[llength $chain] < 100} {
+    set net [get_nets -of_objects [get_pins [lindex $chain end]/X]]
+    set loads [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==input"]]
+    if {[llength $loads] != 1 || ![string match rebuffer* [get_full_name $loads]]} break
+    lappend chain [get_full_name $loads]
+  }
+  if {[llength $chain] >= 4} {
+    lappend chained {*}$chain
+  }
+}
+set chained [lsort -unique $chained]
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $cts_setup_margin -sequence "unbuffer,sizeup,swap"
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+puts "after repair"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+foreach corner {slow fast} {
+  set worst [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0]
+  puts [format "worst hold slack %s %.3f" $corner [sta::time_sta_ui [$worst slack]]]
+}
+report_checks -path_delay max -corner slow -digits 3 > $out/cts_setup_path.txt
+
+write_db $out/cts.odb
