@@ -230,6 +230,10 @@ the ports show in functional mode, for the reasons given after the table.
    * - ``tenc_token_fetch``: ``flight1_valid`` of encoder 2 inverted in
        ``fetch_busy``
      - not visible
+   * - ``tenc_token_fetch``: the load condition of ``queued_entry`` (a later
+       draw, after the fetch was restructured)
+     - the coder unit bench, whose store stalls grants; the top-level bench's
+       grants rarely stall, so it still misses this one
 
 - ``fabric_idle_seen`` is read only together with ``core_idle``. The two
   ways in which ``core_idle`` is set, the core reset and the fabric-idle
@@ -267,5 +271,5 @@ Limits of the bench
 - The bench cannot see whether the count banks were swept, only that
   ``tok_ready`` stays low for 512 cycles and that later frames are right.
 - Token records are generated with unused extra bits and the sign of EOB
-  and ZERO at zero, because the specification does not say whether the
-  units carry them.
+  and ZERO at zero. The specification now says that the units carry them as
+  received, and the bench does not yet drive other values.
