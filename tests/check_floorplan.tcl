@@ -248,12 +248,33 @@ proc port_load {net} {
   }
   return $ports
 }
+# Repair buffers the scan enable too, so its nets are traced back through buffers to the port.
+proc from_port {net port} {
+  global port_nets
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set name [$net getName]
+  if {[dict exists $port_nets $name]} {
+    return [dict get $port_nets $name]
+  }
+  set found [expr {$port in [lmap bterm [$net getBTerms] {$bterm getName}]}]
+  foreach iterm [$net getITerms] {
+    if {$found || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set found [from_port [[$inst findITerm A] getNet] $port]
+    }
+  }
+  dict set port_nets $name $found
+  return $found
+}
+set port_nets {}
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
     incr scan_flops
-    set enable [[$inst findITerm SCE] getNet]
-    if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+    if {![from_port [[$inst findITerm SCE] getNet] scan_en]} {
       result 0 "[plain [$inst getName]] has its scan enable on scan_en"
     }
   }
