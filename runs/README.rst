@@ -78,6 +78,17 @@ No run has reached detailed routing, so there is no DRC count yet.
      - -0.248 / -0.276
      - 0 (global route)
      - not run
+   * - place-06
+     - a91520d
+     - placement, global route
+     - 48,559
+     - 954,344
+     - 52.8%
+     - 0.000 / 0
+     - +0.184 / 0
+     - -0.248 / -0.276
+     - 0 (global route)
+     - not run
 
 Records
 -------
@@ -88,3 +99,6 @@ Records
   three RTL fixes it called for.
 - ``place-05.rst``: placement after those fixes, within 5% of the period on
   both clocks, and the first global route.
+- ``place-06.rst``: placement met after the fetch rework, scan enable and
+  tie-offs repaired, the chain-swap netlist fault found by the scan shift
+  check, and the lane paths that global routing now shows.

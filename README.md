@@ -8,11 +8,12 @@ update, reports the decisions to the header writer, and codes the returned
 tokens with four boolean encoders. It is one flat block in IHP SG13G2 with ten
 SRAM macros, at 115 MHz on the core clock and 100 MHz on the fabric clock.
 
-![TENC after placement](runs/place-05/placed.png)
+![TENC after placement](runs/place-06/placed.png)
 
 The block is **not signed off**. It is placed on its designed floorplan with
-placed timing within 5% of the period on both clocks. The clock tree,
-routing, GDS and the whole sign-off run have not been done yet.
+placed setup timing met on both clocks. Clock-tree, routing and finishing
+stages exist in the flow but have not yet been run from a clean checkout,
+and the whole sign-off run has not been made.
 
 ## Targets and measured results
 
@@ -20,21 +21,22 @@ Figures name the run (records in `runs/`) and the commit that made them.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner, OCV | placed WNS -0.134 ns, TNS -0.829 ns | place-05, c684709 | open: within 5% at placement, not routed |
-| fabric clock | 100 MHz (10 ns) | placed WNS +0.556 ns | place-05, c684709 | open: not routed |
-| scan shift | 50 MHz on both clocks | constraints read and judged by `signoff --early` | CI, c684709 | open: not timed after layout |
-| hold, both corners | 50 ps uncertainty | fast corner, unrepaired: -0.248 ns core, -0.276 ns fabric | place-05, c684709 | open: repaired after the clock tree |
-| size | about 30,000 instances | 40,054 synthesized cells, 44,595 placed instances | place-05, c684709 | open: about 45% over, see runs/synth-01.rst |
-| SRAMs | ten | ten (7 two-port 512x32, 3 single-port 256x48) | place-05, c684709 | closed |
-| utilization | 51% of core less macros | 50.3% | place-05, c684709 | open: outline derived again at RTL freeze |
-| outline | about 2:1 east-west | core 2,479.68 x 1,239.84 um | place-05, c684709 | closed for now |
-| routing layers | Metal1 to TopMetal1 | global route on Metal2 to TopMetal1, no overflow | place-05, c684709 | open: not detail routed |
+| core clock | 115 MHz (8.695 ns), slow corner, OCV | placed WNS 0.000 ns, TNS 0; -1.663 ns with global-route parasitics | place-06, a91520d | open: met at placement, not routed |
+| fabric clock | 100 MHz (10 ns) | placed WNS +0.184 ns | place-06, a91520d | open: not routed |
+| scan shift | 50 MHz on both clocks | constraints judged by `signoff --early`; every chain shifts its full length in simulation | place-06, a91520d | open: not timed after layout |
+| hold, both corners | 50 ps uncertainty | fast corner, unrepaired: -0.248 ns core, -0.276 ns fabric | place-06, a91520d | open: repaired after the clock tree |
+| size | about 30,000 instances | 41,090 synthesized cells, 48,559 placed instances | place-06, a91520d | open: about 60% over, see runs/synth-01.rst |
+| SRAMs | ten | ten (7 two-port 512x32, 3 single-port 256x48) | place-06, a91520d | closed |
+| utilization | 51% of core less macros | 52.8% | place-06, a91520d | open: outline derived again at RTL freeze |
+| outline | about 2:1 east-west | core 2,479.68 x 1,239.84 um | place-06, a91520d | closed for now |
+| routing layers | Metal1 to TopMetal1 | global route on Metal2 to TopMetal1, no overflow, 29.6% used | place-06, a91520d | open: not detail routed in this run |
 | static IR drop | 3% per rail | not measured | none | open |
-| search time | at most 1,056 / lanes + 64 cycles | 1,068 cycles, one lane (fill 12) | CI bench, c684709 | closed |
-| bool rate | stated on the workload's token mix | 2.944 bools a cycle for four encoders, 1.791 for two partitions | CI bench, c684709 | measured |
-| bench | passes on RTL | 13 of 13 items | CI, c684709 | closed |
-| coverage | 90% lines and branches | passes (lines 99.5%, branches 97.2%) | CI, c684709 | closed |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI, c684709 | closed |
+| search time | at most 1,056 / lanes + 64 cycles | 1,068 cycles, one lane (fill 12) | CI bench, a91520d | closed |
+| bool rate | stated on the workload's token mix | 2.960 bools a cycle for four encoders, 1.807 for two partitions | CI bench, a91520d | measured |
+| bench | passes on RTL | 13 of 13 items | CI, a91520d | closed |
+| coverage | 90% lines and branches | lines 99.3%, branches 98.6% | CI, a91520d | closed |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 17 of 20 (85%); survivors and reasons in doc/verification.rst | CI, a91520d | closed |
+| no unknown control output after reset | four-state simulation | passes, 4,805 core cycles | place-06, a91520d | closed |
 | equivalence, crossings, DRC, LVS, power | signoff | not run | none | open |
 
 Every target not listed as closed stands in the sign-off command's pending
@@ -53,6 +55,10 @@ sign-off command), `yosys` with `read_slang`, `openroad`, `verilator`,
 | `make ci` | bench, coverage and mutants through `signoff`, the flow to placement with its stop-on-fault checks, `signoff run --early` on the placed database, and the floorplan check and its damaged case |
 | `make report picture` | the flow to placement, with timing reports and the layout picture in `build/tenc/` |
 | `make global_route` | global route of the placed database, congestion and timing |
+| `make four_state` | Icarus four-state run of the RTL: no unknown control output after reset (`four_state_bad` shows it failing on a copy without a reset) |
+| `make scan_shift` | shifts a pattern through every scan chain of the placed netlist (`scan_shift_bad` shows it failing on a cut chain) |
+| `make cts grt route finish` | clock trees, global and detailed routing, fillers and GDS (first versions) |
+| `make signoff` | the whole `signoff run` on the finished database |
 
 `build/` is a link to a folder outside the checkout, made by hand; a fresh
 clone builds into a plain `build/` folder.
