@@ -230,6 +230,10 @@ the ports show in functional mode, for the reasons given after the table.
    * - ``tenc_token_fetch``: ``flight1_valid`` of encoder 2 inverted in
        ``fetch_busy``
      - not visible
+   * - ``tenc_pkg``: bit 0 of the token stuck at 0 in ``has_extra``
+       (``token >= TOKEN_CAT1``), in encoder 3's fetch
+     - not visible: clearing bit 0 maps 6 and 7 to 6 and every token below 6
+       to a token below 6, so the comparison never changes
    * - ``tenc_token_fetch``: the load condition of ``queued_entry`` (a later
        draw, after the fetch was restructured)
      - the coder unit bench, whose store stalls grants; the top-level bench's
