@@ -86,8 +86,9 @@ verification notes) and of the flow.
    * - R10
      - Three lanes cannot reach 1,056 / 3 cycles.
      - minor
-     - 363 cycles plus fill with three lanes; two lanes are built.
-     - the search goal of the limits
+     - Three lanes are not supported. One lane is built, because two lanes
+       came to about 49,000 cells against the planned 30,000.
+     - the search goal of the limits: 1,068 cycles with one lane (fill 12)
    * - R11
      - A node with no branch counts had an undefined new probability.
      - minor
@@ -109,7 +110,7 @@ verification notes) and of the flow.
      - minor
      - About 1,000 delay cells in the area estimate; early macro clocks first.
      - hold slack at both corners and the hold-cell count after the clock
-       tree (not yet run)
+       tree (not yet run from a clean checkout)
    * - S1
      - After a core reset alone, the controller goes on refilling the stored
        partitions of the old frame, which are then coded as the next frame.
