@@ -95,7 +95,7 @@ signoff: $(BUILD_DIR)/final.gds
 bench:
 	signoff run signoff/tenc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/tenc.bench
 
-ci: bench report flow_checks early check_floorplan check_floorplan_bad
+ci: bench report flow_checks early check_floorplan check_floorplan_bad four_state four_state_bad scan_shift scan_shift_bad
 
 # FOUR-STATE CHECK
 # Icarus runs the RTL as Yosys elaborates it (see tests/four_state/convert.tcl).

@@ -52,7 +52,7 @@ sign-off command), `yosys` with `read_slang`, `openroad`, `verilator`,
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | bench, coverage and mutants through `signoff`, the flow to placement with its stop-on-fault checks, `signoff run --early` on the placed database, and the floorplan check and its damaged case |
+| `make ci` | bench, coverage and mutants through `signoff`, the flow to placement with its stop-on-fault checks, `signoff run --early` on the placed database, the floorplan check, the four-state and scan shift checks, and the damaged case of each own check |
 | `make report picture` | the flow to placement, with timing reports and the layout picture in `build/tenc/` |
 | `make global_route` | global route of the placed database, congestion and timing |
 | `make four_state` | Icarus four-state run of the RTL: no unknown control output after reset (`four_state_bad` shows it failing on a copy without a reset) |
