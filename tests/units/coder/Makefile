@@ -11,7 +11,7 @@ SOURCES := $(ROOT)/rtl/tenc_pkg.sv \
            $(ROOT)/rtl/tenc_byte_packer.sv \
            $(ROOT)/rtl/tenc_bool_encoder.sv \
            $(ROOT)/rtl/tenc_output_arbiter.sv \
-           sg13g2_slgcp_1.sv \
+           ../models/sg13g2_slgcp_1.sv \
            tenc_coder_tb.sv
 
 .PHONY: all build clean

@@ -7,7 +7,7 @@ mkdir -p $out
 sources="$root/rtl/tenc_pkg.sv $root/rtl/tenc_cost_pkg.sv $root/rtl/tenc_search.sv $root/rtl/tenc_search_lane.sv \
   $root/rtl/tenc_search_slot_counter.sv $root/rtl/tenc_search_divide_stage.sv $root/rtl/tenc_search_report.sv \
   $root/rtl/tenc_header_port.sv $root/rtl/tenc_prob_store.sv $root/rtl/tenc_clock_gate.sv $root/rtl/tenc_sram_1p_256x48.sv \
-  cell_models.sv"
+  ../models/sg13g2_slgcp_1.sv ../models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"
 
 for lanes in 2 1; do
   verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTH -Wno-UNUSED -GLANES=$lanes --top-module tb_search \

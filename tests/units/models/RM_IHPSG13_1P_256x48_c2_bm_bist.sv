@@ -1,22 +1,4 @@
-// Behavioural models of the clock-gate cell and the single-port macro for unit simulation.
-module sg13g2_slgcp_1 (
-  output logic GCLK,
-  input  logic GATE,
-  input  logic CLK,
-  input  logic SCE
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK)
-      enable = GATE || SCE;
-  end
-
-  assign GCLK = CLK && enable;
-
-endmodule
-
+// Behavioural model of the single-port 256x48 macro for unit simulation.
 module RM_IHPSG13_1P_256x48_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
