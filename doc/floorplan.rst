@@ -222,8 +222,8 @@ gets one sg13g2_buf_8 per clock, driven from the tree net that arrives about
 driver is chosen. A tree net already at the fanout limit is passed over.
 
 The early clock also helps the read paths, which bind in a 2P macro (clock to
-DOUT 7.04 ns with the derate). It costs the write paths into the macro the
-same amount, and those had several nanoseconds to spare.
+DOUT 7.04 ns with the derate). It takes the same amount from the paths into
+the macro (address, data and masks).
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +281,11 @@ platform's tracks miss the pin grid and slow the router.
 
 We judge the global route before detailed routing starts: it must show no
 overflow, and setup must be within 5% of the period. Repair on the
-global-route parasitics uses a slew margin of 20%, because the bit-mask pins
-of an SRAM sit at the end of a long wire, and their 0.6 ns limit is broken
-past a driver that meets it.
+global-route parasitics keeps 30% of margin on slew and capacitance. The
+extracted wires carry more capacitance than the estimate (12% more again at
+the slow corner), and antenna diodes are added after the repair. The SRAM
+bit-mask pins need the slew margin in any case, because their 0.6 ns limit is
+broken along the wire past a driver that meets it.
 
 The kit's SRAM LEF views carry their pins' gate and diffusion areas, so the
 antenna check sees the macro pins. Antenna violations are repaired after

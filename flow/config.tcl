@@ -88,7 +88,8 @@ set route_adjust_metal2 0.65
 set route_adjust_metal3 0.5
 set route_adjust_upper  0.15           ;# Metal4 to TopMetal1
 set route_setup_margin  0.05
-set route_slew_margin   20             ;# percent
+set route_slew_margin   30             ;# percent
+set route_cap_margin    30             ;# percent
 set antenna_diode       sg13g2_antennanp
 set antenna_ratio_margin 10            ;# percent below the rule
 set antenna_rounds      3

@@ -139,7 +139,8 @@ foreach key [dict keys $sram_clocks] {
 
   set name "sram_clock_tap_[incr tap_index]"
   set buffer [odb::dbInst_create $block $tap_master $name]
-  set tap_net [odb::dbNet_create $block $name]
+  # The net must not share the buffer's name, or the extracted parasitics miss it.
+  set tap_net [odb::dbNet_create $block ${name}_clock]
   $tap_net setSigType CLOCK
   [$buffer findITerm A] connect [$block findNet $best]
   [$buffer findITerm X] connect $tap_net

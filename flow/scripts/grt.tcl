@@ -22,9 +22,10 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 # REPAIR ON ROUTED ESTIMATES
-# The slew margin makes repair buffer the drivers of the SRAM bit-mask pins, whose limit of
-# 0.6 ns is otherwise broken along the wire past the driver, where repair_design does not look.
-repair_design -slew_margin $route_slew_margin
+# The margins cover the extracted wires, which carry more capacitance than the global-route
+# estimate, and the diodes that antenna repair adds later. The SRAM bit-mask pins also need the
+# slew margin, because their 0.6 ns limit is broken along the wire past a driver that meets it.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
