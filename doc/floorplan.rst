@@ -241,7 +241,8 @@ the macro (address, data and masks).
      - 1.97
      - 1.31 to 1.39
 
-These are slow-corner arrivals on placement parasitics. The count banks end
+These are slow-corner arrivals on placement parasitics in the routed trial
+route-01. The count banks end
 up only 0.3 ns early, since the count units' gate outputs are the earliest
 points of their subtrees.
 
@@ -253,8 +254,8 @@ setup is repaired with 0.1 ns of margin. Hold is repaired at both corners with
 Setup repair can string dozens of rebuffer cells on one side load, which
 detailed placement then spreads apart and makes slower than the path it
 replaced. Chains of four or more such cells are removed and the path is sized
-again. On the current netlist one chain of 30 cells took the core_clk setup
-slack from +0.10 ns to -0.51 ns.
+again. In the first attempt of route-01 one chain of 30 cells took the
+core_clk setup slack from +0.10 ns to -0.51 ns.
 
 Routing
 -------

@@ -7,7 +7,8 @@ with placement parasitics, ideal clocks, 5% derates and the specification's
 uncertainty. Hold has not been repaired in any run yet, because hold repair
 belongs after the clock tree. Overflow is that of global routing where it was
 run, otherwise the final density overflow of global placement (marked gpl).
-No run has reached detailed routing, so there is no DRC count yet.
+Only the trial route-01 has reached detailed routing; it was not made from a
+commit, and the kit's DRC deck has not been run on it.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +90,17 @@ No run has reached detailed routing, so there is no DRC count yet.
      - -0.248 / -0.276
      - 0 (global route)
      - not run
+   * - route-01
+     - none (working tree, see record)
+     - detailed route, GDS, partial sign-off
+     - 58,230
+     - 1,047,600
+     - not kept
+     - -1.422 / -21.06 (extracted)
+     - positive (extracted)
+     - +0.015 (extracted, repaired)
+     - 0 (global route)
+     - 0 (router); DRC deck not run
 
 Records
 -------
@@ -102,3 +114,5 @@ Records
 - ``place-06.rst``: placement met after the fetch rework, scan enable and
   tie-offs repaired, the chain-swap netlist fault found by the scan shift
   check, and the lane paths that global routing now shows.
+- ``route-01.rst``: the first trial of the clock tree, routing and GDS, not
+  from a commit, with a partial sign-off and its three failing checks.
