@@ -96,8 +96,8 @@ commit, and the kit's DRC deck has not been run on it.
      - 58,230
      - 1,047,600
      - not kept
-     - -1.422 / -21.06 (extracted)
-     - positive (extracted)
+     - -1.422 / -21.06 (extracted, worst of both clocks)
+     - not kept
      - +0.015 (extracted, repaired)
      - 0 (global route)
      - 0 (router); DRC deck not run
