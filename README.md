@@ -39,9 +39,13 @@ Figures name the run (records in `runs/`) and the commit that made them.
 | no unknown control output after reset | four-state simulation | passes, 4,805 core cycles | place-06, a91520d | closed |
 | equivalence, crossings, DRC, LVS, power | signoff | not run | none | open |
 
-Every target not listed as closed stands in the sign-off command's pending
-list once the whole run is made. What is open is the work of the next pass:
-clock trees, hold repair, routing, GDS, the whole sign-off run and RTL freeze.
+What is open is the work of the next pass: the clock trees, hold repair,
+routing, GDS and the whole sign-off run from a clean checkout, then RTL
+freeze. A first routed trial (runs/route-01.rst, not made from a commit)
+routed with no router violations and no antenna faults, closed hold, and
+missed setup by 1.42 ns with slew and capacitance misses on long nets driven
+by small cells. No sign-off pending list exists yet, because no whole run has
+been made; every target not marked closed above is open.
 
 ## Building
 
