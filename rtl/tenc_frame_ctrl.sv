@@ -49,7 +49,6 @@ module tenc_frame_ctrl (
   logic       start_search;
   logic       start_coding;
   logic       retire;
-  logic       fabric_down_seen;
 
   assign pipes_empty  = ~ingest_busy & ~(|count_busy);
   assign start_search = entry_valid[0] & (head_phase == PHASE_WAIT) & pipes_empty;
@@ -166,13 +165,11 @@ module tenc_frame_ctrl (
   // FABRIC RESET
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fabric_down_seen <= 1'b0;
-      pack_drop        <= 1'b0;
-      fabric_abort     <= 1'b0;
+      pack_drop    <= 1'b0;
+      fabric_abort <= 1'b0;
     end else begin
-      fabric_down_seen <= fabric_down;
-      pack_drop        <= fabric_down;
-      fabric_abort     <= fabric_down & ~fabric_down_seen;
+      pack_drop    <= fabric_down;
+      fabric_abort <= fabric_down & ~pack_drop;
     end
   end
 
