@@ -3,10 +3,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 OPENROAD  := openroad -exit -no_init
 export BUILD_DIR RTL_FILES
 
-SETTINGS := flow/config.tcl flow/scripts/open.tcl constraints/tenc.sdc
+SETTINGS := flow/config.tcl flow/scripts/open.tcl flow/rc/rc.tcl constraints/tenc.sdc
 
 .PHONY: all synth floorplan scan pdn global_place place global_route report picture flow_checks \
-        check_floorplan check_floorplan_bad early bench ci clean cts grt route finish signoff
+        check_floorplan check_floorplan_bad check_final check_final_bad early bench ci clean cts grt route eco finish signoff
 
 all: report picture
 
@@ -47,7 +47,11 @@ $(BUILD_DIR)/routed.odb: flow/scripts/drt.tcl $(SETTINGS) $(BUILD_DIR)/grt.odb
 	$(OPENROAD) flow/scripts/drt.tcl > $(BUILD_DIR)/drt.log 2>&1 || (tail -20 $(BUILD_DIR)/drt.log; exit 1)
 	grep -E "DRT-0199|Number of violations" $(BUILD_DIR)/drt.log | tail -2
 
-$(BUILD_DIR)/final.gds: flow/scripts/finish.tcl $(SETTINGS) $(BUILD_DIR)/routed.odb
+$(BUILD_DIR)/eco.odb: flow/scripts/eco.tcl $(SETTINGS) $(BUILD_DIR)/routed.odb
+	$(OPENROAD) flow/scripts/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; exit 1)
+	grep -A6 "^after the ECO" $(BUILD_DIR)/eco.log
+
+$(BUILD_DIR)/final.gds: flow/scripts/finish.tcl $(SETTINGS) $(BUILD_DIR)/eco.odb
 	$(OPENROAD) flow/scripts/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; exit 1)
 
 $(BUILD_DIR)/place_report.txt: flow/scripts/report.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
@@ -67,6 +71,7 @@ global_route: $(BUILD_DIR)/global_route.odb
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/routed.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds
 report: $(BUILD_DIR)/place_report.txt
 picture: $(BUILD_DIR)/placed.png
@@ -84,6 +89,16 @@ check_floorplan: $(BUILD_DIR)/placed.odb
 check_floorplan_bad: $(BUILD_DIR)/placed.odb
 	! FLOORPLAN_CASE=tests/cases/floorplan_damaged.tcl $(OPENROAD) tests/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_bad.log 2>&1
 	grep -E "^FAIL" $(BUILD_DIR)/check_floorplan_bad.log
+
+check_final: $(BUILD_DIR)/final.gds
+	$(OPENROAD) tests/check_final.tcl > $(BUILD_DIR)/check_final.log 2>&1 || (grep -E "^FAIL|Error" $(BUILD_DIR)/check_final.log; exit 1)
+	grep -E "utilization|arrival min|skew|insertion|checks," $(BUILD_DIR)/check_final.log
+
+# The damaged copy must fail on utilization and on the core_clk tree, so success here means the check caught both.
+check_final_bad: $(BUILD_DIR)/final.gds
+	! FINAL_CASE=tests/cases/final_damaged.tcl $(OPENROAD) tests/check_final.tcl > $(BUILD_DIR)/check_final_bad.log 2>&1
+	grep "^FAIL final utilization" $(BUILD_DIR)/check_final_bad.log
+	grep -E "^FAIL core_clk (skew|insertion)" $(BUILD_DIR)/check_final_bad.log
 
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/tenc.toml --early $(BUILD_DIR)/placed.odb --out build/signoff/tenc.early

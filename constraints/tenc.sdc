@@ -42,6 +42,15 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
+# DESIGN RULES OF THE FLOW
+# The flow's own mode asks for slews well inside the Liberty limits, so that repair before
+# routing leaves no small cell on a long wire, whose routed slew would break the limit and cost
+# setup. Clock pins get the typical-corner clock slew limit scaled to the slow corner.
+if {$mode eq "flow"} {
+  set_max_transition 1.0 [current_design]
+  set_max_transition 0.2 -clock_path [all_clocks]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -67,6 +67,7 @@ set place_density   0.60
 set timing_driven   0                  ;# not yet tried with the scan flops on this kit
 set setup_margin    0.0
 set tie_fanout      8                  ;# the kit's fanout limit
+set tie_macro_fanout 2                 ;# SRAM pins, 0.6 ns slew limit
 set tie_band_um     30.0               ;# height of the bands in which tied loads are grouped
 
 # CLOCK TREE
@@ -81,6 +82,8 @@ set sram_clock_advance      0.6        ;# ns ahead of the register mean, slow co
 set sram_clock_buffer_delay 0.15       ;# ns, the tap buffer and its wire
 set cts_setup_margin 0.1
 set hold_margin      0.05
+set clock_skew_max      0.40           ;# ns, register clock pins at the slow corner
+set clock_insertion_max 4.0            ;# ns
 
 # ROUTING
 # Metal2 carries the cell pins and the SRAM pin escapes, so it keeps the most reserve.
@@ -94,7 +97,11 @@ set antenna_diode       sg13g2_antennanp
 set antenna_ratio_margin 10            ;# percent below the rule
 set antenna_rounds      3
 
+# ECO
+set eco_setup_margin 0.05
+
 # FINISH
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set final_utilization_max 60           ;# percent, the 51% outline plus the tree, hold cells and repair
 # Empty placeholder cells of the SRAM views
 set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

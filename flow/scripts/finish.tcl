@@ -1,4 +1,4 @@
-set checkpoint routed.odb
+set checkpoint eco.odb
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 

@@ -51,6 +51,7 @@ foreach corner {slow fast} {
   puts [format "worst hold slack %s %.3f" $corner [sta::time_sta_ui [$worst slack]]]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -digits 3 -group_path_count 5 > $out/grt_setup_paths.txt
 
 set overflow 0
 foreach report [glob -nocomplain $out/grt_congestion*.rpt] {

@@ -43,4 +43,7 @@ if {$sdc_status} {
 if {[regexp -line {^.*(not found|no valid objects).*$} $sdc_messages unmatched]} {
   error "$sdc_file: $unmatched"
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# Wire resistance and capacitance fitted to the sign-off extraction (flow/rc/fit_rc.py). The
+# platform's table gives Metal5 half its extracted capacitance and TopMetal1 none, which hid the
+# long wires' load from every repair before routing.
+source flow/rc/rc.tcl

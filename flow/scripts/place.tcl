@@ -6,7 +6,8 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 # Synthesis leaves one tie cell for each constant, which drives every tied pin of the block (flop
 # resets, SRAM masks and test pins). Repair skips a constant net, so each net is split here into
 # groups of at most tie_fanout loads, taken in location order, each with its own tie cell at the
-# group's centre. One tie cell a load would add about 9,000 instances.
+# group's centre. One tie cell a load would add about 9,000 instances. The SRAM pins get smaller
+# groups, because their 0.6 ns slew limit is broken by a tie cell driving eight of them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tie_count 0
@@ -21,27 +22,36 @@ foreach {tie_master tie_port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] eq $inst} continue
       lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list [expr {$y / $tie_band}] $x $y $iterm]
-    }
-    set loads [lsort -integer -index 1 $loads]
-    set loads [lsort -integer -index 0 $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
-      set group [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
-      set tie [odb::dbInst_create $block $master tie_$tie_count]
-      set tie_net [odb::dbNet_create $block tie_net_$tie_count]
-      [$tie findITerm $tie_port] connect $tie_net
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        set iterm [lindex $load 3]
-        $iterm disconnect
-        $iterm connect $tie_net
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
+      set macro [[[$iterm getInst] getMaster] isBlock]
+      if {$macro} {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {round($pin_x)}]
+        set y [expr {round($pin_y)}]
       }
-      $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $tie setPlacementStatus PLACED
-      incr tie_count
+      lappend loads [list $macro [expr {$y / $tie_band}] $x $y $iterm]
+    }
+    set loads [lsort -integer -index 2 $loads]
+    set loads [lsort -integer -index 1 $loads]
+    foreach macro {0 1} fanout [list $tie_fanout $tie_macro_fanout] {
+      set group_loads [lsearch -all -inline -index 0 -integer $loads $macro]
+      for {set first 0} {$first < [llength $group_loads]} {incr first $fanout} {
+        set group [lrange $group_loads $first [expr {$first + $fanout - 1}]]
+        set tie [odb::dbInst_create $block $master tie_$tie_count]
+        set tie_net [odb::dbNet_create $block tie_net_$tie_count]
+        [$tie findITerm $tie_port] connect $tie_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          set iterm [lindex $load 4]
+          $iterm disconnect
+          $iterm connect $tie_net
+          incr sum_x [lindex $load 2]
+          incr sum_y [lindex $load 3]
+        }
+        $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $tie setPlacementStatus PLACED
+        incr tie_count
+      }
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
