@@ -103,9 +103,14 @@ check_final_bad: $(BUILD_DIR)/final.gds
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/tenc.toml --early $(BUILD_DIR)/placed.odb --out build/signoff/tenc.early
 
-# The configuration reads build/tenc, so this runs on the default BUILD_DIR.
+# The configuration reads build/tenc, so this runs on the default BUILD_DIR. The project's own
+# checks run after the command even when it fails, and the target fails if any of them did.
+OWN_FINAL_CHECKS := check_final check_final_bad scan_shift_final four_state four_state_bad
 signoff: $(BUILD_DIR)/final.gds
-	signoff run signoff/tenc.toml
+	status=0; \
+	signoff run signoff/tenc.toml -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_FINAL_CHECKS) || status=1; \
+	exit $$status
 
 bench:
 	signoff run signoff/tenc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/tenc.bench
@@ -147,7 +152,7 @@ four_state_case:
 # The flops' Q gets 0.1 ns in a build copy of the kit's model, because with zero delay Icarus lets
 # a flop behind a clock gate take its neighbour's new value in the same time step.
 SCAN_SHIFT_BENCH := tests/scan_shift/tenc_scan_shift_tb.sv
-.PHONY: scan_shift scan_shift_bad scan_shift_case
+.PHONY: scan_shift scan_shift_final scan_shift_bad scan_shift_case
 
 define scan_shift_run
 	mkdir -p $(1)
@@ -160,6 +165,9 @@ endef
 
 scan_shift: $(BUILD_DIR)/placed.odb $(SCAN_SHIFT_BENCH) tests/scan_shift/chain_lengths.py
 	$(call scan_shift_run,$(OWN_CHECKS)/scan_shift,$(BUILD_DIR)/placed.v)
+
+scan_shift_final: $(BUILD_DIR)/final.gds $(SCAN_SHIFT_BENCH) tests/scan_shift/chain_lengths.py
+	$(call scan_shift_run,$(OWN_CHECKS)/scan_shift_final,$(BUILD_DIR)/final.v)
 
 # The copy with a link of chain 3 cut must fail on that chain, so success here means the check caught it.
 scan_shift_bad: $(BUILD_DIR)/placed.odb $(SCAN_SHIFT_BENCH) tests/scan_shift/chain_lengths.py tests/cases/scan_link_cut.py

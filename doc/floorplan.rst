@@ -118,25 +118,13 @@ of the core width and join the two bands.
 Outline
 -------
 
-Utilization is the standard-cell area over the core area less the macro area.
-The outline is set at RTL freeze for 51% on the base netlist, so that the
-final drop (about 8% more logic) lands near 55%. We size the core
-from the placed cell area L of the base netlist, with scan, repair buffers and
-an allowance for the clock tree and about 1,000 hold cells:
+The specification (Outline) derives the core from the base netlist at RTL
+freeze: 2,562.72 x 1,281.42 um, or 339 rows of 5,339 sites, for 51%
+utilization with the allowance for the tree. The die adds 10.08 um on the
+east and west and 11.34 um on the north and south for the pins and their
+buffers.
 
-- core area A = L / 0.51 + 1,267,101 um2
-- height H = sqrt(A / 2), rounded to whole rows of 3.78 um
-- width W = 2 H, rounded to whole sites of 0.48 um
-
-We measure L on the placed database before the clock tree. The current RTL,
-with one search lane, synthesizes to 726,928 um2 of cells and places to
-887,343 um2, so scan and repair add about 22%. With 35,000 um2 more for the
-tree and the hold cells, L = 922,000 um2. That gives A = 3,075,000 um2,
-H = 1,239.84 um (328 rows) and W = 2,479.68 um (5,166 sites). The die adds
-10.08 um on the east and west and 11.34 um on the north and south for the pins
-and their buffers.
-
-With H fixed, each band is (H - 2 x 219.77 - 240.06) / 2, about 280 um. The
+With H fixed, each band is (H - 2 x 219.77 - 240.06) / 2, about 301 um. The
 middle row is 2 x 118.78 + 2.5 = 240.06 um high. Bands of about 190 um
 would suit a 1,100 um core with 0.6 mm2 of logic, and they grow with the
 logic.
@@ -147,6 +135,8 @@ The outline has a floor. A 2:1 core cannot get narrower than the south row,
 the aspect ratio widens rather than a row being broken up. The check holds
 the placed utilization within 3 points of 51% and the logic above the floor,
 so a netlist that moves by more than that makes us derive the outline again.
+The check adds the tree allowance of 60,000 um2 to the placed cells, because
+the tree is built after it runs.
 
 Power grid
 ----------

@@ -459,3 +459,51 @@ enable and bypasses the reset synchronizers. Mode ``func`` holds
 ``test_mode`` and ``scan_en`` at 0, mode ``shift`` holds both at 1 and runs
 both clocks at 50 MHz. Clock gates sit on the count units, the search lanes
 and the encoders.
+
+Outline
+-------
+
+The outline was set at RTL freeze, on the RTL of commit ff20190. Utilization
+is the standard-cell area over the core area less the macro area, and the
+outline is sized for 51% on the base netlist, so that the final drop (about
+8% more logic) lands near 55%. We count the placed cells before the clock
+tree, with scan, tie cells and repair buffers, and add an allowance for the
+tree, the hold cells and the repair after the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - synthesized cell area
+     - 765,432 um2
+     - base netlist, ff20190
+   * - placed cell area L
+     - 968,403 um2 (49,609 cells)
+     - placement with the flow of 1ed40a5
+   * - tree, hold and repair allowance T
+     - 60,000 um2
+     - 58,752 um2 measured after the tree in the same run
+   * - macro area M
+     - 1,267,101 um2
+     - 7 x 685.49 x 219.77 um and 3 x 596.48 x 118.78 um
+   * - core area A = (L + T) / 0.51 + M
+     - 3,283,577 um2
+     -
+   * - height H = sqrt(A / 2), in rows of 3.78 um
+     - 1,281.42 um (339 rows)
+     -
+   * - width W = 2 H, in sites of 0.48 um
+     - 2,562.72 um (5,339 sites)
+     -
+
+The core of 2,562.72 x 1,281.42 um holds L + T at 51.0%. Below about
+0.54 mm2 of placed logic a 2:1 core would be narrower than a row of three
+macros (the floorplan notes, Outline, give the floor). The base netlist
+places 1.03 mm2 with its allowance, well above that floor, so the rows keep
+three macros each.
+
+From RTL freeze on, every change to ``rtl/`` names its reason in the commit
+message: a report, a review finding or a failing test.
+

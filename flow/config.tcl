@@ -24,9 +24,10 @@ set synth_dont_use {sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrb
 set abc_delay_ps 7000                  ;# below the 8.695 ns period to leave room for scan and wires
 
 # FLOORPLAN
-set target_utilization 51              ;# cell area over core area less macro area, at placement
-set core_width   2479.68               ;# 5166 sites
-set core_height  1239.84               ;# 328 rows
+set target_utilization 51              ;# cell area over core area less macro area, with the tree
+set tree_allowance 60000               ;# um2, clock tree, hold cells and repair after placement
+set core_width   2562.72               ;# 5339 sites
+set core_height  1281.42               ;# 339 rows
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel_north 20.0                 ;# 22 clock, reset and scan pins

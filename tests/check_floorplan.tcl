@@ -51,9 +51,10 @@ foreach inst [$block getInsts] {
   }
 }
 set free_area [expr {$core_area - $macro_area}]
-set utilization [expr {100.0 * $cell_area / $free_area}]
+set utilization [expr {100.0 * ($cell_area + $tree_allowance) / $free_area}]
+puts [format "placed utilization %.1f%% before the clock tree" [expr {100.0 * $cell_area / $free_area}]]
 result [expr {abs($utilization - $target_utilization) <= 3.0}] \
-  [format "placed utilization %.1f%% within 3 points of %.0f%%" $utilization $target_utilization]
+  [format "utilization with the tree allowance %.1f%% within 3 points of %.0f%%" $utilization $target_utilization]
 
 # The outline floor is the logic below which a 2:1 core gets narrower than the south row.
 set row_width [expr {3 * [um [[[ord::get_db] findMaster $sram_2p] getWidth]] + 2 * $channel_south}]
