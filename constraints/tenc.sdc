@@ -130,11 +130,23 @@ if {$mode ne "shift"} {
 # The raw resets are asynchronous and reach only their reset synchronizers and, in test mode, the
 # bypass. The zero input delay only makes each a startpoint of its own domain. The bound keeps the
 # release within one period, and hold is dropped because the synchronizer absorbs the release edge.
-set_input_delay 0.0 {*}$core_edge [get_ports core_rst_n]
-set_input_delay 0.0 {*}$fabric_edge [get_ports fabric_rst_n]
+# In shift mode the bypass takes each reset to every flop of its domain, and the tester drives it
+# with the shift clock, so there it gets the tester's 8 ns like the other ports.
 set reset_ports [get_ports {core_rst_n fabric_rst_n}]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_edge -max 8.0 [get_ports core_rst_n]
+  set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
+  set_input_delay {*}$fabric_edge -max 8.0 [get_ports fabric_rst_n]
+  set_input_delay {*}$fabric_edge -min 0.0 [get_ports fabric_rst_n]
+} else {
+  set_input_delay 0.0 {*}$core_edge [get_ports core_rst_n]
+  set_input_delay 0.0 {*}$fabric_edge [get_ports fabric_rst_n]
+  set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
+}
+# The flow's own mode keeps the hold check, so that the bypass paths of shift mode get repaired.
+if {$mode eq "func"} {
+  set_false_path -hold -from $reset_ports
+}
 
 # CLOCK DOMAIN CROSSINGS
 # Gray pointers and handshake flags enter the other domain only at the first stage of a tenc_sync,

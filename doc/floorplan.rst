@@ -272,11 +272,16 @@ platform's tracks miss the pin grid and slow the router.
 
 We judge the global route before detailed routing starts: it must show no
 overflow, and setup must be within 5% of the period. Repair on the
-global-route parasitics keeps 30% of margin on slew and capacitance. The
-extracted wires carry more capacitance than the estimate (12% more again at
-the slow corner), and antenna diodes are added after the repair. The SRAM
-bit-mask pins need the slew margin in any case, because their 0.6 ns limit is
-broken along the wire past a driver that meets it.
+global-route parasitics keeps 30% of margin on slew and capacitance, because
+antenna diodes are added after it. The SRAM bit-mask pins need the slew
+margin in any case, because their 0.6 ns limit is broken along the wire past
+a driver that meets it. For the same limit a tie cell drives at most two SRAM
+pins, against eight cell pins.
+
+The flow's own mode of the SDC limits data slews to 1.0 ns and clock slews
+to 0.2 ns at the slow corner, well inside the Liberty limits (2.5 ns). A
+small cell on a long wire then gets buffered before routing, where a late
+slew miss would also cost setup.
 
 The kit's SRAM LEF views carry their pins' gate and diffusion areas, so the
 antenna check sees the macro pins. Antenna violations are repaired after
@@ -284,3 +289,43 @@ global routing with sg13g2_antennanp diodes or layer jumpers, 10% below the
 rule. Each later round of diodes needs another detailed route. The core is
 filled with sg13g2_fill cells only, because the decap cells break Metal1
 spacing (M1.b) beside routed wires.
+
+Wire parasitics
+---------------
+
+Every estimate before extraction uses our own wire resistance and
+capacitance for each layer (``flow/rc/rc.tcl``), fitted by
+``flow/rc/fit_rc.py`` to the routed database and sign-off extraction of
+route-01. The platform's table gave Metal5 0.086 fF/um against 0.187 fF/um
+extracted, and TopMetal1 nothing, so long nets read light before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted over estimated capacitance, median (route-01)
+     - 20 to 50 fF
+     - 50 to 100 fF
+     - 100 to 200 fF
+     - over 200 fF
+   * - global route, platform table
+     - 0.92
+     - 1.16
+     - 1.64
+     - 2.15
+   * - global route, fitted table
+     - 0.92
+     - 0.99
+     - 1.07
+     - 1.13
+
+Post-route ECO
+--------------
+
+The routed database is extracted with the kit's OpenRCX rules, as sign-off
+does, and written at the slow and fast corners by the sign-off capacitance
+factors (1.12 and 0.88). Slew, capacitance and fanout are repaired first,
+then setup with 0.05 ns of margin and hold with 0.05 ns, with no buffer
+removed. Cells that the repair left alone are locked during legalization.
+Every net whose pins changed or moved loses its wires, and only those are
+routed again, with antenna repair as after the first route. The stage
+extracts again and reports before the filler cells go in.

@@ -68,7 +68,7 @@ set place_density   0.60
 set timing_driven   0                  ;# not yet tried with the scan flops on this kit
 set setup_margin    0.0
 set tie_fanout      8                  ;# the kit's fanout limit
-set tie_macro_fanout 2                 ;# SRAM pins, 0.6 ns slew limit
+set tie_macro_fanout 1                 ;# SRAM pins, 0.38 ns slew limit at the fast corner
 set tie_band_um     30.0               ;# height of the bands in which tied loads are grouped
 
 # CLOCK TREE

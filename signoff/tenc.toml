@@ -54,7 +54,8 @@ reason = "scan flops and chains are added after synthesis; the RTL ties scan_out
 
 # SHIFT MODE PORTS
 [[timing.port]]
-name = ["tok_*", "ref_in*", "ref_out*", "part_*", "hdr_*", "spill_*", "refill_*", "scan_in*", "scan_out*"]
+name = ["tok_*", "ref_in*", "ref_out*", "part_*", "hdr_*", "spill_*", "refill_*", "scan_in*", "scan_out*",
+        "core_rst_n", "fabric_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]

@@ -89,11 +89,26 @@ foreach inst $moved {
 check_placement -verbose
 
 # WIRES
+# Nets on a macro pin or a port are torn up as well, because the router reads back their jogs to
+# the off-grid pins as non-orthogonal wires and stops (DRT-1010).
+proc off_grid_pins {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set torn 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]
+      || [off_grid_pins $net]} {
     odb::dbWire_destroy [$net getWire]
     incr torn
   }

@@ -106,6 +106,11 @@ foreach inst $placed {
   $inst setPlacementStatus FIRM
 }
 
+# ROWS
+# Rows are cut around each macro, so that the Metal1 rails never run over the macros' own Metal1.
+# A row piece narrower than the TopMetal1 strap pitch might miss both supplies' straps, so it goes.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {$strap_pitch + $strap_width}]
+
 # KEEP-OUTS
 # A hard placement blockage around each macro keeps cells off its pin edge and the stack gap.
 foreach inst $placed {

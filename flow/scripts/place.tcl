@@ -7,7 +7,8 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 # resets, SRAM masks and test pins). Repair skips a constant net, so each net is split here into
 # groups of at most tie_fanout loads, taken in location order, each with its own tie cell at the
 # group's centre. One tie cell a load would add about 9,000 instances. The SRAM pins get smaller
-# groups, because their 0.6 ns slew limit is broken by a tie cell driving eight of them.
+# groups, because their slew limit (0.38 ns at the fast corner) is broken by a tie cell driving
+# eight of them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tie_count 0
