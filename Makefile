@@ -105,7 +105,8 @@ early: $(BUILD_DIR)/placed.odb
 
 # The configuration reads build/tenc, so this runs on the default BUILD_DIR. The project's own
 # checks run after the command even when it fails, and the target fails if any of them did.
-OWN_FINAL_CHECKS := check_final check_final_bad scan_shift_final four_state four_state_bad
+OWN_FINAL_CHECKS := check_floorplan check_floorplan_bad check_final check_final_bad \
+                    scan_shift_final scan_shift_bad four_state four_state_bad
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
 	signoff run signoff/tenc.toml -j 8 --record || status=1; \

@@ -198,6 +198,49 @@ probability changes, and each report is 96 zero flag words.
   These shift out 6, 7, 14 and 15 bits, so the flush starts one or two bits
   short of the first or second byte. Every partition must be four bytes.
 
+Checks of our own
+-----------------
+
+The sign-off command judges the bench, coverage, mutants, equivalence,
+crossings, timing, the layout and the decks. Our own scripts cover what it
+does not measure, and each has a damaged input on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - what it holds
+     - failing case
+   * - floorplan
+     - ``check_floorplan``
+     - utilization with the tree allowance, outline floor, macro rows and
+       orientations, stack gap, keep-outs, pin sides, routing layers, chains
+     - ``check_floorplan_bad``: copy 0 turned and the update table lowered
+       onto it
+   * - four-state
+     - ``four_state``
+     - no control output unknown after reset (Icarus, RTL as Yosys
+       elaborates it)
+     - ``four_state_bad``: the count unit without its ``count_ready`` reset
+   * - scan shift
+     - ``scan_shift``, ``scan_shift_final``
+     - a pattern shifts through every chain in exactly its length, on the
+       placed and on the final netlist
+     - ``scan_shift_bad``: one link of chain 3 cut
+   * - final utilization and clocks
+     - ``check_final``
+     - utilization of the final database at most 60%, and for each clock the
+       spread of register clock arrivals at most 0.40 ns and the latest
+       arrival at most 4.0 ns, at the slow corner with the sign-off
+       extraction
+     - ``check_final_bad``: fill cells swapped for decap cells and eight
+       delay cells ahead of one register's clock pin
+
+``make signoff`` runs the command and then these checks on the final
+database. TENC is one flat level, so its flat timing is its own timing, and
+no timing across a hierarchy is left to check.
+
 Mutant survivors
 ----------------
 

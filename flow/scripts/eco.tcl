@@ -7,6 +7,9 @@ set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
 set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
 set_global_routing_layer_adjustment Metal4-$max_route_layer $route_adjust_upper
 set block [ord::get_db_block]
+if {![grt::have_routes]} {
+  error "routed.odb holds no global route guides"
+}
 
 # EXTRACTION
 # The kit's extraction rules are nominal, so the corners differ only in the SPEF's capacitance unit,
@@ -40,82 +43,52 @@ extract_corners eco_before
 report_round "routed, extracted"
 report_checks -path_delay max -corner slow -digits 3 -group_path_count 5 > $out/eco_setup_before.txt
 
-# SNAPSHOT
-# Each net's pins and each cell's master and place are kept, so that only wires whose pins changed
-# are torn up afterwards.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
-  }
-  return [lsort $pins]
-}
-
+# REPAIR
 set before_cells {}
 foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
-set before_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  dict set before_nets [$net getName] [net_signature $net]
-}
-
-# REPAIR
-# Buffers are not removed here, because a removed buffer changes the pins of a net whose cells
-# all stay where they are.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+puts "cells added or resized: [dict size $changed]"
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so only new and resized cells move.
-set moved {}
+set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend moved $inst
-    }
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $moved {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+global_connect
 
 # WIRES
-# Nets on a macro pin or a port are torn up as well, because the router reads back their jogs to
-# the off-grid pins as non-orthogonal wires and stops (DRT-1010).
-proc off_grid_pins {net} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# Every signal wire is routed again from the guides. Read back from the database, the router's
+# own wires lose their min-area patches and the jogs to off-grid pins, and an incremental route
+# over them started with 421,571 violations on the first trial.
 set torn 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]
-      || [off_grid_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr torn
-  }
+  odb::dbWire_destroy [$net getWire]
+  incr torn
 }
-puts "nets torn up for rerouting: $torn"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-global_connect
+puts "nets to route again: $torn"
 
 # DETAILED ROUTE
 set route_options [list -output_drc $out/eco_violations.rpt -output_maze $out/eco_maze.log \
