@@ -5,7 +5,7 @@ export BUILD_DIR RTL_FILES
 
 SETTINGS := flow/config.tcl flow/scripts/open.tcl flow/rc/rc.tcl constraints/tenc.sdc
 
-.PHONY: all synth floorplan scan pdn global_place place global_route report picture flow_checks \
+.PHONY: all synth floorplan scan pdn global_place place global_route report picture final_picture flow_checks \
         check_floorplan check_floorplan_bad check_final check_final_bad early bench ci clean cts grt route eco finish signoff
 
 all: report picture
@@ -74,7 +74,11 @@ route: $(BUILD_DIR)/routed.odb
 eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds
 report: $(BUILD_DIR)/place_report.txt
+$(BUILD_DIR)/final.png: flow/scripts/picture.tcl $(BUILD_DIR)/final.gds
+	PICTURE_DB=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/picture.tcl > $(BUILD_DIR)/final_picture.log 2>&1 || (tail -20 $(BUILD_DIR)/final_picture.log; exit 1)
+
 picture: $(BUILD_DIR)/placed.png
+final_picture: $(BUILD_DIR)/final.png
 
 # CHECKS
 flow_checks: $(BUILD_DIR)/placed.odb

@@ -1,4 +1,6 @@
-read_db $::env(BUILD_DIR)/placed.odb
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 640 [file normalize $::env(BUILD_DIR)/placed.png]
+set picture_db placed
+if {[info exists ::env(PICTURE_DB)]} {
+  set picture_db $::env(PICTURE_DB)
+}
+read_db $::env(BUILD_DIR)/$picture_db.odb
+save_image -width 640 [file normalize $::env(BUILD_DIR)/$picture_db.png]
