@@ -47,9 +47,12 @@ $(BUILD_DIR)/routed.odb: flow/scripts/drt.tcl $(SETTINGS) $(BUILD_DIR)/grt.odb
 	$(OPENROAD) flow/scripts/drt.tcl > $(BUILD_DIR)/drt.log 2>&1 || (tail -20 $(BUILD_DIR)/drt.log; exit 1)
 	grep -E "DRT-0199|Number of violations" $(BUILD_DIR)/drt.log | tail -2
 
-$(BUILD_DIR)/eco.odb: flow/scripts/eco.tcl $(SETTINGS) $(BUILD_DIR)/routed.odb
+$(BUILD_DIR)/eco.odb: flow/scripts/eco.tcl flow/scripts/extract.tcl $(SETTINGS) $(BUILD_DIR)/routed.odb
+	EXTRACT_DB=routed.odb EXTRACT_NAME=eco_before $(OPENROAD) flow/scripts/extract.tcl > $(BUILD_DIR)/eco_before.log 2>&1 || (tail -20 $(BUILD_DIR)/eco_before.log; exit 1)
+	grep -A4 "extracted$$" $(BUILD_DIR)/eco_before.log
 	$(OPENROAD) flow/scripts/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; exit 1)
-	grep -A6 "^after the ECO" $(BUILD_DIR)/eco.log
+	EXTRACT_DB=eco.odb EXTRACT_NAME=eco_after $(OPENROAD) flow/scripts/extract.tcl > $(BUILD_DIR)/eco_after.log 2>&1 || (tail -20 $(BUILD_DIR)/eco_after.log; exit 1)
+	grep -A4 "extracted$$" $(BUILD_DIR)/eco_after.log
 
 $(BUILD_DIR)/final.gds: flow/scripts/finish.tcl $(SETTINGS) $(BUILD_DIR)/eco.odb
 	$(OPENROAD) flow/scripts/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; exit 1)

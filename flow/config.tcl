@@ -83,6 +83,7 @@ set sram_clock_advance      0.6        ;# ns ahead of the register mean, slow co
 set sram_clock_buffer_delay 0.15       ;# ns, the tap buffer and its wire
 set cts_setup_margin 0.1
 set hold_margin      0.05
+set clock_split_slew 0.2               ;# ns at the slow corner on global-route parasitics
 set clock_skew_max      0.40           ;# ns, register clock pins at the slow corner
 set clock_insertion_max 4.0            ;# ns
 

@@ -11,37 +11,29 @@ if {![grt::have_routes]} {
   error "routed.odb holds no global route guides"
 }
 
-# EXTRACTION
-# The kit's extraction rules are nominal, so the corners differ only in the SPEF's capacitance unit,
-# by the factors that sign-off applies.
-proc extract_corners {name} {
-  global out
-  foreach layer {Cont Via1 Via2 Via3 Via4 TopVia1 TopVia2} ohms {22.0 20.0 20.0 20.0 20.0 4.0 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $out/$name.spef
-  foreach corner {slow fast} factor {1.12 0.88} {
-    exec sed "s/^\\*C_UNIT .*/*C_UNIT $factor PF/" $out/$name.spef > $out/${name}_$corner.spef
-    read_spef -corner $corner $out/${name}_$corner.spef
-  }
+# PARASITICS
+# The routed database was extracted in a session of its own (extract.tcl).
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco_before_$corner.spef
 }
 
-proc report_round {label} {
-  puts $label
-  report_worst_slack -max -digits 3
-  report_tns -digits 3
-  foreach corner {slow fast} {
-    set worst [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0]
-    puts [format "worst hold slack %s %.3f" $corner [sta::time_sta_ui [$worst slack]]]
+# SNAPSHOT
+# Each net's pins and each cell's master and place are kept, so that only wires whose pins changed
+# are torn up afterwards.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]:[$inst getOrient]"
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return [lsort $pins]
 }
 
-extract_corners eco_before
-report_round "routed, extracted"
-report_checks -path_delay max -corner slow -digits 3 -group_path_count 5 > $out/eco_setup_before.txt
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  dict set before_nets [$net getName] [net_signature $net]
+}
 
 # REPAIR
 set before_cells {}
@@ -75,20 +67,20 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-global_connect
 
 # WIRES
-# Every signal wire is routed again from the guides. Read back from the database, the router's
-# own wires lose their min-area patches and the jogs to off-grid pins, and an incremental route
-# over them started with 421,571 violations on the first trial.
 set torn 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr torn
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr torn
+  }
 }
 puts "nets to route again: $torn"
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+global_connect
 
 # DETAILED ROUTE
 set route_options [list -output_drc $out/eco_violations.rpt -output_maze $out/eco_maze.log \
@@ -99,10 +91,5 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   detailed_route {*}$route_options
 }
 check_antennas -report_file $out/eco_antennas.rpt
-
-# RESULT
-extract_corners eco_after
-report_round "after the ECO, extracted"
-report_checks -path_delay max -corner slow -digits 3 -group_path_count 5 > $out/eco_setup_after.txt
 
 write_db $out/eco.odb

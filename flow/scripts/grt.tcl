@@ -2,6 +2,8 @@ set checkpoint cts.odb
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # ROUTING LAYERS
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
@@ -20,6 +22,61 @@ puts "global route"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+
+# CLOCK NETS
+# The tree builder places its buffers without knowing the routes, so a tree net whose route runs
+# around a macro can break the clock slew limit at its far sinks. Such a net gets a buffer at the
+# centre of its sinks, and the repairs below take up the change in insertion delay. The nets are
+# found first and edited after, because timing is stale once the first net is split.
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst 0.0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    incr sinks
+  }
+  if {$worst > $clock_split_slew && $sinks >= 2} {
+    lappend split_nets [list $net $worst]
+  }
+}
+
+set tree_buffer [[ord::get_db] findMaster $sram_clock_buffer]
+set split_index 0
+global_route -start_incremental
+foreach entry $split_nets {
+  lassign $entry net worst
+  set sinks {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  incr split_index
+  set buffer [odb::dbInst_create $block $tree_buffer clock_split_$split_index]
+  set split_net [odb::dbNet_create $block clock_split_${split_index}_net]
+  $split_net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $split_net
+  $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock_split_%d: %s, %d sinks, %.3f ns" $split_index [$net getName] [llength $sinks] $worst]
+}
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion_clock.rpt
+estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED ESTIMATES
 # The margins cover the extracted wires, which carry more capacitance than the global-route
