@@ -46,7 +46,6 @@ foreach net [$block getNets] {
 
 set tree_buffer [[ord::get_db] findMaster $sram_clock_buffer]
 set split_index 0
-global_route -start_incremental
 foreach entry $split_nets {
   lassign $entry net worst
   set sinks {}
@@ -75,8 +74,11 @@ foreach entry $split_nets {
 }
 global_connect
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/grt_congestion_clock.rpt
-estimate_parasitics -global_routing
+if {$split_index} {
+  global_route -congestion_report_file $out/grt_congestion_clock.rpt -congestion_iterations 100 \
+    -allow_congestion -verbose
+  estimate_parasitics -global_routing
+}
 
 # REPAIR ON ROUTED ESTIMATES
 # The margins cover the extracted wires, which carry more capacitance than the global-route
