@@ -27,7 +27,8 @@ report_worst_slack -min -digits 3
 # The tree builder places its buffers without knowing the routes, so a tree net whose route runs
 # around a macro can break the clock slew limit at its far sinks. Such a net gets a buffer at the
 # centre of its sinks, and the repairs below take up the change in insertion delay. The nets are
-# found first and edited after, because timing is stale once the first net is split.
+# found first and edited after, because timing is stale once the first net is split. The nets are
+# then routed again from the start.
 set split_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -74,7 +75,10 @@ foreach entry $split_nets {
 }
 global_connect
 detailed_placement
+# The placement estimate clears the nets that the edits marked, which a new global route alone
+# does not (EST-0104 in the first resizer command after it).
 if {$split_index} {
+  estimate_parasitics -placement
   global_route -congestion_report_file $out/grt_congestion_clock.rpt -congestion_iterations 100 \
     -allow_congestion -verbose
   estimate_parasitics -global_routing
