@@ -71,13 +71,14 @@ verification notes) and of the flow.
      - serious
      - Channels sized from the pins they carry (about 20 um north, 40 um
        south); the outline is checked against the floor.
-     - outline derivation in the floorplan notes, floorplan check in CI
+     - outline derivation at RTL freeze (specification, Outline), floorplan
+       check in CI; result below
    * - R8
      - The back-to-back 1P stack cannot abut because of the Metal2 spacing at
        the array edge.
      - minor
      - At least 2 um between the two macros.
-     - floorplan check in CI; DRC at sign-off
+     - floorplan check in CI; DRC at sign-off; result below
    * - R9
      - The report bound assumed packing across contexts.
      - minor
@@ -109,8 +110,8 @@ verification notes) and of the flow.
      - SRAM input hold at the slow corner needs padding on about 700 pins.
      - minor
      - About 1,000 delay cells in the area estimate; early macro clocks first.
-     - hold slack at both corners and the hold-cell count after the clock
-       tree (not yet run from a clean checkout)
+     - hold slack at both corners in sign-off and the hold-cell count;
+       result below
    * - S1
      - After a core reset alone, the controller goes on refilling the stored
        partitions of the old frame, which are then coded as the next frame.
@@ -150,3 +151,31 @@ verification notes) and of the flow.
      - After a partition with ``part_abort`` the user loads the table that
        the decoder holds before the next frame (specification, Resets).
      - bench runs ``fabric_reset`` and ``core_reset`` reload the tables
+
+Results of the flow runs
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - run
+     - result
+   * - R7
+     - RTL freeze, route-03
+     - The base netlist places 968,403 um2 of cells, 1.03 mm2 with the tree
+       allowance, against the floor of about 0.54 mm2, so the rows keep three
+       macros each. The core is 2,562.72 x 1,281.42 um (2.0:1) and the
+       floorplan check passes in CI.
+   * - R8
+     - route-03
+     - The update table stands 2.5 um above copy 0. The kit's DRC deck finds
+       no fault at the stack; its only faults lie elsewhere (min-area and one
+       Metal2 spacing, see the run record).
+   * - R14
+     - route-03
+     - Hold passes at both corners in every mode, worst +0.057 ns. The flow
+       inserted 279 hold cells (175 after the tree, 76 at global route, 28
+       in the ECO), against the 1,000 of the estimate, because the SRAMs are
+       clocked 0.6 to 0.8 ns ahead of their registers.
+

@@ -4,11 +4,12 @@ Runs
 Every run of the flow that decided something is in the table, failed ones
 too. Placed timing is at the slow corner (setup) and the fast corner (hold),
 with placement parasitics, ideal clocks, 5% derates and the specification's
-uncertainty. Hold has not been repaired in any run yet, because hold repair
-belongs after the clock tree. Overflow is that of global routing where it was
+uncertainty, and hold is unrepaired there, because hold repair belongs after
+the clock tree. For runs that reached GDS the figures are those of the whole
+sign-off run, on the extracted final database. Overflow is that of global routing where it was
 run, otherwise the final density overflow of global placement (marked gpl).
-Only the trial route-01 has reached detailed routing; it was not made from a
-commit, and the kit's DRC deck has not been run on it.
+The trial route-01 was not made from a commit. From route-02 on, every run
+reached GDS from a clean checkout and had the whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,28 @@ commit, and the kit's DRC deck has not been run on it.
      - +0.015 (extracted, repaired)
      - 0 (global route)
      - 0 (router); DRC deck not run
+   * - route-02
+     - ff20190
+     - GDS, whole sign-off
+     - 51,471 (final)
+     - 1,015,955
+     - 56.2% (final)
+     - -2.223 / -38.09 (sign-off)
+     - passed in sign-off
+     - passed in sign-off
+     - 0 (global route)
+     - 244,453 (M1.b, M1.e: rails under the macros); LVS failed
+   * - route-03
+     - 06c32b5, ECO stage of 6e9b777
+     - GDS, whole sign-off
+     - 54,074 (final)
+     - 1,046,589
+     - 51.9% (final)
+     - +0.170 (sign-off, worst of both clocks and modes)
+     - passed in sign-off
+     - +0.057 (sign-off)
+     - 0 (global route)
+     - 56,907 (min area after extraction, one M2.b); LVS passed
 
 Records
 -------
@@ -116,3 +139,7 @@ Records
   check, and the lane paths that global routing now shows.
 - ``route-01.rst``: the first trial of the clock tree, routing and GDS, not
   from a commit, with a partial sign-off and its three failing checks.
+- ``route-02.rst``: the first whole sign-off run, on the flow of ff20190,
+  with its DRC and LVS faults from the rails under the macros.
+- ``route-03.rst``: the whole sign-off run after RTL freeze on the derived
+  outline, with setup and hold met and four checks failing.
