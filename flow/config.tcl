@@ -101,6 +101,9 @@ set antenna_rounds      3
 
 # ECO
 set eco_setup_margin 0.05
+set sram_pin_slew    0.45              ;# ns at the slow corner, against the SRAM inputs' 0.595
+set sram_pin_buffer  sg13g2_buf_4
+set clock_upsize     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 
 # FINISH
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
