@@ -162,20 +162,19 @@ Results of the flow runs
      - run
      - result
    * - R7
-     - RTL freeze, route-03
+     - RTL freeze, route-04
      - The base netlist places 968,403 um2 of cells, 1.03 mm2 with the tree
        allowance, against the floor of about 0.54 mm2, so the rows keep three
        macros each. The core is 2,562.72 x 1,281.42 um (2.0:1) and the
        floorplan check passes in CI.
    * - R8
-     - route-03
-     - The update table stands 2.5 um above copy 0. The kit's DRC deck finds
-       no fault at the stack; its only faults lie elsewhere (min-area and one
-       Metal2 spacing, see the run record).
+     - route-04
+     - The update table stands 2.5 um above copy 0, and the kit's DRC deck
+       passes on the whole block.
    * - R14
-     - route-03
-     - Hold passes at both corners in every mode, worst +0.057 ns. The flow
-       inserted 279 hold cells (175 after the tree, 76 at global route, 28
+     - route-04
+     - Hold passes at both corners in every mode, worst +0.059 ns. The flow
+       inserted 259 hold cells (175 after the tree, 58 at global route, 26
        in the ECO), against the 1,000 of the estimate, because the SRAMs are
-       clocked 0.6 to 0.8 ns ahead of their registers.
+       clocked about 0.6 to 0.8 ns ahead of their registers.
 

@@ -323,9 +323,22 @@ Post-route ECO
 
 The routed database is extracted with the kit's OpenRCX rules, as sign-off
 does, and written at the slow and fast corners by the sign-off capacitance
-factors (1.12 and 0.88). Slew, capacitance and fanout are repaired first,
-then setup with 0.05 ns of margin and hold with 0.05 ns, with no buffer
-removed. Cells that the repair left alone are locked during legalization.
-Every net whose pins changed or moved loses its wires, and only those are
-routed again, with antenna repair as after the first route. The stage
-extracts again and reports before the filler cells go in.
+factors (1.12 and 0.88). Extraction runs in a session of its own, because it
+drops the router's min-area patches from the wires in memory. Slew,
+capacitance and fanout are repaired first, then setup with 0.05 ns of margin
+and hold with 0.05 ns, with no buffer removed. An SRAM input still over
+0.45 ns at the slow corner (its limit is 0.595 ns) gets a buffer beside the
+pin, because its route runs round the macro whatever repair does near the
+driver, and the driver of a tree net still over 0.2 ns goes one size up.
+Cells that were not changed are locked during legalization, and only the
+nets whose pins changed are routed again.
+
+Clock arrivals
+--------------
+
+Our own check holds the register clock arrivals of each clock at the slow
+corner, with the sign-off extraction, to a spread of at most 0.40 ns and a
+latest arrival of at most 4.0 ns. Before global routing is judged, every tree
+net over 0.2 ns at its sinks gets a buffer at their centre, because the tree
+builder places its buffers without the routes and some tree nets run round a
+macro.

@@ -124,6 +124,28 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - +0.057 (sign-off)
      - 0 (global route)
      - 56,907 (min area after extraction, one M2.b); LVS passed
+   * - route-04
+     - 7167103
+     - GDS, whole sign-off
+     - 54,099 (final)
+     - 1,047,179
+     - 51.9% (final)
+     - +0.100 (sign-off)
+     - passed in sign-off
+     - +0.059 (sign-off)
+     - 0 (global route)
+     - 0; LVS passed
+   * - route-05
+     - bc46c13 (ECO stage on route-04's routed database)
+     - GDS, whole sign-off
+     - 54,110 (final)
+     - 1,047,625
+     - 51.9% (final)
+     - see record
+     - see record
+     - see record
+     - 0 (global route)
+     - see record
 
 Records
 -------
@@ -143,3 +165,8 @@ Records
   with its DRC and LVS faults from the rails under the macros.
 - ``route-03.rst``: the whole sign-off run after RTL freeze on the derived
   outline, with setup and hold met and four checks failing.
+- ``route-04.rst``: the whole sign-off run with the incremental ECO and the
+  clock splits: DRC, LVS and timing pass, one SRAM pin and one clock pin miss
+  their slew limits.
+- ``route-05.rst``: the ECO stage of bc46c13 on route-04's routed database,
+  and its whole sign-off run.

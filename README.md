@@ -8,44 +8,53 @@ update, reports the decisions to the header writer, and codes the returned
 tokens with four boolean encoders. It is one flat block in IHP SG13G2 with ten
 SRAM macros, at 115 MHz on the core clock and 100 MHz on the fabric clock.
 
-![TENC after placement](runs/place-06/placed.png)
+![TENC after routing, run route-04](runs/route-04/final.png)
 
-The block is **not signed off**. It is placed on its designed floorplan with
-placed setup timing met on both clocks. Clock-tree, routing and finishing
-stages exist in the flow but have not yet been run from a clean checkout,
-and the whole sign-off run has not been made.
+The block is **not signed off**. RTL is frozen (the RTL of ff20190), and the
+outline was derived from the frozen base netlist for 51% utilization. The
+whole `signoff run` of route-04 (7167103, from a clean checkout to GDS) failed
+on two pins only: one SRAM data pin over its slew limit and one clock pin at
+160.8 ps against 150 ps at the typical corner. Timing, DRC, LVS, equivalence,
+crossings, power, IR drop and the rest passed. The ECO stage of bc46c13 was
+then run on route-04's routed database (route-05); its sign-off run passed
+every check up to LVS and the DRC deck was still running when this was
+written, so its verdict is not recorded here. One of our own checks fails:
+the core_clk register skew (0.890 ns against our bar of 0.40 ns), listed in
+`signoff/pending`.
 
 ## Targets and measured results
 
 Figures name the run (records in `runs/`) and the commit that made them.
+Timing figures are from the sign-off command on the extracted final
+database, at the slow corner for setup and both corners for hold.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner, OCV | placed WNS 0.000 ns, TNS 0; -1.663 ns with global-route parasitics | place-06, a91520d | open: met at placement, not routed |
-| fabric clock | 100 MHz (10 ns) | placed WNS +0.184 ns | place-06, a91520d | open: not routed |
-| scan shift | 50 MHz on both clocks | constraints judged by `signoff --early`; every chain shifts its full length in simulation | place-06, a91520d | open: not timed after layout |
-| hold, both corners | 50 ps uncertainty | fast corner, unrepaired: -0.248 ns core, -0.276 ns fabric | place-06, a91520d | open: repaired after the clock tree |
-| size | about 30,000 instances | 41,090 synthesized cells, 48,559 placed instances | place-06, a91520d | open: about 60% over, see runs/synth-01.rst |
-| SRAMs | ten | ten (7 two-port 512x32, 3 single-port 256x48) | place-06, a91520d | closed |
-| utilization | 51% of core less macros | 52.8% | place-06, a91520d | open: outline derived again at RTL freeze |
-| outline | about 2:1 east-west | core 2,479.68 x 1,239.84 um | place-06, a91520d | closed for now |
-| routing layers | Metal1 to TopMetal1 | global route on Metal2 to TopMetal1, no overflow, 29.6% used | place-06, a91520d | open: not detail routed in this run |
-| static IR drop | 3% per rail | not measured | none | open |
-| search time | at most 1,056 / lanes + 64 cycles | 1,068 cycles, one lane (fill 12) | CI bench, a91520d | closed |
-| bool rate | stated on the workload's token mix | 2.960 bools a cycle for four encoders, 1.807 for two partitions | CI bench, a91520d | measured |
-| bench | passes on RTL | 13 of 13 items | CI, a91520d | closed |
-| coverage | 90% lines and branches | lines 99.3%, branches 98.6% | CI, a91520d | closed |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 17 of 20 (85%); survivors and reasons in doc/verification.rst | CI, a91520d | closed |
-| no unknown control output after reset | four-state simulation | passes, 4,805 core cycles | place-06, a91520d | closed |
-| equivalence, crossings, DRC, LVS, power | signoff | not run | none | open |
+| core clock | 115 MHz (8.695 ns), slow corner, OCV | setup WNS +0.100 ns, all endpoints met in both modes | route-04, 7167103 | closed |
+| fabric clock | 100 MHz (10 ns) | met (within the +0.100 ns worst of both clocks) | route-04, 7167103 | closed |
+| scan shift | 50 MHz on both clocks | shift mode met at both corners; every chain shifts its full length through the final netlist | route-04, 7167103 | closed |
+| hold, both corners | 50 ps uncertainty | WNS +0.059 ns; 259 hold cells | route-04, 7167103 | closed |
+| slew, capacitance, fanout | Liberty limits | one SRAM pin at 0.927 ns (at most 0.595) | route-04, 7167103 | open; passes in route-05 (bc46c13) |
+| clock slew | 150 ps at the typical corner | one pin at 160.8 ps | route-04, 7167103 | open; passes in route-05 (bc46c13) |
+| register skew (own check) | at most 0.40 ns per clock | core_clk 0.890 ns, fabric_clk 0.316 ns | route-04, 7167103 | open, in `signoff/pending` |
+| insertion delay (own check) | at most 4.0 ns | core_clk 3.408 ns, fabric_clk 2.352 ns | route-04, 7167103 | closed |
+| size | about 30,000 instances | 41,024 synthesized cells, 54,099 final instances | route-04, 7167103 | open: about 60% over, see runs/synth-01.rst |
+| SRAMs | ten | ten (7 two-port 512x32, 3 single-port 256x48) | route-04, 7167103 | closed |
+| utilization | 51% of core less macros at RTL freeze | 51.5% after the tree, 51.9% final | route-04, 7167103 | closed |
+| outline | about 2:1 east-west | core 2,562.72 x 1,281.42 um | route-04, 7167103 | closed |
+| routing layers | Metal1 to TopMetal1 | no overflow; routing check passed | route-04, 7167103 | closed |
+| DRC, LVS | kit's decks, no waiver | DRC passed, LVS passed | route-04, 7167103 | closed |
+| static IR drop | 3% per rail | passed | route-04, 7167103 | closed |
+| power | measured on the workload | 51.0 mW | route-04, 7167103 | measured |
+| search time | at most 1,056 / lanes + 64 cycles | 1,068 cycles, one lane (fill 12) | route-04, 7167103 | closed |
+| bool rate | stated on the workload's token mix | 2.960 bools a cycle for four encoders, 1.807 for two partitions | route-04, 7167103 | measured |
+| bench, gate-level simulation | passes on RTL and netlists | 13 of 13, 18 of 18 items | route-04, 7167103 | closed |
+| coverage | 90% lines and branches | passed (lines 99.3%, branches 98.6% in CI) | route-04, 7167103 | closed |
+| mutants | command's bars | passed; survivors and reasons in doc/verification.rst | route-04, 7167103 | closed |
+| equivalence, crossings | signoff | passed | route-04, 7167103 | closed |
+| no unknown control output after reset | four-state simulation | passes, 4,805 core cycles | route-04, 7167103 | closed |
 
-What is open is the work of the next pass: the clock trees, hold repair,
-routing, GDS and the whole sign-off run from a clean checkout, then RTL
-freeze. A first routed trial (runs/route-01.rst, not made from a commit)
-routed with no router violations and no antenna faults, closed hold, and
-missed setup by 1.42 ns with slew and capacitance misses on long nets driven
-by small cells. No sign-off pending list exists yet, because no whole run has
-been made; every target not marked closed above is open.
+`runs/signoff.csv` holds the figures that route-04 recorded.
 
 ## Building
 
@@ -61,8 +70,9 @@ sign-off command), `yosys` with `read_slang`, `openroad`, `verilator`,
 | `make global_route` | global route of the placed database, congestion and timing |
 | `make four_state` | Icarus four-state run of the RTL: no unknown control output after reset (`four_state_bad` shows it failing on a copy without a reset) |
 | `make scan_shift` | shifts a pattern through every scan chain of the placed netlist (`scan_shift_bad` shows it failing on a cut chain) |
-| `make cts grt route finish` | clock trees, global and detailed routing, fillers and GDS (first versions) |
-| `make signoff` | the whole `signoff run` on the finished database |
+| `make cts grt route eco finish` | clock trees, global and detailed routing, the post-route ECO, fillers and GDS |
+| `make signoff` | rebuilds to GDS, runs the whole `signoff run` with `--record`, then our own checks on the final database (floorplan, utilization and clock arrivals, scan shift through the final netlist, four-state) and their damaged cases |
+| `make final_picture` | the picture of the finished database |
 
 `build/` is a link to a folder outside the checkout, made by hand; a fresh
 clone builds into a plain `build/` folder.
