@@ -137,15 +137,15 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - 0; LVS passed
    * - route-05
      - bc46c13 (ECO stage on route-04's routed database)
-     - GDS, whole sign-off
+     - GDS, whole sign-off: SIGNOFF PASS
      - 54,110 (final)
      - 1,047,625
      - 51.9% (final)
-     - see record
-     - see record
-     - see record
+     - +0.147 (sign-off)
+     - passed in sign-off
+     - +0.059 (sign-off)
      - 0 (global route)
-     - see record
+     - 0; LVS passed
 
 Records
 -------
@@ -169,4 +169,4 @@ Records
   clock splits: DRC, LVS and timing pass, one SRAM pin and one clock pin miss
   their slew limits.
 - ``route-05.rst``: the ECO stage of bc46c13 on route-04's routed database,
-  and its whole sign-off run.
+  whose whole sign-off run gave SIGNOFF PASS.

@@ -65,4 +65,4 @@ Own checks: final utilization 51.9% (pass); core_clk register skew 0.890 ns
 against 0.40 ns (fail), insertion 3.408 ns (pass); fabric_clk skew 0.316 ns,
 insertion 2.352 ns (pass); scan shift through all eight chains of the final
 netlist, four-state run and floorplan check (pass); each damaged case fails
-as it must. The routed layout is ``route-04/final.png``.
+as it must. The routed layout of route-05 is ``route-05/final.png``.

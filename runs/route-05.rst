@@ -11,6 +11,14 @@ SRAM inputs over 0.45 ns got a buffer beside the pin, among them
 +0.068 ns of setup in its own mode and +0.122 ns of hold at the slow corner,
 with 26 more hold cells.
 
+Verdict::
+
+  SIGNOFF PASS tenc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off figures: setup WNS +0.147 ns, hold WNS +0.059 ns, 1,047,600 um2 of
+cells, 51.0 mW; ``runs/signoff.csv`` holds them. The routed layout is
+``route-05/final.png``.
+
 .. list-table::
    :header-rows: 1
 
@@ -23,9 +31,15 @@ with 26 more hold cells.
    * - clocks
      - 1 clock pin at 160.8 ps (at most 150, typical corner)
      - passed
-   * - slack, LVS, routing and the rest
+   * - DRC, LVS, slack, routing and the rest
      - passed
      - passed
-   * - DRC
-     - passed
-     - running when this record was written
+
+Own checks on this run: the floorplan check, scan shift through the final
+netlist and the four-state run passed, and their damaged cases failed as
+they must. ``check_final`` failed: reading the sign-off command's slow SPEF
+gave STA-1650 and STA-1651 warnings (``wire7675 not connected to net
+_00006_``, ``net net2761 not found``), so the script stopped before measuring
+utilization and clock arrivals. The cause was not found before this record
+was written. Its figures stand from route-04 (core_clk register skew 0.890
+ns, open).

@@ -8,19 +8,18 @@ update, reports the decisions to the header writer, and codes the returned
 tokens with four boolean encoders. It is one flat block in IHP SG13G2 with ten
 SRAM macros, at 115 MHz on the core clock and 100 MHz on the fabric clock.
 
-![TENC after routing, run route-04](runs/route-04/final.png)
+![TENC after routing, run route-05](runs/route-05/final.png)
 
-The block is **not signed off**. RTL is frozen (the RTL of ff20190), and the
-outline was derived from the frozen base netlist for 51% utilization. The
-whole `signoff run` of route-04 (7167103, from a clean checkout to GDS) failed
-on two pins only: one SRAM data pin over its slew limit and one clock pin at
-160.8 ps against 150 ps at the typical corner. Timing, DRC, LVS, equivalence,
-crossings, power, IR drop and the rest passed. The ECO stage of bc46c13 was
-then run on route-04's routed database (route-05); its sign-off run passed
-every check up to LVS and the DRC deck was still running when this was
-written, so its verdict is not recorded here. One of our own checks fails:
-the core_clk register skew (0.890 ns against our bar of 0.40 ns), listed in
-`signoff/pending`.
+The sign-off command gives **SIGNOFF PASS** on run route-05: a clean clone of
+bc46c13 that took the routed database of route-04 (7167103, built from a clean
+checkout) through the ECO stage, GDS and the whole `signoff run` in both
+modes. RTL is frozen (the RTL of ff20190), and the outline was derived from
+the frozen base netlist for 51% utilization. The design is not yet signed off
+as a whole, because two of our own checks are open in `signoff/pending`: the
+core_clk register skew (0.890 ns against our bar of 0.40 ns, route-04), and
+`check_final` on route-05, which could not read that run's sign-off SPEF and
+so measured nothing. A single `make signoff` from a clean checkout of
+bc46c13 has not been run; route-05 rebuilt only the ECO stage onward.
 
 ## Targets and measured results
 
@@ -30,12 +29,12 @@ database, at the slow corner for setup and both corners for hold.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner, OCV | setup WNS +0.100 ns, all endpoints met in both modes | route-04, 7167103 | closed |
+| core clock | 115 MHz (8.695 ns), slow corner, OCV | setup WNS +0.147 ns, all endpoints met in both modes (+0.100 in route-04) | route-05, bc46c13 | closed |
 | fabric clock | 100 MHz (10 ns) | met (within the +0.100 ns worst of both clocks) | route-04, 7167103 | closed |
 | scan shift | 50 MHz on both clocks | shift mode met at both corners; every chain shifts its full length through the final netlist | route-04, 7167103 | closed |
-| hold, both corners | 50 ps uncertainty | WNS +0.059 ns; 259 hold cells | route-04, 7167103 | closed |
-| slew, capacitance, fanout | Liberty limits | one SRAM pin at 0.927 ns (at most 0.595) | route-04, 7167103 | open; passes in route-05 (bc46c13) |
-| clock slew | 150 ps at the typical corner | one pin at 160.8 ps | route-04, 7167103 | open; passes in route-05 (bc46c13) |
+| hold, both corners | 50 ps uncertainty | WNS +0.059 ns; 285 hold cells | route-05, bc46c13 | closed |
+| slew, capacitance, fanout | Liberty limits | passed (route-04: one SRAM pin at 0.927 ns) | route-05, bc46c13 | closed |
+| clock slew | 150 ps at the typical corner | passed (route-04: one pin at 160.8 ps) | route-05, bc46c13 | closed |
 | register skew (own check) | at most 0.40 ns per clock | core_clk 0.890 ns, fabric_clk 0.316 ns | route-04, 7167103 | open, in `signoff/pending` |
 | insertion delay (own check) | at most 4.0 ns | core_clk 3.408 ns, fabric_clk 2.352 ns | route-04, 7167103 | closed |
 | size | about 30,000 instances | 41,024 synthesized cells, 54,099 final instances | route-04, 7167103 | open: about 60% over, see runs/synth-01.rst |
@@ -43,7 +42,7 @@ database, at the slow corner for setup and both corners for hold.
 | utilization | 51% of core less macros at RTL freeze | 51.5% after the tree, 51.9% final | route-04, 7167103 | closed |
 | outline | about 2:1 east-west | core 2,562.72 x 1,281.42 um | route-04, 7167103 | closed |
 | routing layers | Metal1 to TopMetal1 | no overflow; routing check passed | route-04, 7167103 | closed |
-| DRC, LVS | kit's decks, no waiver | DRC passed, LVS passed | route-04, 7167103 | closed |
+| DRC, LVS | kit's decks, no waiver | DRC passed, LVS passed | route-05, bc46c13 | closed |
 | static IR drop | 3% per rail | passed | route-04, 7167103 | closed |
 | power | measured on the workload | 51.0 mW | route-04, 7167103 | measured |
 | search time | at most 1,056 / lanes + 64 cycles | 1,068 cycles, one lane (fill 12) | route-04, 7167103 | closed |
@@ -54,7 +53,7 @@ database, at the slow corner for setup and both corners for hold.
 | equivalence, crossings | signoff | passed | route-04, 7167103 | closed |
 | no unknown control output after reset | four-state simulation | passes, 4,805 core cycles | route-04, 7167103 | closed |
 
-`runs/signoff.csv` holds the figures that route-04 recorded.
+`runs/signoff.csv` holds the figures that route-05 recorded. Rows naming route-04 were not measured again on route-05.
 
 ## Building
 
