@@ -32,7 +32,7 @@ database, at the slow corner for setup and both corners for hold.
 | core clock | 115 MHz (8.695 ns), slow corner, OCV | setup WNS +0.147 ns, all endpoints met in both modes (+0.100 in route-04) | route-05, bc46c13 | closed |
 | fabric clock | 100 MHz (10 ns) | met (within the +0.100 ns worst of both clocks) | route-04, 7167103 | closed |
 | scan shift | 50 MHz on both clocks | shift mode met at both corners; every chain shifts its full length through the final netlist | route-04, 7167103 | closed |
-| hold, both corners | 50 ps uncertainty | WNS +0.059 ns; 285 hold cells | route-05, bc46c13 | closed |
+| hold, both corners | 50 ps uncertainty | WNS +0.059 ns; 259 hold cells | route-05, bc46c13 | closed |
 | slew, capacitance, fanout | Liberty limits | passed (route-04: one SRAM pin at 0.927 ns) | route-05, bc46c13 | closed |
 | clock slew | 150 ps at the typical corner | passed (route-04: one pin at 160.8 ps) | route-05, bc46c13 | closed |
 | register skew (own check) | at most 0.40 ns per clock | core_clk 0.890 ns, fabric_clk 0.316 ns | route-04, 7167103 | open, in `signoff/pending` |
