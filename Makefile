@@ -10,51 +10,75 @@ SETTINGS := flow/config.tcl flow/scripts/open.tcl flow/rc/rc.tcl constraints/ten
 
 all: report picture
 
+# STAGE INPUTS
+# A stage is redone when the content of its inputs changes, not their dates. Each stamp holds the
+# checksums of the stage's inputs and is rewritten only when they differ, so a checkout or a touched
+# file alone redoes nothing. The upstream database counts as an input like any script.
+STAMPS := $(BUILD_DIR)/stamps
+.PHONY: FORCE
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+$(STAMPS)/synth.sum:        flow/scripts/synth.tcl flow/config.tcl $(RTL_FILES)
+$(STAMPS)/floorplan.sum:    flow/scripts/floorplan.tcl $(SETTINGS) $(BUILD_DIR)/synth.v
+$(STAMPS)/scan.sum:         flow/scripts/scan.tcl $(SETTINGS) $(BUILD_DIR)/floorplan.odb
+$(STAMPS)/pdn.sum:          flow/scripts/pdn.tcl $(SETTINGS) $(BUILD_DIR)/scan.odb
+$(STAMPS)/global_place.sum: flow/scripts/global_place.tcl $(SETTINGS) $(BUILD_DIR)/pdn.odb
+$(STAMPS)/place.sum:        flow/scripts/place.tcl $(SETTINGS) $(BUILD_DIR)/global_place.odb
+$(STAMPS)/global_route.sum: flow/scripts/global_route.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
+$(STAMPS)/cts.sum:          flow/scripts/cts.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
+$(STAMPS)/grt.sum:          flow/scripts/grt.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb
+$(STAMPS)/route.sum:        flow/scripts/drt.tcl $(SETTINGS) $(BUILD_DIR)/grt.odb
+$(STAMPS)/eco.sum:          flow/scripts/eco.tcl flow/scripts/extract.tcl $(SETTINGS) $(BUILD_DIR)/routed.odb
+$(STAMPS)/finish.sum:       flow/scripts/finish.tcl $(SETTINGS) $(BUILD_DIR)/eco.odb
+
 # FLOW STAGES
-$(BUILD_DIR)/synth.v: flow/scripts/synth.tcl flow/config.tcl $(RTL_FILES)
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth.sum
 	mkdir -p $(BUILD_DIR)
 	yosys -c flow/scripts/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; exit 1)
 	grep -A4 "Chip area" $(BUILD_DIR)/synth_stat.txt
 
-$(BUILD_DIR)/floorplan.odb: flow/scripts/floorplan.tcl $(SETTINGS) $(BUILD_DIR)/synth.v
+$(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum
 	$(OPENROAD) flow/scripts/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/floorplan.log; exit 1)
 
-$(BUILD_DIR)/scan.odb: flow/scripts/scan.tcl $(SETTINGS) $(BUILD_DIR)/floorplan.odb
+$(BUILD_DIR)/scan.odb: $(STAMPS)/scan.sum
 	$(OPENROAD) flow/scripts/scan.tcl > $(BUILD_DIR)/scan.log 2>&1 || (tail -20 $(BUILD_DIR)/scan.log; exit 1)
 
-$(BUILD_DIR)/pdn.odb: flow/scripts/pdn.tcl $(SETTINGS) $(BUILD_DIR)/scan.odb
+$(BUILD_DIR)/pdn.odb: $(STAMPS)/pdn.sum
 	$(OPENROAD) flow/scripts/pdn.tcl > $(BUILD_DIR)/pdn.log 2>&1 || (tail -20 $(BUILD_DIR)/pdn.log; exit 1)
 
-$(BUILD_DIR)/global_place.odb: flow/scripts/global_place.tcl $(SETTINGS) $(BUILD_DIR)/pdn.odb
+$(BUILD_DIR)/global_place.odb: $(STAMPS)/global_place.sum
 	$(OPENROAD) flow/scripts/global_place.tcl > $(BUILD_DIR)/global_place.log 2>&1 || (tail -20 $(BUILD_DIR)/global_place.log; exit 1)
 
-$(BUILD_DIR)/placed.odb: flow/scripts/place.tcl $(SETTINGS) $(BUILD_DIR)/global_place.odb
+$(BUILD_DIR)/placed.odb: $(STAMPS)/place.sum
 	$(OPENROAD) flow/scripts/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; exit 1)
 
-$(BUILD_DIR)/global_route.odb: flow/scripts/global_route.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
+$(BUILD_DIR)/global_route.odb: $(STAMPS)/global_route.sum
 	$(OPENROAD) flow/scripts/global_route.tcl > $(BUILD_DIR)/global_route.log 2>&1 || (tail -20 $(BUILD_DIR)/global_route.log; exit 1)
 	grep -E "GRT-0096|overflow|Total" $(BUILD_DIR)/global_route.log | tail -8
 
-$(BUILD_DIR)/cts.odb: flow/scripts/cts.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sum
 	$(OPENROAD) flow/scripts/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || (tail -20 $(BUILD_DIR)/cts.log; exit 1)
 	grep -A3 "^after repair" $(BUILD_DIR)/cts.log
 
-$(BUILD_DIR)/grt.odb: flow/scripts/grt.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sum
 	$(OPENROAD) flow/scripts/grt.tcl > $(BUILD_DIR)/grt.log 2>&1 || (tail -20 $(BUILD_DIR)/grt.log; exit 1)
 	grep -A4 "^after repair" $(BUILD_DIR)/grt.log
 
-$(BUILD_DIR)/routed.odb: flow/scripts/drt.tcl $(SETTINGS) $(BUILD_DIR)/grt.odb
+$(BUILD_DIR)/routed.odb: $(STAMPS)/route.sum
 	$(OPENROAD) flow/scripts/drt.tcl > $(BUILD_DIR)/drt.log 2>&1 || (tail -20 $(BUILD_DIR)/drt.log; exit 1)
 	grep -E "DRT-0199|Number of violations" $(BUILD_DIR)/drt.log | tail -2
 
-$(BUILD_DIR)/eco.odb: flow/scripts/eco.tcl flow/scripts/extract.tcl $(SETTINGS) $(BUILD_DIR)/routed.odb
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sum
 	EXTRACT_DB=routed.odb EXTRACT_NAME=eco_before $(OPENROAD) flow/scripts/extract.tcl > $(BUILD_DIR)/eco_before.log 2>&1 || (tail -20 $(BUILD_DIR)/eco_before.log; exit 1)
 	grep -A4 "extracted$$" $(BUILD_DIR)/eco_before.log
 	$(OPENROAD) flow/scripts/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; exit 1)
 	EXTRACT_DB=eco.odb EXTRACT_NAME=eco_after $(OPENROAD) flow/scripts/extract.tcl > $(BUILD_DIR)/eco_after.log 2>&1 || (tail -20 $(BUILD_DIR)/eco_after.log; exit 1)
 	grep -A4 "extracted$$" $(BUILD_DIR)/eco_after.log
 
-$(BUILD_DIR)/final.gds: flow/scripts/finish.tcl $(SETTINGS) $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/final.gds: $(STAMPS)/finish.sum
 	$(OPENROAD) flow/scripts/finish.tcl > $(BUILD_DIR)/finish.log 2>&1 || (tail -20 $(BUILD_DIR)/finish.log; exit 1)
 
 $(BUILD_DIR)/place_report.txt: flow/scripts/report.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
@@ -189,3 +213,8 @@ scan_shift_case:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# REVISION tenc_pr AND HAND-OFF VIEWS
+-include eco/tenc_pr/source.mk
+-include eco/tenc_pr/flow.mk
+-include flow/views.mk

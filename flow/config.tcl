@@ -13,7 +13,10 @@ foreach corner {slow fast} {
     lappend libs($corner) $kit_dir/sg13g2_sram/lib/${sram}_[dict get $sram_suffix $corner].lib
   }
 }
-set threads 8
+set threads 8                          ;# pinned, so that runs repeat exactly
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
 set site CoreSite
 
 # SYNTHESIS

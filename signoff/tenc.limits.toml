@@ -71,3 +71,10 @@ load_ff = 20.0
 figure = "search_fill_cycles"  # token port held after end of frame, beyond 1,056 / lanes
 value = "bench_search_cycles - 1056 / bench_search_lanes"
 max = 64
+
+# OUTLINE
+# Set at RTL freeze for 51% utilization on the base netlist: core 2,562.72 x 1,281.42 um,
+# die 2,582.88 x 1,304.10 um.
+[[goal]]
+figure = "die_area_um2"
+max = 3368400
