@@ -1,6 +1,7 @@
 BUILD_DIR ?= build/tenc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD  := openroad -exit -no_init
+PYTHON_EXE ?= python3
 export BUILD_DIR RTL_FILES
 
 SETTINGS := flow/config.tcl flow/scripts/open.tcl flow/rc/rc.tcl constraints/tenc.sdc
@@ -85,8 +86,15 @@ $(BUILD_DIR)/place_report.txt: flow/scripts/report.tcl $(SETTINGS) $(BUILD_DIR)/
 	$(OPENROAD) flow/scripts/report.tcl > $(BUILD_DIR)/report.log 2>&1 || (tail -20 $(BUILD_DIR)/report.log; exit 1)
 	head -12 $@
 
-$(BUILD_DIR)/placed.png: flow/scripts/picture.tcl $(BUILD_DIR)/placed.odb
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || (tail -20 $(BUILD_DIR)/picture.log; exit 1)
+# PICTURES
+# The placed picture colours the cells by unit, and the routed one shows the signal wires of the
+# GDS. Both are drawn by KLayout, because the GUI's highlights can't be saved headless.
+$(BUILD_DIR)/placed_units.png: flow/scripts/unit_boxes.tcl flow/scripts/unit_picture.py $(BUILD_DIR)/placed.odb
+	$(OPENROAD) flow/scripts/unit_boxes.tcl > $(BUILD_DIR)/unit_boxes.log 2>&1 || (tail -20 $(BUILD_DIR)/unit_boxes.log; exit 1)
+	$(PYTHON_EXE) flow/scripts/unit_picture.py $(BUILD_DIR)/placed_units.txt $@
+
+$(BUILD_DIR)/final_routed.png: flow/scripts/routed_picture.py $(BUILD_DIR)/final.gds
+	$(PYTHON_EXE) flow/scripts/routed_picture.py $(BUILD_DIR)/final.gds $@
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -101,11 +109,8 @@ route: $(BUILD_DIR)/routed.odb
 eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds
 report: $(BUILD_DIR)/place_report.txt
-$(BUILD_DIR)/final.png: flow/scripts/picture.tcl $(BUILD_DIR)/final.gds
-	PICTURE_DB=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/picture.tcl > $(BUILD_DIR)/final_picture.log 2>&1 || (tail -20 $(BUILD_DIR)/final_picture.log; exit 1)
-
-picture: $(BUILD_DIR)/placed.png
-final_picture: $(BUILD_DIR)/final.png
+picture: $(BUILD_DIR)/placed_units.png
+final_picture: $(BUILD_DIR)/final_routed.png
 
 # CHECKS
 flow_checks: $(BUILD_DIR)/placed.odb
@@ -138,10 +143,14 @@ early: $(BUILD_DIR)/placed.odb
 # checks run after the command even when it fails, and the target fails if any of them did.
 OWN_FINAL_CHECKS := check_floorplan check_floorplan_bad check_final check_final_bad \
                     scan_shift_final scan_shift_bad four_state four_state_bad
+# The database is checked to be the one that sign-off read, since the own checks read the
+# parasitics that sign-off extracted from it.
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
+	sha256sum $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds > $(BUILD_DIR)/signoff_inputs.sum; \
 	signoff run signoff/tenc.toml -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_FINAL_CHECKS) size_report || status=1; \
+	sha256sum --quiet -c $(BUILD_DIR)/signoff_inputs.sum || { echo "final database changed after sign-off"; status=1; }; \
 	exit $$status
 
 bench:
@@ -218,3 +227,12 @@ clean:
 -include eco/tenc_pr/source.mk
 -include eco/tenc_pr/flow.mk
 -include flow/views.mk
+
+# SIZE
+$(BUILD_DIR)/size.txt: flow/scripts/size.tcl $(BUILD_DIR)/final.gds
+	$(OPENROAD) flow/scripts/size.tcl > $(BUILD_DIR)/size.log 2>&1 || (tail -20 $(BUILD_DIR)/size.log; exit 1)
+	sed -n '/^kind/,$$p' $(BUILD_DIR)/size.log > $@
+	cat $@
+
+size_report: $(BUILD_DIR)/size.txt
+.PHONY: size_report

@@ -143,6 +143,13 @@ if {$mode eq "shift"} {
   set_input_delay 0.0 {*}$fabric_edge [get_ports fabric_rst_n]
   set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
 }
+# The flow's own mode leaves test_mode free, so the bypass is timed there as shift mode times it,
+# within the 20 ns shift period less the tester's 8 ns and the shift uncertainty. Only the
+# synchronizers keep the functional bound.
+if {$mode eq "flow"} {
+  set_max_delay [expr {20.0 - 8.0 - 0.6}] -ignore_clock_latency -from $reset_ports
+  set_max_delay 8.0 -ignore_clock_latency -from $reset_ports -to [get_cells {u_core_reset.* u_fabric_reset.*}]
+}
 # The flow's own mode keeps the hold check, so that the bypass paths of shift mode get repaired.
 if {$mode eq "func"} {
   set_false_path -hold -from $reset_ports

@@ -84,9 +84,14 @@ set cts_root_buffer  sg13g2_buf_16
 set sram_clock_buffer       sg13g2_buf_8
 set sram_clock_advance      0.6        ;# ns ahead of the register mean, slow corner
 set sram_clock_buffer_delay 0.15       ;# ns, the tap buffer and its wire
+set clock_balance_window 0.25          ;# ns at the slow corner, placement estimate
+set clock_balance_buffer sg13g2_buf_8  ;# behind a clock gate or the clock port
+set clock_balance_rounds 8
+set cts_clock_slew       0.15          ;# ns at the slow corner, placement estimate
+set clock_upsize     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set cts_setup_margin 0.1
 set hold_margin      0.05
-set clock_split_slew 0.2               ;# ns at the slow corner on global-route parasitics
+set clock_split_slew 0.2               ;# ns at the slow corner, global-route estimate
 set clock_skew_max      0.40           ;# ns, register clock pins at the slow corner
 set clock_insertion_max 4.0            ;# ns
 
@@ -98,6 +103,8 @@ set route_adjust_upper  0.15           ;# Metal4 to TopMetal1
 set route_setup_margin  0.05
 set route_slew_margin   30             ;# percent
 set route_cap_margin    30             ;# percent
+set route_sram_pin_slew 0.40           ;# ns at the slow corner, global-route estimate
+set sram_pin_buffer     sg13g2_buf_4
 set antenna_diode       sg13g2_antennanp
 set antenna_ratio_margin 10            ;# percent below the rule
 set antenna_rounds      3
@@ -105,8 +112,7 @@ set antenna_rounds      3
 # ECO
 set eco_setup_margin 0.05
 set sram_pin_slew    0.45              ;# ns at the slow corner, against the SRAM inputs' 0.595
-set sram_pin_buffer  sg13g2_buf_4
-set clock_upsize     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set eco_clock_slew   0.2               ;# ns at the slow corner, extracted
 
 # FINISH
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

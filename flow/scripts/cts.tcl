@@ -33,6 +33,24 @@ clock_tree_synthesis -sink_clustering_enable \
   -apply_ndr none \
   -repair_clock_nets
 
+# GATE AND PORT DRIVERS
+# Neither a clock gate (the kit has it in one size) nor a clock port can be sized up, and their
+# routed nets broke the slew bar at global route. Each drives only a buffer beside it.
+set drive_index 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  lassign [$inst getLocation] x y
+  insert_net_buffer $net [clock_net_loads $net] $clock_balance_buffer clock_drive_[incr drive_index] $x $y
+}
+foreach clock {core_clk fabric_clk} {
+  set port [$block findBTerm $clock]
+  lassign [$port getFirstPinLocation] found x y
+  insert_net_buffer [$port getNet] [clock_net_loads [$port getNet]] $clock_balance_buffer \
+    clock_drive_[incr drive_index] $x $y
+}
+detailed_placement
+
 # TREE TIMING
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -69,18 +87,8 @@ proc tree_walk {net_name} {
   return [list $nets $sinks]
 }
 
-proc net_driver {net_name} {
-  set net [[ord::get_db_block] findNet $net_name]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc driver_arrival {net_name} {
-  set driver [net_driver $net_name]
+  set driver [net_driver [[ord::get_db_block] findNet $net_name]]
   if {$driver eq ""} {
     return 0.0
   }
@@ -95,8 +103,9 @@ proc net_loads {net_name} {
 # SRAM TAPS
 # Each macro gets its own buffer, driven from the tree net that arrives about sram_clock_advance
 # ahead of the mean register arrival of its clock. Among those nets the driver nearest the macro
-# pin wins. A net already at the fanout limit of 8 is passed over.
-set tap_master [[ord::get_db] findMaster $sram_clock_buffer]
+# pin wins. A net already at the fanout limit of 8 is passed over. The buffer stands beside that
+# driver and drives the long wire itself, because a clock gate's output is often the chosen net
+# and its one size can't drive the wire to the macro.
 set tap_index 0
 foreach key [dict keys $sram_clocks] {
   lassign $key macro_name source_net
@@ -116,13 +125,12 @@ foreach key [dict keys $sram_clocks] {
     if {[net_loads $net_name] >= 8} continue
     set arrival [driver_arrival $net_name]
     if {$arrival > $target} continue
-    set driver [net_driver $net_name]
+    set driver [net_driver [$block findNet $net_name]]
     if {$driver eq ""} {
-      set location [[lindex [[$block findNet $net_name] getBTerms] 0] getFirstPinLocation]
+      lassign [[lindex [[$block findNet $net_name] getBTerms] 0] getFirstPinLocation] found x y
     } else {
-      set location [[$driver getInst] getLocation]
+      lassign [[$driver getInst] getLocation] x y
     }
-    lassign $location x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     # Later arrivals are preferred, one tree level (about 0.2 ns) counting as 400 um.
     set score [expr {$distance + 2000.0 * $dbu * ($target - $arrival)}]
@@ -138,18 +146,8 @@ foreach key [dict keys $sram_clocks] {
   }
 
   set name "sram_clock_tap_[incr tap_index]"
-  set buffer [odb::dbInst_create $block $tap_master $name]
-  # The net must not share the buffer's name, or the extracted parasitics miss it.
-  set tap_net [odb::dbNet_create $block ${name}_clock]
-  $tap_net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $best]
-  [$buffer findITerm X] connect $tap_net
-  foreach iterm $iterms {
-    $iterm connect $tap_net
-  }
   lassign $best_location x y
-  $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-  $buffer setPlacementStatus PLACED
+  insert_net_buffer [$block findNet $best] $iterms $sram_clock_buffer $name $x $y
   puts [format "%s: %s on %s (%.3f ns, register mean %.3f ns)" $name $macro_name $best \
           [driver_arrival $best] $mean]
 }
@@ -160,6 +158,22 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+
+# SLOW TREE NETS
+# A tree net that is slow already on the placement estimate only gets slower once routed round
+# the macros, so its driver goes one size up here rather than at the post-route ECO.
+if {[upsize_clock_drivers [slow_clock_nets $cts_clock_slew] $clock_upsize]} {
+  estimate_parasitics -placement
+}
+
+# ARRIVAL BALANCING
+foreach clock {core_clk fabric_clk} {
+  set delayed [balance_clock_arrivals $clock $clock_balance_window $clock_balance_buffer \
+                 $clock_balance_rounds clock_balance_[string map {_clk ""} $clock]]
+  puts "$clock: $delayed balancing buffers"
+}
+detailed_placement
 estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE

@@ -46,60 +46,14 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buff
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 
 # SRAM INPUTS AND CLOCK NETS
-# Repair buffers an SRAM input near its driver, and the route to the pin then runs round the macro
-# as before, so a pin that is still slow gets a buffer of its own beside it. A tree net that is
-# still slow gets a stronger driver. Both are found before any edit, and no resizer command
-# follows the edits, because they leave its parasitics out of date.
-set slow_sram_pins {}
-set slow_clock_drivers {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[get_property $pin slew_max] > $sram_pin_slew} {
-      lappend slow_sram_pins $iterm
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  if {$worst <= $clock_split_slew} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [dict exists $clock_upsize [[[$iterm getInst] getMaster] getName]]} {
-      lappend slow_clock_drivers [$iterm getInst]
-    }
-  }
-}
-
-set pin_buffer [[ord::get_db] findMaster $sram_pin_buffer]
-set pin_index 0
-foreach iterm $slow_sram_pins {
-  set net [$iterm getNet]
-  incr pin_index
-  set buffer [odb::dbInst_create $block $pin_buffer sram_pin_buffer_$pin_index]
-  set pin_net [odb::dbNet_create $block sram_pin_buffer_${pin_index}_net]
-  $iterm disconnect
-  $iterm connect $pin_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $pin_net
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  puts "sram_pin_buffer_$pin_index: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-foreach inst $slow_clock_drivers {
-  set stronger [dict get $clock_upsize [[$inst getMaster] getName]]
-  $inst swapMaster [[ord::get_db] findMaster $stronger]
-  puts "[$inst getName] now $stronger"
-}
+# The fixes made at global route are made once more for what is still slow on the extracted
+# wires: an SRAM input gets a buffer beside it and a tree net a stronger driver. Both are found
+# before any edit, and no resizer command follows the edits, because they leave its parasitics out
+# of date.
+set slow_sram_pins [slow_macro_inputs $sram_pin_slew]
+set slow_clock_nets [slow_clock_nets $eco_clock_slew]
+buffer_macro_inputs $slow_sram_pins $sram_pin_buffer sram_pin_buffer
+upsize_clock_drivers $slow_clock_nets $clock_upsize
 global_connect
 
 set changed {}

@@ -23,61 +23,51 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# CLOCK NETS
+# CLOCK NETS AND SRAM INPUTS
 # The tree builder places its buffers without knowing the routes, so a tree net whose route runs
 # around a macro can break the clock slew limit at its far sinks. Such a net gets a buffer at the
-# centre of its sinks, and the repairs below take up the change in insertion delay. The nets are
-# found first and edited after, because timing is stale once the first net is split. The nets are
-# then routed again from the start.
-set split_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set worst 0.0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-    incr sinks
-  }
-  if {$worst > $clock_split_slew && $sinks >= 2} {
-    lappend split_nets [list $net $worst]
-  }
-}
+# centre of its sinks. In the same way, repair before routing buffers an SRAM input near its
+# driver while the route to the pin runs round the macro, so a pin still slow here gets a buffer
+# beside it. All are found first and edited after, because timing is stale once the first net is
+# split. The nets are then routed again from the start.
+set split_nets [slow_clock_nets $clock_split_slew]
+set slow_pins [slow_macro_inputs $route_sram_pin_slew]
 
-set tree_buffer [[ord::get_db] findMaster $sram_clock_buffer]
 set split_index 0
 foreach entry $split_nets {
-  lassign $entry net worst
-  set sinks {}
+  lassign $entry net worst sinks
+  if {$sinks < 2} continue
+  set loads [clock_net_loads $net]
   set sum_x 0
   set sum_y 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lappend sinks $iterm
+  foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
   incr split_index
-  set buffer [odb::dbInst_create $block $tree_buffer clock_split_$split_index]
-  set split_net [odb::dbNet_create $block clock_split_${split_index}_net]
-  $split_net setSigType CLOCK
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $split_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $split_net
-  $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
-  $buffer setPlacementStatus PLACED
-  puts [format "clock_split_%d: %s, %d sinks, %.3f ns" $split_index [$net getName] [llength $sinks] $worst]
+  insert_net_buffer $net $loads $sram_clock_buffer clock_split_$split_index \
+    [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  puts [format "clock_split_%d: %s, %d sinks, %.3f ns" $split_index [$net getName] $sinks $worst]
 }
+set pin_buffers [buffer_macro_inputs $slow_pins $sram_pin_buffer sram_input_buffer]
 global_connect
 detailed_placement
+
+# ARRIVAL BALANCING
+# A split delays the registers below it, so the arrivals are balanced again as after the tree.
+if {$split_index} {
+  estimate_parasitics -placement
+  foreach clock {core_clk fabric_clk} {
+    set delayed [balance_clock_arrivals $clock $clock_balance_window $clock_balance_buffer \
+                   $clock_balance_rounds route_balance_[string map {_clk ""} $clock]]
+    puts "$clock: $delayed balancing buffers"
+  }
+  detailed_placement
+}
 # The placement estimate clears the nets that the edits marked, which a new global route alone
 # does not (EST-0104 in the first resizer command after it).
-if {$split_index} {
+if {$split_index || $pin_buffers} {
   estimate_parasitics -placement
   global_route -congestion_report_file $out/grt_congestion_clock.rpt -congestion_iterations 100 \
     -allow_congestion -verbose

@@ -47,3 +47,236 @@ if {[regexp -line {^.*(not found|no valid objects).*$} $sdc_messages unmatched]}
 # platform's table gives Metal5 half its extracted capacitance and TopMetal1 none, which hid the
 # long wires' load from every repair before routing.
 source flow/rc/rc.tcl
+
+# CLOCK AND PIN BUFFERS
+# A buffer goes between a net and the given loads by a direct database edit. Timing is stale
+# afterwards until the parasitics are estimated again.
+proc insert_net_buffer {net loads master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  # The net must not share the buffer's name, or the extracted parasitics miss it.
+  set load_net [odb::dbNet_create $block ${name}_net]
+  $load_net setSigType [$net getSigType]
+  foreach iterm $loads {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $load_net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock nets whose worst sink slew is over the limit, each with that slew and its sink count
+proc slow_clock_nets {limit} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
+      incr sinks
+    }
+    if {$worst > $limit} {
+      lappend found [list $net $worst $sinks]
+    }
+  }
+  return $found
+}
+
+# Signal inputs of the macros whose slew is over the limit
+proc slow_macro_inputs {limit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      if {[get_property [iterm_pin $iterm] slew_max] > $limit} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# A buffer beside each pin, so that the long route to it is driven afresh
+proc buffer_macro_inputs {iterms master prefix} {
+  set index 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr index
+    insert_net_buffer [$iterm getNet] [list $iterm] $master ${prefix}_$index $x $y
+    puts "${prefix}_$index: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $index
+}
+
+# The driver of each slow tree net goes one size up
+proc upsize_clock_drivers {nets sizes} {
+  set count 0
+  foreach entry $nets {
+    set driver [net_driver [lindex $entry 0]]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $sizes $master]} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+    puts "[$inst getName] now [dict get $sizes $master]"
+    incr count
+  }
+  return $count
+}
+
+# CLOCK ARRIVAL BALANCING
+# The tree builder balances the gated subtrees only coarsely, so the registers' arrivals spread
+# further than the skew bar. Each round finds the highest tree nets whose whole subtree arrives
+# early and can take one more stage without passing the latest register, and puts a copy of the
+# net's driver in front of its loads. Macros and the SRAM taps are left out of the spread.
+proc clock_tree_children {net} {
+  set children {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sram_clock_tap* [$inst getName]]} continue
+    set output ""
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set output $other
+      }
+    }
+    if {[string match *lgcp* [$master getName]] || ![$master isSequential]} {
+      if {$output ne ""} {
+        lappend children [$output getNet]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $children $sinks]
+}
+
+proc clock_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc subtree_span {net} {
+  upvar 1 span span
+  lassign [clock_tree_children $net] children sinks
+  set earliest 1e9
+  set latest -1e9
+  foreach iterm $sinks {
+    set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  foreach child $children {
+    lassign [subtree_span $child] child_earliest child_latest
+    set earliest [expr {min($earliest, $child_earliest)}]
+    set latest [expr {max($latest, $child_latest)}]
+  }
+  dict set span [$net getName] [list $earliest $latest $children]
+  return [list $earliest $latest]
+}
+
+proc balance_clock_arrivals {clock window default_master rounds prefix} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock] getNet]
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set span {}
+    lassign [subtree_span $root] earliest latest
+    set low [expr {$latest - $window}]
+    puts [format "%s round %d: registers %.3f to %.3f ns" $clock $round $earliest $latest]
+    if {$earliest >= $low} break
+
+    set chosen {}
+    set blocked {}
+    set queue [lindex [dict get $span [$root getName]] 2]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      lassign [dict get $span [$net getName]] net_earliest net_latest children
+      if {$net_earliest >= $low} continue
+      set driver [net_driver $net]
+      set master $default_master
+      set stage 0.15
+      if {$driver ne ""} {
+        set driver_master [[$driver getInst] getMaster]
+        set input [[$driver getInst] findITerm A]
+        if {[string match *buf* [$driver_master getName]] && $input ne "NULL"} {
+          set master [$driver_master getName]
+          set stage [expr {[get_property [iterm_pin $driver] arrival_max_rise] - \
+                           [get_property [iterm_pin $input] arrival_max_rise]}]
+        }
+      }
+      if {$net_latest + $stage <= $latest} {
+        lappend chosen [list $net $master $driver [clock_net_loads $net]]
+        continue
+      }
+      lappend queue {*}$children
+
+      # Registers hung directly on a net that also feeds buffers are delayed on their own.
+      set direct {}
+      set direct_earliest 1e9
+      set direct_latest -1e9
+      foreach iterm [lindex [clock_tree_children $net] 1] {
+        set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+        lappend direct $iterm
+        set direct_earliest [expr {min($direct_earliest, $arrival)}]
+        set direct_latest [expr {max($direct_latest, $arrival)}]
+      }
+      if {$direct_earliest >= $low} continue
+      if {[llength $children] && $direct_latest + $stage <= $latest} {
+        lappend chosen [list $net $master $driver $direct]
+      } else {
+        lappend blocked [list $direct_earliest $direct_latest $stage [$net getName]]
+      }
+    }
+    if {![llength $chosen]} {
+      foreach entry [lrange [lsort -real -index 0 $blocked] 0 4] {
+        puts [format "  held: %.3f to %.3f ns, stage %.3f ns, %s" {*}$entry]
+      }
+      break
+    }
+
+    foreach entry $chosen {
+      lassign $entry net master driver loads
+      if {$driver ne ""} {
+        lassign [[$driver getInst] getLocation] x y
+      } else {
+        lassign [[lindex $loads 0] getAvgXY] found x y
+      }
+      incr inserted
+      insert_net_buffer $net $loads $master ${prefix}_$inserted $x $y
+    }
+    puts "$clock round $round: [llength $chosen] nets delayed"
+    estimate_parasitics -placement
+  }
+  return $inserted
+}
