@@ -230,6 +230,24 @@ Where requests meet
    * - each reset
      - as the specification's section on resets states
 
+Revision tenc_pr
+----------------
+
+The revision ``tenc_pr`` has the ports, handshakes and port timing of the
+base, and no pin is added. Bit 3 of a mode record selects the
+partition-resilient update mode for every frame that takes its mode from that
+record (specification, Partition-resilient update mode). Only the content of
+the header reports of such frames differs:
+
+- the three flag words of each type and band are equal;
+- every node flagged in a context is flagged in the other two, and each of
+  the three contexts sends its own new value for it, which may equal its old
+  probability;
+- a report still has 96 to 672 words and ends with ``hdr_last``.
+
+Frames in flight may have different bits, and each is searched in its own
+mode. In the base revision the bit changes nothing at any port.
+
 Through bus
 -----------
 

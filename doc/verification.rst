@@ -198,6 +198,127 @@ probability changes, and each report is 96 zero flag words.
   These shift out 6, 7, 14 and 15 bits, so the flush starts one or two bits
   short of the first or second byte. Every partition must be four bytes.
 
+Revision tenc_pr
+----------------
+
+The revision ``tenc_pr`` adds the partition-resilient update mode. Its bench
+is this one with a patch (``eco/tenc_pr/tb.patch``), which ``make pr_source``
+applies to the copy of the sources that carries the RTL patch. The base
+revision keeps the bench as it is.
+
+The model takes the resilient bit with the partition count when a frame opens.
+Its search works out two decisions for every entry, its own (S > U) and its
+group's, from the sums of S and of U over the three contexts of the type,
+band and node. The report and the tables follow the frame's own mode. For
+each frame the model also counts what the runs must reach:
+
+- entries that their group carries along or holds back against their own
+  decision, carried contexts without tokens, and carried node 0 of the
+  contexts that skip the end-of-block branch;
+- groups whose savings sum equals their cost sum;
+- whether the report depends on the mode at all;
+- in each partition, bools coded at entries that took a new probability, and
+  at entries whose new probability was written to copy 0 and not taken.
+
+A run fails with a ``stimulus:`` line when one of its frames misses the case
+it was built for, so a change of the generators cannot empty a run unseen.
+
+Note that three contexts where no context pays alone and the sum pays cannot
+occur, because S_0 + S_1 + S_2 > U_0 + U_1 + U_2 needs S_c > U_c for at least
+one c. We use the nearest case instead: one context pays alone, the other two
+do not, and all three update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks beyond the common ones
+   * - ``+test=resilient_groups``
+     - flat table of 128, update probability 128, and groups of ZERO tokens
+       built by hand (a context with n of them saves 255 n at nodes 0 and 1
+       against 2,048 a context); the same frame twice with the bit set, then
+       once with it clear on a fresh table
+     - every case above is reached in the first frame: a group that pays
+       with two contexts that do not pay alone, a context that pays alone in
+       a group that does not, a context without tokens, node 0 of a skipping
+       context, a group at exactly its cost and one a token above it; every
+       partition codes bools at updated and at restored entries; the second
+       frame updates nothing, which holds only if copy 1 took the updates;
+       nodes 6, 8 and 10 give the second value of a report word
+   * - ``+test=resilient_modes``
+     - eight frames of generated traffic back to back with the bit set,
+       clear, set, clear, set, set, set, clear and no table load between
+       them; a mode record dropped for its partition count, one after a
+       frame's first token, a malformed first token, a frame without tokens;
+       each generated frame adds 60 tokens to context 1 of chroma band 7, all
+       DCT_EOB or all ZERO in turn, so that node 0 of that band updates
+     - every frame takes the expected bit and partition count, and every
+       frame but the empty one reports differently in the two modes; prints
+       ``FIGURE search_cycles`` and ``FIGURE search_lanes`` for frame 6 (bit
+       set, end of frame sent after frame 5 left the partition port) and
+       fails above 1,056 / L + 64
+   * - ``+test=resilient_every_node``
+     - the every-node frame at update probability 1 with the bit set, a frame
+       without tokens, a generated frame at update probability 255, header
+       stall patterns and 20% ``part_ready`` stalls; then a core reset with
+       the bit set and a frame of the hand-built groups with no mode record
+     - the report of the every-node frame has the model's length, at least
+       640 and at most 654 words; the frame after the core reset is searched
+       with the bit clear, in one partition
+
+``+test=key_frame`` sends one frame with the bit set, so on ``tenc_pr`` that
+frame is searched in the resilient mode.
+
+Results on tenc_pr
+~~~~~~~~~~~~~~~~~~
+
+We ran the bench, coverage and mutants of the sign-off command on the copy
+from ``make pr_source``, with a configuration that names its
+``design.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 runs pass; the every-node frame reports 654 words; ``FIGURE
+       search_cycles 1068`` with the bit set and one lane, bound 1,120
+   * - coverage
+     - lines 99.4% (2,029 of 2,042), branches 98.6% (863 of 875)
+   * - mutants, all modules
+     - 28 of 30 caught, 3 others proved equivalent, 2 set aside
+   * - mutants, control logic
+     - 17 of 20 caught
+
+The five survivors of the standard draw are base survivors listed in the
+next section. To reach more of the new lane logic we also ran the draws with
+seeds 2, 3 and 4. Seed 4 left a survivor in ``tenc_search_report`` (the
+second value of a word taken from half 1 with bit 0 stuck at 1), which the
+value groups of ``+test=resilient_groups`` now catch. Two survivors of seed 4
+remain in the search lane:
+
+- ``decide_valid && !resilient`` stuck at 1 as the enable of the
+  per-context flag write. In the resilient mode the joint write rewrites all
+  33 flags of a type before its band word goes out, and the lane does not
+  return to that type until the next band. We held a copy of the flags as the
+  fault writes them against the real ones at every flag write, by an
+  assertion over all 12 runs on a copy of the RTL. They never differed, and
+  the assertion fails when the copy is damaged.
+- ``upper_full`` loaded in every phase. The flag only marks a sum past
+  2^24 - 1, which no frame of the bench reaches.
+
+The other survivors of seeds 2, 3 and 4 are in logic that the revision does
+not change (count bypass, frame control, spill queue, reset synchronizers,
+queue link, token fetch, refill port), and are not answered here.
+
+With the bit set, the three new runs and ``+test=key_frame`` fail on the base
+RTL at the first header word that differs, as they should. On a scratch copy
+of the model held to the base decision, all nine base runs pass on the base
+RTL, and the three new runs fail only on their ``stimulus:`` lines for the
+frame modes.
+
 Checks of our own
 -----------------
 
