@@ -142,10 +142,13 @@ early: $(BUILD_DIR)/placed.odb
 # The configuration reads build/tenc, so this runs on the default BUILD_DIR. The project's own
 # checks run after the command even when it fails, and the target fails if any of them did.
 OWN_FINAL_CHECKS := check_floorplan check_floorplan_bad check_final check_final_bad \
-                    scan_shift_final scan_shift_bad four_state four_state_bad
+                    scan_shift_final scan_shift_bad four_state four_state_bad \
+                    check_liberty_tenc check_liberty_bad views_bad
 # The database is checked to be the one that sign-off read, since the own checks read the
 # parasitics that sign-off extracted from it.
+# The hand-off views are built first, because sign-off compares them with the committed ones.
 signoff: $(BUILD_DIR)/final.gds
+	$(MAKE) --no-print-directory views_tenc
 	status=0; \
 	sha256sum $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds > $(BUILD_DIR)/signoff_inputs.sum; \
 	signoff run signoff/tenc.toml -j 8 --record || status=1; \

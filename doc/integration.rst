@@ -1,0 +1,420 @@
+TENC integration notes
+======================
+
+TENC is one hard block of 2,582.88 x 1,304.10 um with ten SRAMs, routed on
+Metal1 to TopMetal1. It takes the core clock at 115 MHz and the fabric clock
+at 100 MHz, asynchronous to each other, and has its supply pins on
+TopMetal1, under the chip's TopMetal2 power grid. These notes are for the
+engineer who places it in the chip top. What the ports carry and the rules
+of each handshake are in the interface notes.
+
+Figures that name r06 were measured by us on the final database of that
+run, a clean checkout of ec6abe1 built to GDS, with the sign-off extraction
+rules. All others are the specification's.
+
+Views
+-----
+
+``make views`` builds the views of both revisions from their final
+databases, into ``build/tenc/views`` and ``build/tenc_pr/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``tenc.gds``
+     - the flow's final GDS
+   * - abstract
+     - ``tenc.lef``
+     - signal and supply pins, one obstruction over the whole block on each
+       of Metal1 to TopMetal1, nothing on TopMetal2
+   * - timing models
+     - ``tenc_slow_1p08V_125C.lib``, ``tenc_typ_1p20V_25C.lib``,
+       ``tenc_fast_1p32V_m40C.lib``
+     - mode ``func``, each written alone with its own corner's parasitics
+   * - netlists
+     - ``tenc.v``, ``tenc_pwr.v``
+     - without and with supply pins, filler cells left out
+   * - parasitics
+     - ``tenc_<corner>.spef``
+     - the kit's OpenRCX rules, capacitance scaled by 1.12 (slow) and 0.88
+       (fast) as in sign-off, nominal at the typical corner
+   * - constraints
+     - ``tenc.sdc``
+     - mode ``func`` of our SDC, its procedures and variables resolved into
+       plain numbers and pin lists
+
+The abstract, the models and the SDC are also committed under ``views/``,
+and sign-off compares them with every rebuild. ``make check_liberty`` holds
+each model to the flat block's own timing at its ports, at its corner
+(r06: setup and hold equal to within 1 ps and clock-to-output delays
+within 2.5 ps at all three corners).
+
+Pins
+----
+
+Every signal pin sits on the edge that faces its partner in the chip
+floorplan. Positions count from the lower left corner of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - position (um)
+   * - west
+     - ``tok_valid``, ``tok_ready``, ``tok_data[31:0]``
+     - Metal3
+     - y 632 to 673
+   * - west
+     - ``ref_in[135:0]``
+     - Metal3
+     - y 770 to 940
+   * - east
+     - ``ref_out[135:0]``
+     - Metal3
+     - y 770 to 940
+   * - east
+     - ``part_*`` and ``hdr_*`` (59 pins)
+     - Metal3
+     - y 455 to 529
+   * - south
+     - ``spill_*`` (69 pins)
+     - Metal2 (42), Metal4 (27)
+     - x 1,122 to 1,162
+   * - south
+     - ``refill_*`` (69 pins)
+     - Metal2 (41), Metal4 (28)
+     - x 1,848 to 1,887
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, chains 0 to 3
+     - Metal2
+     - x 1,171 to 1,179
+   * - north
+     - ``fabric_clk``, ``fabric_rst_n``, chains 4 to 7
+     - Metal2
+     - x 1,871 to 1,887
+
+Pins are at least 0.96 um apart. Every port connects to one cell of its own
+inside the block, a buffer or, on 65 inputs in r06, the delay cell that hold
+repair put there, and some of them also to an antenna diode.
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps: 34 for VDD and 34 for VSS,
+vertical, 2.2 um wide, 75.6 um apart for each net and 37.8 um between a VDD
+and the next VSS strap, from y 11 to 1,293 um. The first VSS strap is at
+x 22.58 um and the first VDD strap at x 60.38 um. The SRAM array supplies
+(``VDD!`` and ``VDDARRAY!``) are joined to VDD inside the block, so there are
+only two supply nets.
+
+The chip brings TopMetal2 over the block and joins each of its straps to our
+TopMetal1 straps with TopVia2 where they cross. TopMetal2 is free over the
+whole block, and any horizontal strap between y 11 and 1,293 um crosses
+every one of our straps, so the block needs nothing else. The chip routes no
+signal over the block below TopMetal2.
+
+Static IR drop adds up between the levels. The specification gives the
+block 3% of the supply per rail, which sign-off measures with the block fed
+along the whole length of its TopMetal1 straps. Everything between the
+chip's bumps and our TopMetal1 straps, including the drop along a
+TopMetal1 strap between two TopMetal2 crossings, belongs to the chip, so the
+chip's own grid gets its total static budget less those 3% on each rail.
+The sign-off run of route-04 passed the block's 3% on both rails. Its figure
+was not kept, and r06 has not been through sign-off.
+
+Clocks
+------
+
+``core_clk`` enters at x 1,176.00 um and ``fabric_clk`` at x 1,886.40 um,
+both on Metal2 at the north edge. Each drives its own tree. The SRAM clock
+pins are taken from the tree ahead of the flops on purpose, so that their
+address and data inputs need less hold padding.
+
+.. list-table:: Clock arrival at the registers, from the clock pin (r06, ns)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flops, earliest to latest
+     - flops, mean
+     - SRAM clock pins
+     - pin capacitance (fF)
+   * - core_clk
+     - slow
+     - 2.366 to 3.216
+     - 2.759
+     - 2.269 to 2.562
+     - 67.5
+   * - core_clk
+     - typical
+     - 1.490 to 2.044
+     - 1.741
+     - 1.445 to 1.610
+     - 61.8
+   * - core_clk
+     - fast
+     - 1.000 to 1.399
+     - 1.176
+     - 0.994 to 1.087
+     - 56.3
+   * - fabric_clk
+     - slow
+     - 1.792 to 2.108
+     - 1.999
+     - 1.230 to 1.517
+     - 132.8
+   * - fabric_clk
+     - typical
+     - 1.151 to 1.345
+     - 1.276
+     - 0.797 to 0.974
+     - 121.7
+   * - fabric_clk
+     - fast
+     - 0.797 to 0.920
+     - 0.876
+     - 0.557 to 0.670
+     - 110.9
+
+The port budgets count from the mean arrival at our flops, so the chip's
+tree must reach our clock pins earlier than the chip's own flops that talk
+to TENC by about the mean insertion delay above. A chip flop clocked at the
+same time as our clock pin would have to hold its data for up to 1.81 ns
+after the edge at the slow corner and 0.81 ns at the fast corner
+(r06).
+
+Each timing model carries the insertion delay as clock tree path arcs on
+its clock pins (``min_clock_tree_path`` and ``max_clock_tree_path``, for
+example 2.13 and 3.06 ns on ``core_clk`` at the slow corner). They count
+only for a propagated clock, so the chip top must be timed with propagated
+clocks. With an ideal clock the setup and hold arcs of the inputs come out
+wrong by the insertion delay.
+
+Port budgets
+------------
+
+An interface's budget holds for all its pins in both directions. The chip's
+path to one of our inputs may take up to the budget after the clock edge at
+our flops' mean arrival, and must take no less than zero. The chip's path
+from one of our outputs to its own register, its setup included, may take
+up to the budget, and our outputs change no earlier than that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input budget (ns)
+     - output budget (ns)
+   * - token input
+     - ``tok_*``
+     - core_clk
+     - 3.5
+     - 3.5
+   * - through bus
+     - ``ref_in``, ``ref_out``
+     - core_clk
+     - 4.7
+     - 4.3
+   * - partition output
+     - ``part_*``
+     - core_clk
+     - 3.9
+     - 3.9
+   * - header report
+     - ``hdr_*``
+     - core_clk
+     - 3.9
+     - 3.9
+   * - spill
+     - ``spill_*``
+     - fabric_clk
+     - 4.5
+     - 4.5
+   * - refill
+     - ``refill_*``
+     - fabric_clk
+     - 4.5
+     - 4.5
+   * - scan, shift mode only
+     - ``scan_in``, ``scan_out``
+     - both at 50 MHz
+     - 8.0
+     - 8.0
+
+The budgets assume a 20 fF load on each output, and our side of each one is
+signed off at the slow and fast corners with 5% OCV. The table below gives
+the block's own side from the timing models, measured at our clock pin, as
+the chip top sees it through the models with propagated clocks.
+
+.. list-table:: Worst figures at the clock pin (r06, ns)
+   :header-rows: 1
+
+   * - interface
+     - setup, slow
+     - hold, fast
+     - clock to output, slow
+     - clock to output, earliest, fast
+   * - token input
+     - 0.211
+     - 0.742
+     - 3.386
+     - 1.411
+   * - through bus
+     - -0.918
+     - 0.814
+     - 4.630
+     - 1.370
+   * - partition output
+     - 1.053
+     - 0.634
+     - 3.661
+     - 1.400
+   * - header report
+     - 1.113
+     - 0.673
+     - 4.367
+     - 1.551
+   * - spill
+     - 2.658
+     - 0.509
+     - 3.424
+     - 1.085
+   * - refill
+     - -0.379
+     - 0.613
+     - 2.921
+     - 1.163
+
+A model holds one clock-to-output delay for each output, the latest, and
+the chip top uses it for hold too. In r06 the earliest flat arrival lay
+up to 58 ps (slow) and 37 ps (fast) before it. The chip top must therefore
+keep 0.1 ns of hold margin on its paths from our outputs, on top of its own
+uncertainty, and ``make check_liberty`` fails a model whose outputs need
+more.
+
+The standalone ``tenc.sdc`` states the same budgets as plain input and
+output delays against the ideal clock, because a register pin of ours can't
+be named at the chip top. It keeps our set_load of 20 fF and our 5% derates,
+and leaves out our driving cell, so the chip's own drivers time the inputs.
+It reads alone on ``tenc.v``.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. Each is
+asserted at once in its own domain and released through a two-flop
+synchronizer there, two cycles of its clock after the pin rises. The other
+domain learns of a reset only through its own synchronizers, so each reset
+must stay low for at least four cycles of the slower of the two clocks, 40 ns
+at the functional clocks, and both clocks must run meanwhile. Neither reset
+has a timing relation to the chip's clocks. The SDC bounds each from its pin
+to its synchronizer with ``set_max_delay 8.0 -ignore_clock_latency`` and
+drops hold. The models still give each reset a setup arc against its own
+clock, which comes from that bound, and the chip top should constrain its
+reset paths as asynchronous, as our SDC does.
+
+Either reset can be used alone, in the middle of traffic:
+
+- Fabric reset alone. The queues are emptied, every frame in flight is
+  aborted, and each partition that was open ends with a word that has
+  ``part_last`` and ``part_abort`` set. The memory controller is reset with
+  the fabric domain and discards every frame it holds. Software must then
+  load the coefficient table that the decoder holds before the next frame.
+- Core reset alone. The fabric side keeps running. A spill beat already
+  offered stays valid until it is taken, then every open spill partition is
+  closed with an abort end beat and TLAST, and the rest of every open refill
+  partition is taken and dropped up to its TLAST. The count banks are then
+  cleared in 512 cycles with ``tok_ready`` low, and the probability tables
+  must be loaded again.
+- Both together reset the whole block, and no abort end beat is sent.
+
+Every port holds off while the logic behind it is in reset, and takes a
+transfer in the first cycle after it is ready. The specification (Resets)
+gives the full rules.
+
+Through bus
+-----------
+
+``ref_out`` is ``ref_in`` of exactly two ``core_clk`` cycles earlier, in
+every cycle, during and after a reset of either domain too, because its two
+register stages take no reset. The bus enters on the west edge and leaves on
+the east edge at the same heights (y 770 to 940 um), so the reconstruction
+block belongs west of TENC and the reference cache east of it. Its budgets
+are 4.7 ns in and 4.3 ns out.
+
+Memory controller
+-----------------
+
+The spill stream goes to the frame memory controller on the fabric clock,
+and the refill stream returns it unchanged. The controller must keep the
+rules of the interface notes (Refill stream and the memory controller),
+which the testbench checks with a serial and an interleaved controller
+model. In short:
+
+- Each partition's beats return in the order spilled, with the same TDEST
+  and TLAST. A frame counts as spilled once every partition below its
+  partition count has ended with TLAST.
+- The refill of frame N may start before the spill of frame N+1 ends, but no
+  beat of frame N+1 is returned before the TLAST of every partition of
+  frame N.
+- While an even and an odd partition both have beats to return, single beats
+  alternate between them, and the two partitions of an even or odd pair are
+  interleaved in runs of at most 128 beats.
+- On a fabric reset, or on a spill beat whose end unit has the abort flag,
+  the controller drops what it holds as the interface notes state.
+
+Test
+----
+
+The block has full scan in eight chains. Chains 0 to 6 shift on
+``core_clk`` and chain 7 on ``fabric_clk``, with no chain across domains.
+The chain lengths in r06 are 1,133 flops for chain 0, 1,139 for chains
+1 to 6 and 973 for chain 7. In shift mode ``test_mode`` and ``scan_en`` are
+high and both clocks run at 50 MHz, with 8 ns of each period for the
+tester on each side of a scan pin. ``test_mode`` opens every clock gate and
+bypasses the reset synchronizers, so the reset pins reach the flops of
+their domain directly and must stay high while the chains shift. In
+functional use both pins are held low. The timing models are of the
+functional mode only, and they carry no shift timing for the scan pins.
+
+Revisions
+---------
+
+Two revisions ship, and the chip takes either in the same place:
+
+- ``tenc``, the base, which tapes out first
+- ``tenc_pr``, the final drop, which adds the partition-resilient update
+  mode
+
+Both have the same ports, pins, outline, macro placement and power grid, and
+the drop's sign-off holds its ports, pins and outline to the base database.
+The mode is selected per frame by bit 3 of a mode record (a control record
+with bit 31 set and opcode 0 in bits 30:28, the partition count in bits
+2:0). The base decodes the bit, carries it with the frame and ignores it, so
+the same software runs on both. With the bit set, the drop decides each
+block type, band and node once for the three contexts, and only the content
+of the header reports changes (interface notes, Revision tenc_pr). The two
+differ in their timing models, netlists and GDS, and the small views of each
+go under ``views/tenc`` and ``views/tenc_pr``.
+
+Not covered
+-----------
+
+- The IR drop share of the chip is its own total budget less our 3%. We
+  have no figure for the chip's budget.
+- The timing models are of mode ``func``. Their ``scan_out`` arcs are the
+  functional arrival, and shift-mode timing at the chip top rests on the
+  8 ns budgets above.
+- The models list VDD and VSS as plain input pins without arcs, as
+  ``write_timing_model`` writes them. The abstract marks them as supply
+  pins.
+- No view of ``tenc_pr`` has been built yet, so every measured figure here
+  is of the base.
