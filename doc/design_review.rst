@@ -141,7 +141,7 @@ verification notes) and of the flow.
        encoders different partition counts, and the next search waits for
        ever.
      - serious
-     - A frame takes its mode once, at its first token, and that copy travels
+     - A frame takes its mode once, at its first well-formed token, and that copy travels
        with it.
      - bench run ``table_load``
    * - S5
@@ -178,3 +178,130 @@ Results of the flow runs
        in the ECO), against the 1,000 of the estimate, because the SRAMs are
        clocked about 0.6 to 0.8 ns ahead of their registers.
 
+Revision tenc_pr
+----------------
+
+The plan of the partition-resilient update mode was reviewed in the same way,
+by working the cases below through the specification of the revision. Rows
+F1 to F3 are the faults found, and rows C1 to C7 the cases that were worked
+through without a fault. The runs are those of the revision's bench (see the
+verification notes, Revision tenc_pr).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - One lane, either mode. Read as one type after another, "takes the
+       four types in turn" gives a lane a single bank. Each DCT_EOB word
+       then waits a cycle on that bank's read port, so a context takes 12
+       cycles and the search 1,152, above 1,056 + 64. The drop's search time
+       ("exactly as in the base") and its pair walk also contradicted each
+       other.
+     - medium
+     - Text only. The one-lane RTL already takes the four types in rotation,
+       one context every 11 cycles (1,061 cycles in the search unit bench).
+       The specification now gives the walk for each lane count in both
+       revisions and derives 1,056 / L plus fill.
+     - run ``resilient_modes`` (``FIGURE search_cycles 1068``, one lane,
+       bit set, bound 1,120); in the base, the workload run against the
+       search fill goal of the limits
+   * - F2
+     - Two lanes, bit set. The drop paired types 0 and 1 in a lane, while
+       Search gives lane 0 types 0 and 2. "Two bands are open" beside "22
+       sums" would need 44 sums if two bands of a pair overlapped.
+     - medium
+     - Text only. With one lane, ``tenc_pr`` takes types 0 and 1, then 2
+       and 3, in each band. With two lanes each lane pairs its own two types,
+       as in the base. The lane keeps the 22 sums of its current pair in one
+       band, and "two bands are open" is removed.
+     - one lane: run ``resilient_groups`` against the model, and the lane's
+       assertion, in every run on ``tenc_pr``, that a group sum is clear at
+       context 0; two lanes with the bit set: not covered, because the bench
+       is built with one lane and the search unit bench runs only the base
+       RTL
+   * - F3
+     - Mode (count 4, bit 0), a token with context 3, mode (count 1, bit 1),
+       a good token, end of frame. Frame sequence gave count 4 with the bit
+       clear, the drop's section count 1 with the bit set.
+     - low
+     - Frame sequence now takes the mode at the first well-formed token
+       record, or at the end-of-frame record if there is none, as the ingest
+       does.
+     - run ``resilient_modes`` (malformed first token between two mode
+       records, and a frame without tokens)
+   * - C1
+     - Only the sum pays. This cannot occur, because
+       S_0 + S_1 + S_2 > U_0 + U_1 + U_2 needs S_c > U_c in at least one
+       context. With c0 = 10 in each context at o = 128 and u = 252, the sum
+       of S is 7,650 against 10,734, so nothing updates, the three flags
+       are 0 and both copies end at 128. No fault, and no text implies
+       otherwise.
+     - none
+     - none needed
+     - the nearest case in run ``resilient_groups``: a group that pays with
+       two contexts that do not pay alone
+   * - C2
+     - One context pays alone (S = 3,825 against U = 3,578) and the other
+       two are empty. The sum of S is 3,825 against 10,734, so the group
+       holds, where the base would update that context. No fault.
+     - none
+     - none needed
+     - run ``resilient_groups`` (a context that pays alone in a group that
+       does not)
+   * - C3
+     - An empty context, and node 0 of a skipping context, in a group that
+       updates. Each sends its flag and its old value, which the header
+       allows for all 1,056 entries and which changes nothing in the
+       decoder. No fault.
+     - none
+     - none needed
+     - run ``resilient_groups`` (context without tokens, node 0 of a
+       skipping context); run ``resilient_modes`` (node 0 of chroma band 7)
+   * - C4
+     - The bit set, clear and set on consecutive frames. The copies are level
+       after every report pass, the bit travels in the frame descriptor, a
+       mode record in mid-frame affects the next frame, a core reset clears
+       the bit and a bad count drops it. No fault.
+     - none
+     - none needed
+     - run ``resilient_modes`` (eight frames without a table load, dropped
+       and late mode records); run ``resilient_every_node`` (core reset with
+       the bit set); run ``resilient_groups`` (same frame with the bit set
+       twice, then clear)
+   * - C5
+     - Report pass and two-copy write. Flagged bytes come from copy 0 and
+       all others from copy 1, the result goes to both, and the search
+       rewrites the flags of every band. A report has at most
+       96 x 7 = 672 words, a legal base frame 627 and a legal resilient frame
+       3 + 93 x 7 = 654. No fault.
+     - none
+     - none needed
+     - run ``resilient_groups`` (the second frame updates nothing, which
+       needs copy 1 to hold the updates); run ``resilient_every_node``
+       (654 words)
+   * - C6
+     - Search time for each lane count. Two lanes take 48 x 11 = 528 cycles
+       a lane against 592, and one lane 1,056 + fill against 1,120. Three
+       lanes are not supported, so they have no goal. No fault beyond the
+       text of F1 and F2.
+     - none
+     - none needed
+     - one lane: run ``resilient_modes`` (1,068 cycles); two lanes with the
+       bit set: not covered, as for F2
+   * - C7
+     - Arithmetic width. A context gives S_c between -2^36 and 2^36, and
+       the sum over three contexts with U stays below 2^38, so 39 bits
+       signed are exact.
+       The lane keeps bits 38 to 20, the low 20 bits and their carry. U_c is
+       1 to 4,095 and its sum at most 12,285. No fault.
+     - none
+     - none needed
+     - run ``resilient_groups`` (a group at exactly its cost and one a token
+       above it); the top of the range is not covered, because no bench
+       frame brings a branch count near 2^24 - 1

@@ -40,10 +40,10 @@ Three rules keep overlapping frames apart.
   frame that opens with the default table therefore stalls ingest for one
   coding time of the previous frame.
 - The mode (partition count and partition-resilient bit) of a frame is taken
-  once, at its first token record, or at its end-of-frame record if it has no
-  token. It travels with the frame to the packer, the search, the report pass
-  and the encoders. A mode record affects the next frame that has not yet
-  taken its mode.
+  once, at its first well-formed token record, or at its end-of-frame record
+  if it has none. It travels with the frame to the packer, the search, the
+  report pass and the encoders. A mode record affects the next frame that has
+  not yet taken its mode.
 - The outside memory controller follows the rules in the interface notes. In
   short, it returns no refill beat of frame N+1 before the TLAST of every
   partition of frame N, and it alternates single beats between even and odd
@@ -271,22 +271,47 @@ probability u,
 When q equals o, S is 0 and U is at least 1, so no update is made. An updated
 entry takes q in copy 0; an entry that is not updated keeps o.
 
-Lanes. ``SEARCH_LANES`` sets the number of lanes, one or two. The block is
-built with one lane, which takes the four types in turn; two lanes came to
-about 49,000 cells against the planned 30,000 (see the run records). With
-two lanes, lane 0 takes types 0 and 2 and lane 1 types 1 and 3, and each lane
-interleaves the contexts of its two types so that two banks feed it. Three
-lanes would need type 3 split by band and are not supported. A lane
-evaluates one node a cycle. Each bank streams its contexts in bitstream order,
-tokens from cat6 down to DCT_EOB, and clears each word one cycle after reading
-it. The branch counts come from running sums, so a lane keeps a few partial
+Lanes. ``SEARCH_LANES`` (L) sets the number of lanes, one or two. The block
+is built with one lane, because two lanes came to about 49,000 cells against
+the planned 30,000 (see the run records). Three lanes would need type 3 split
+by band, and the search stops at elaboration for any count other than one or
+two.
+
+A lane evaluates one node a cycle, so a context takes 11 cycles. Each bank
+streams its contexts in bitstream order, tokens from cat6 down to DCT_EOB, and
+clears each word one cycle after reading it. A context has 12 words, and its
+DCT_EOB word is read in the same cycle as the cat6 word of the next context.
+Two consecutive contexts of a lane must therefore come from different banks,
+and the lanes walk the banks as follows:
+
+- One lane takes the contexts of a band one by one, and each of them for
+  types 0, 1, 2 and 3 in turn, so the four banks feed it in rotation.
+- With two lanes, lane 0 takes types 0 and 2 and lane 1 types 1 and 3. Each
+  lane alternates between its two types context by context, band by band.
+  Lane 1 starts two cycles after lane 0, so that the two lanes never use a
+  table in the same cycle.
+
+The revision ``tenc_pr`` changes the one-lane walk (see Partition-resilient
+update mode, Implementation).
+
+The branch counts come from running sums, so a lane keeps a few partial
 sums and no per-context buffer. Old probabilities come from copy 1 and update
 probabilities from the update table. New probabilities are written to copy 0
 with byte masks, and the flags of a band are written to the update table when
 its three contexts are done.
 
-The search of a frame takes 1,056 / L cycles plus a fill of at most 64, with
-the token port held for that time after the count pipelines have drained.
+Search time. A lane walks 96 / L contexts of 11 cycles, so it reads for
+1,056 / L cycles. Once the previous frame has finished coding, the token port
+is held from the end-of-frame record for that time plus a fill of at most 64
+cycles. The fill covers the drain of the count pipelines, the start of the
+search, the return and clear of the last words and, with two lanes, the
+second lane's start offset. Measured figures:
+
+- search unit bench, base RTL: 1,061 cycles from the search start to the
+  clear of the last word with one lane, and 535 with two (fill 5 and 7);
+- top-level bench, run ``resilient_modes`` on ``tenc_pr`` with one lane and
+  the bit set: ``tok_ready`` held for 1,068 cycles after the end-of-frame
+  record (fill 12, against the limit of 1,056 + 64 = 1,120).
 
 A lane keeps the cost of a zero, the cost of a one and the update cost U in
 three tables of 256 entries generated from the formulas above.
@@ -312,6 +337,79 @@ words. A legal frame gives at most 627, because band 0 of type 0 never holds a
 token and node 0 of the 27 contexts that skip the end-of-block branch never
 updates. The report of an aborted frame is the single word 0x8000 with
 ``hdr_last``.
+
+Partition-resilient update mode
+-------------------------------
+
+The revision ``tenc_pr`` adds the partition-resilient update mode. With the
+mode record's bit 3 set, the search decides each (type, band, node) once for
+the three contexts of that band, and the three contexts update together or
+not at all. Ports, record formats and report formats are those of the base.
+The base revision ``tenc`` decodes the bit, carries it with the frame and
+never uses it, so a frame with the bit set is searched there exactly as with
+the bit clear.
+
+Mode. A frame takes the bit together with the partition count from the last
+well-formed mode record accepted before its first well-formed token record,
+or before its end-of-frame record if it has no such token. A malformed token
+record does not take the mode. A mode record with a bad partition count is
+dropped with its bit. The bit is clear after a core reset.
+
+Decision. For a type, band and node, each context c (0 to 2) first gets its
+own c0, c1, new probability q_c, savings S_c and update cost U_c exactly as
+in Search, from its own counts, its own old probability o_c and its own
+update probability u_c. A context with t = 0 at the node (no token in the
+context, no token whose path passes the node, or node 0 of a context that
+skips the end-of-block branch) has q_c = o_c and S_c = 0. It still counts
+its U_c, because its flag and its literal are sent whenever the group
+updates. The three contexts are updated when
+
+``S_0 + S_1 + S_2 > U_0 + U_1 + U_2``
+
+with both sums formed exactly, without rounding or saturation (they fit in
+39 bits signed). Every context then takes its own q_c. Otherwise every
+context keeps its o_c.
+
+Tables. The search writes every context's q_c to copy 0 for all eleven
+nodes, updated or not (bytes 0 to 5 of half 0 and 0 to 4 of half 1). The
+update-table word {type, band, 3, 0} gets the three flags of each node, equal
+in all three contexts (bits n, 11 + n and 22 + n for node n). The report
+pass is the base one. It takes only flagged bytes from copy 0, so after it
+both copies hold q_c for the nodes of updated groups and o_c for all others.
+
+Reports. The words are those of Report pass. The three flag words of a type
+and band are equal, and each context's value words carry its own q_c, which
+is o_c for a context with t = 0. A report still has 96 to 672 words. A legal
+frame gives at most 654, because band 0 of type 0 has no token in any
+context and never updates, while node 0 of a context that skips the
+end-of-block branch can now update with the other two contexts. An aborted frame
+gives the abort word as in the base.
+
+Changing the bit. The bit may differ from frame to frame. Each frame is
+searched in its own mode, which the frame descriptor carries, and starts from
+the tables that the previous report pass left. No table load and no idle time
+are needed between a frame with the bit set and one with it clear, in either
+order.
+
+Search time. A lane still reads, clears and streams one context every 11
+cycles, only in the order given below, so the token port is held for the
+same time as in the base, at most 1,056 / L + 64 cycles, with the bit set or
+clear. The decisions of each group end two cycles after the decision of its
+last node, which starts the report pass two cycles later than in the base.
+
+Implementation. In ``tenc_pr`` a lane walks its types in pairs, with the bit
+set or clear, and finishes both types of a pair in a band before it moves on:
+
+- One lane takes, in each band, types 0 and 1 in turn through contexts 0, 1
+  and 2, then types 2 and 3 in the same way.
+- With two lanes, the pair of each lane is its own two types (0 and 2 in
+  lane 0, 1 and 3 in lane 1), so the walk is that of the base.
+
+Consecutive contexts still come from different banks. The lane keeps one
+running sum of S_c - U_c for each node of each type of its current pair, 22
+sums, all in one band. The sum of a group is complete at the decision of its
+node in context 2 and is cleared there, before the same node of the next
+pair is decided.
 
 Coding
 ------

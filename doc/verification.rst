@@ -122,7 +122,7 @@ Runs
      - a default coefficient table load right behind an end-of-frame record,
        a mode record at the release after the next end of frame, and a mode
        record after the first token of a frame
-     - each frame keeps the mode it took at its first token, reports and
+     - each frame keeps the mode it took at its first well-formed token, reports and
        partitions use the right table
      - R1, mode change
    * - ``+test=refill_serial``
