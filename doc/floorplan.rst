@@ -199,8 +199,12 @@ in groups of at most 8 within 60 um, and buffers are set at most 100 um apart
 from the root. The tree uses sg13g2_buf_4 and sg13g2_buf_8, with
 sg13g2_buf_16 at the root. It is built without non-default rules, because
 timing repair after the tree is known to stop with ODB-0445 when they are
-applied. Each clock gate (sg13g2_slgcp_1) heads its own subtree, and the
-tree builder adds delay buffers on the other branches to balance them.
+applied. Each clock gate (sg13g2_slgcp_1) heads its own subtree.
+
+The kit has the clock gate in one size, and a clock port can't be sized
+either. Their nets broke the slew bar at global route, so each gate and each
+clock port drives only an sg13g2_buf_8 placed beside it, and that buffer
+drives the subtree.
 
 At the slow corner the SRAM inputs need about 1.05 ns of hold on DIN and BM
 and up to 0.85 ns on ADDR. We cut that by clocking every macro early, not by
@@ -209,7 +213,9 @@ pins off their nets before the tree is built, so that the tree builder
 doesn't balance them with the registers. Once the tree stands, each macro
 gets one sg13g2_buf_8 per clock, driven from the tree net that arrives about
 0.6 ns ahead of the mean register arrival of that clock, and the nearest such
-driver is chosen. A tree net already at the fanout limit is passed over.
+driver is chosen. A tree net already at the fanout limit is passed over. The
+buffer stands beside the driver and drives the wire to the macro itself,
+because the chosen net is often a clock gate's output.
 
 The early clock also helps the read paths, which bind in a 2P macro (clock to
 DOUT 7.04 ns with the derate). It takes the same amount from the paths into
@@ -275,13 +281,27 @@ overflow, and setup must be within 5% of the period. Repair on the
 global-route parasitics keeps 30% of margin on slew and capacitance, because
 antenna diodes are added after it. The SRAM bit-mask pins need the slew
 margin in any case, because their 0.6 ns limit is broken along the wire past
-a driver that meets it. For the same limit a tie cell drives at most two SRAM
-pins, against eight cell pins.
+a driver that meets it. For the same limit a tie cell drives one SRAM pin
+only, against eight cell pins.
+
+Repair before routing puts its buffer near the driver, while the route to an
+SRAM pin runs round the macro to the pin edge. So after the first global
+route every SRAM input over 0.40 ns on the global-route estimate gets an
+sg13g2_buf_4 placed beside the pin, and the design is routed again from the
+start. In route-04 one such pin (A_DIN[9] of the update table, 560 um of
+wire) had reached 0.927 ns at sign-off.
 
 The flow's own mode of the SDC limits data slews to 1.0 ns and clock slews
 to 0.2 ns at the slow corner, well inside the Liberty limits (2.5 ns). A
 small cell on a long wire then gets buffered before routing, where a late
 slew miss would also cost setup.
+
+The flow's own mode also leaves test_mode free, so the reset bypass is timed
+there as shift mode times it, within 11.4 ns (the 20 ns shift period less the
+tester's 8 ns and 0.6 ns of uncertainty). Only the reset synchronizers keep
+the functional 8 ns bound. Up to route-05 the bypass had the 8 ns bound,
+which neither sign-off mode applies, and the flow's worst slack read lower
+than sign-off's.
 
 The kit's SRAM LEF views carry their pins' gate and diffusion areas, so the
 antenna check sees the macro pins. Antenna violations are repaired after
@@ -328,8 +348,10 @@ drops the router's min-area patches from the wires in memory. Slew,
 capacitance and fanout are repaired first, then setup with 0.05 ns of margin
 and hold with 0.05 ns, with no buffer removed. An SRAM input still over
 0.45 ns at the slow corner (its limit is 0.595 ns) gets a buffer beside the
-pin, because its route runs round the macro whatever repair does near the
-driver, and the driver of a tree net still over 0.2 ns goes one size up.
+pin, and the driver of a tree net still over 0.2 ns goes one size up. Both
+fixes are made first at global route (see Routing and Clock arrivals), so the
+ECO only catches what extraction shows beyond that estimate. The run record
+lists what the ECO still changed.
 Cells that were not changed are locked during legalization, and only the
 nets whose pins changed are routed again.
 
@@ -338,7 +360,56 @@ Clock arrivals
 
 Our own check holds the register clock arrivals of each clock at the slow
 corner, with the sign-off extraction, to a spread of at most 0.40 ns and a
-latest arrival of at most 4.0 ns. Before global routing is judged, every tree
-net over 0.2 ns at its sinks gets a buffer at their centre, because the tree
-builder places its buffers without the routes and some tree nets run round a
-macro.
+latest arrival of at most 4.0 ns. The tree builder balances the gated
+subtrees only coarsely. Measured per clock gate in route-06 (the flow of
+ec6abe1), the encoders' registers arrived from 2.55 to 3.06 ns, the count
+units' at 3.11 to 3.33 ns and the free registers from 2.74 to 3.26 ns, with
+the placement estimate. Two causes stand out:
+
+- The encoders' registers are spread over most of the width of band S, so
+  the tree builder's subtree behind each encoder's gate reaches leaf
+  clusters up to 890 um from their parent buffer.
+- Delay buffers balance a gate's subtree against the free tree, but not the
+  spread inside it.
+
+We therefore balance the arrivals ourselves after the tree is built, on the
+placement estimate. Each round finds the highest tree nets whose whole
+subtree arrives more than the window (0.25 ns) before the latest register
+and can take one more stage without passing it, and puts a copy of the net's
+driver in front of its loads. Registers hung directly on a net that also
+feeds buffers get a buffer of their own. The rounds stop when every register
+is inside the window or no net can take a stage. This is done once after the
+tree and again after the splits at global route, because a split delays the
+registers below it. Macros are left out, since they are clocked early on
+purpose.
+
+Slow tree nets are met at the stage where they arise. After the tree, the
+driver of a tree net over 0.15 ns at its sinks on the placement estimate goes
+one size up (the estimate reads about 0.05 ns light against global route on
+long tree nets). At global route, a tree net still over 0.2 ns gets a buffer
+at the centre of its sinks, and the post-route ECO only sizes up the driver
+of a net still over 0.2 ns on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - estimate
+     - value
+     - reason
+   * - cts_clock_slew
+     - placement
+     - 0.15 ns
+     - long tree nets read lighter here than routed
+   * - clock_split_slew
+     - global route
+     - 0.2 ns
+     - about the sign-off bar of 150 ps at the typical corner, scaled to the slow one
+   * - eco_clock_slew
+     - extraction
+     - 0.2 ns
+     - the same bar, on the sign-off wires
+   * - clock_balance_window
+     - placement
+     - 0.25 ns
+     - leaves 0.15 ns of the 0.40 ns bar to routing

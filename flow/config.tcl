@@ -87,10 +87,11 @@ set sram_clock_buffer_delay 0.15       ;# ns, the tap buffer and its wire
 set clock_balance_window 0.25          ;# ns at the slow corner, placement estimate
 set clock_balance_buffer sg13g2_buf_8  ;# behind a clock gate or the clock port
 set clock_balance_rounds 8
+set route_balance_window 0.20          ;# ns at the slow corner, global-route estimate
 set cts_clock_slew       0.15          ;# ns at the slow corner, placement estimate
 set clock_upsize     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set cts_setup_margin 0.1
-set hold_margin      0.05
+set hold_margin      0.08               ;# 0.05 left 0.036 ns at sign-off (route-07)
 set clock_split_slew 0.2               ;# ns at the slow corner, global-route estimate
 set clock_skew_max      0.40           ;# ns, register clock pins at the slow corner
 set clock_insertion_max 4.0            ;# ns

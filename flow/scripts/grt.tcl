@@ -54,17 +54,6 @@ set pin_buffers [buffer_macro_inputs $slow_pins $sram_pin_buffer sram_input_buff
 global_connect
 detailed_placement
 
-# ARRIVAL BALANCING
-# A split delays the registers below it, so the arrivals are balanced again as after the tree.
-if {$split_index} {
-  estimate_parasitics -placement
-  foreach clock {core_clk fabric_clk} {
-    set delayed [balance_clock_arrivals $clock $clock_balance_window $clock_balance_buffer \
-                   $clock_balance_rounds route_balance_[string map {_clk ""} $clock]]
-    puts "$clock: $delayed balancing buffers"
-  }
-  detailed_placement
-}
 # The placement estimate clears the nets that the edits marked, which a new global route alone
 # does not (EST-0104 in the first resizer command after it).
 if {$split_index || $pin_buffers} {
@@ -72,6 +61,18 @@ if {$split_index || $pin_buffers} {
   global_route -congestion_report_file $out/grt_congestion_clock.rpt -congestion_iterations 100 \
     -allow_congestion -verbose
   estimate_parasitics -global_routing
+}
+
+# ARRIVAL BALANCING
+# The routes run round the macros and add most to the long nets of the ungated tree, so the
+# arrivals are balanced again on the global-route estimate, with an incremental route each round.
+# The placement estimate in between clears the nets that the edits marked, as above.
+foreach clock {core_clk fabric_clk} {
+  set delayed [balance_clock_arrivals $clock $route_balance_window $clock_balance_buffer \
+                 $clock_balance_rounds route_balance_[string map {_clk ""} $clock] \
+                 {global_route -start_incremental} \
+                 {detailed_placement; estimate_parasitics -placement; global_route -end_incremental; estimate_parasitics -global_routing}]
+  puts "$clock: $delayed balancing buffers"
 }
 
 # REPAIR ON ROUTED ESTIMATES

@@ -204,7 +204,9 @@ proc subtree_span {net} {
   return [list $earliest $latest]
 }
 
-proc balance_clock_arrivals {clock window default_master rounds prefix} {
+# The scripts before and after the edits of each round keep the parasitics current: the placement
+# estimate after the tree, the incremental global route after it.
+proc balance_clock_arrivals {clock window default_master rounds prefix {before_edits {}} {after_edits {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   set root [[$block findBTerm $clock] getNet]
   set inserted 0
@@ -265,6 +267,7 @@ proc balance_clock_arrivals {clock window default_master rounds prefix} {
       break
     }
 
+    uplevel #0 $before_edits
     foreach entry $chosen {
       lassign $entry net master driver loads
       if {$driver ne ""} {
@@ -276,7 +279,7 @@ proc balance_clock_arrivals {clock window default_master rounds prefix} {
       insert_net_buffer $net $loads $master ${prefix}_$inserted $x $y
     }
     puts "$clock round $round: [llength $chosen] nets delayed"
-    estimate_parasitics -placement
+    uplevel #0 $after_edits
   }
   return $inserted
 }
