@@ -605,3 +605,54 @@ three macros each.
 From RTL freeze on, every change to ``rtl/`` names its reason in the commit
 message: a report, a review finding or a failing test.
 
+
+Size
+----
+
+The plan estimated about 30,000 placed instances for the base and 32,500
+with the drop. Built with one search lane, the smallest the requirements
+accept, the base synthesizes to 41,024 cells and ends with 54,089 placed
+instances (route-07, ``make size_report`` on the final database). We take
+these measured figures as the size of record. The estimate was low mainly on
+the flops: 8,940 of them, every one a scan flop with a reset pin, carry 54% of
+the cell area, and a flop without a reset needs a tie cell for that pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - instances
+     - area (um2)
+   * - logic from synthesis
+     - 31,811
+     - 327,528
+   * - flops, all with scan
+     - 8,940
+     - 568,397
+   * - clock gates
+     - 9
+     - 278
+   * - clock tree (buffers, balancing, taps, dummy loads)
+     - 2,312
+     - 53,158
+   * - hold cells
+     - 440
+     - 7,185
+   * - repair buffers (fanout, wire, port and SRAM-pin buffers)
+     - 7,500
+     - 70,301
+   * - tie cells
+     - 3,017
+     - 21,896
+   * - antenna diodes
+     - 60
+     - 327
+   * - placed instances
+     - 54,089
+     - 1,049,070
+
+The drop adds 1,823 synthesized cells (+4.4%) and 1,016 flops, for 7.4% more
+synthesized area (42,857 cells). With the tree, ties and repair in the base's
+proportion to the synthesized cells, it should end near 56,500 placed
+instances, and its cell area near 1,127,000 um2, which is 55.9% of the base
+outline less the macros.
