@@ -6,6 +6,7 @@ export BUILD_DIR RTL_FILES
 
 SETTINGS := flow/config.tcl flow/scripts/open.tcl flow/rc/rc.tcl constraints/tenc.sdc
 
+.PHONY: signoff_pr
 .PHONY: all synth floorplan scan pdn global_place place global_route report picture final_picture flow_checks \
         check_floorplan check_floorplan_bad check_final check_final_bad early bench ci clean cts grt route eco finish signoff
 
@@ -154,6 +155,17 @@ signoff: $(BUILD_DIR)/final.gds
 	signoff run signoff/tenc.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_FINAL_CHECKS) size_report || status=1; \
 	sha256sum --quiet -c $(BUILD_DIR)/signoff_inputs.sum || { echo "final database changed after sign-off"; status=1; }; \
+	$(MAKE) --no-print-directory signoff_pr || status=1; \
+	exit $$status
+
+# The drop is built from the base's databases, so it follows the base in the same build folder.
+signoff_pr:
+	$(MAKE) --no-print-directory pr views_tenc_pr
+	status=0; \
+	sha256sum $(PR_DIR)/final.odb $(PR_DIR)/final.gds > $(PR_DIR)/signoff_inputs.sum; \
+	signoff run signoff/tenc_pr.toml -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory -k check_frozen check_frozen_bad pr_check_final check_liberty_tenc_pr || status=1; \
+	sha256sum --quiet -c $(PR_DIR)/signoff_inputs.sum || { echo "final database of tenc_pr changed after sign-off"; status=1; }; \
 	exit $$status
 
 bench:

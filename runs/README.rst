@@ -135,6 +135,39 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - +0.059 (sign-off)
      - 0 (global route)
      - 0; LVS passed
+   * - route-06
+     - ec6abe1 (clean clone, new machine)
+     - GDS, no sign-off (clock arrivals measured)
+     - 54,067 (routed)
+     - 1,046,691
+     - 51.9% (final)
+     - +0.124 (flow, after the tree)
+     - not measured
+     - +0.084 slow (flow, after the tree)
+     - 0 (global route)
+     - 0 (router)
+   * - route-07
+     - 2190887 (clean clone, make signoff)
+     - GDS, whole sign-off: SIGNOFF PASS; own check of core_clk skew failed (0.501 ns)
+     - 54,089 (final)
+     - 1,049,070
+     - 52.0% (final)
+     - +0.166 (sign-off)
+     - passed in sign-off
+     - +0.036 (sign-off)
+     - 0 (global route)
+     - 0; LVS passed
+   * - pr-01
+     - working tree on 3df701e, drop patches of 757d92c, base of route-06
+     - GDS of tenc_pr, partial sign-off
+     - 56,355 (final)
+     - 1,125,400
+     - 55.8% (final)
+     - +0.421 (sign-off, partial)
+     - passed in sign-off
+     - +0.060 (sign-off, partial)
+     - 0 (global route)
+     - 0; LVS passed
    * - route-05
      - bc46c13 (ECO stage on route-04's routed database)
      - GDS, whole sign-off: SIGNOFF PASS
@@ -170,3 +203,8 @@ Records
   their slew limits.
 - ``route-05.rst``: the ECO stage of bc46c13 on route-04's routed database,
   whose whole sign-off run gave SIGNOFF PASS.
+- ``route-06.rst``: the flow of ec6abe1 on a new machine, with the clock
+  arrivals per clock gate that located the core_clk register skew.
+- ``route-07.rst``: balanced clock arrivals and SRAM inputs buffered at global
+  route, SIGNOFF PASS with the skew at 0.501 ns.
+- ``pr-01.rst``: the first full run of the drop's ECO flow.
