@@ -379,9 +379,18 @@ and can take one more stage without passing it, and puts a copy of the net's
 driver in front of its loads. Registers hung directly on a net that also
 feeds buffers get a buffer of their own. The rounds stop when every register
 is inside the window or no net can take a stage. This is done once after the
-tree and again after the splits at global route, because a split delays the
+tree and again at global route, after the splits, because a split delays the
 registers below it. Macros are left out, since they are clocked early on
 purpose.
+
+In route-07 the arrivals were balanced on the placement estimate alone, to
+0.25 ns, and came out 0.50 ns apart on the sign-off extraction: the routes
+round the macros add most to the long nets of the ungated tree. From route-08
+on, the second balancing works on the global-route estimate, with an
+incremental global route after each round, to a window of 0.20 ns. In
+route-08 that took core_clk from 2.984 to 3.760 ns on the global-route
+estimate to 3.531 to 3.735 ns, with 67 buffers, and the extraction before the
+ECO read 0.267 ns of spread and 3.767 ns of insertion.
 
 Slow tree nets are met at the stage where they arise. After the tree, the
 driver of a tree net over 0.15 ns at its sinks on the placement estimate goes
@@ -404,7 +413,7 @@ of a net still over 0.2 ns on the extracted wires.
    * - clock_split_slew
      - global route
      - 0.2 ns
-     - about the sign-off bar of 150 ps at the typical corner, scaled to the slow one
+     - the sign-off bar is 150 ps at the typical corner, where slews run lower than at the slow one
    * - eco_clock_slew
      - extraction
      - 0.2 ns
@@ -412,4 +421,8 @@ of a net still over 0.2 ns on the extracted wires.
    * - clock_balance_window
      - placement
      - 0.25 ns
-     - leaves 0.15 ns of the 0.40 ns bar to routing
+     - coarse balance before timing repair
+   * - route_balance_window
+     - global route
+     - 0.20 ns
+     - leaves 0.2 ns of the 0.40 ns bar to extraction and the ECO

@@ -8,9 +8,13 @@ TopMetal1, under the chip's TopMetal2 power grid. These notes are for the
 engineer who places it in the chip top. What the ports carry and the rules
 of each handshake are in the interface notes.
 
-Figures that name r06 were measured by us on the final database of that
-run, a clean checkout of ec6abe1 built to GDS, with the sign-off extraction
-rules. All others are the specification's.
+Figures that name route-08 were measured by us on the final database of
+that run, a clean checkout of 12c8bdf built to GDS (the checkout was later brought to dc47287, which changed no input of a base stage), with the sign-off
+extraction rules. Figures that name pr-02 are of the drop, built in the same
+checkout from the databases of route-08 and measured in the same way.
+Figures that name route-06 are of an earlier run, a clean checkout of ec6abe1
+built to GDS, and have not yet been measured again. All others are the
+specification's.
 
 Views
 -----
@@ -50,8 +54,9 @@ databases, into ``build/tenc/views`` and ``build/tenc_pr/views``.
 The abstract, the models and the SDC are also committed under ``views/``,
 and sign-off compares them with every rebuild. ``make check_liberty`` holds
 each model to the flat block's own timing at its ports, at its corner
-(r06: setup and hold equal to within 1 ps and clock-to-output delays
-within 2.5 ps at all three corners).
+(route-08: all 2,012 figures of each of the three corners agree; route-06:
+setup and hold equal to within 1 ps and clock-to-output delays within
+2.5 ps).
 
 Pins
 ----
@@ -100,8 +105,8 @@ floorplan. Positions count from the lower left corner of the block.
      - x 1,871 to 1,887
 
 Pins are at least 0.96 um apart. Every port connects to one cell of its own
-inside the block, a buffer or, on 65 inputs in r06, the delay cell that hold
-repair put there, and some of them also to an antenna diode.
+inside the block, a buffer or, on 73 inputs in route-08 and 75 in pr-02,
+the delay cell that hold repair put there, and some of them also to an antenna diode.
 
 Power
 -----
@@ -125,8 +130,8 @@ along the whole length of its TopMetal1 straps. Everything between the
 chip's bumps and our TopMetal1 straps, including the drop along a
 TopMetal1 strap between two TopMetal2 crossings, belongs to the chip, so the
 chip's own grid gets its total static budget less those 3% on each rail.
-The sign-off run of route-04 passed the block's 3% on both rails. Its figure
-was not kept, and r06 has not been through sign-off.
+The sign-off run of route-08 measured a static drop of 0.19% of the supply
+(2.3 mV).
 
 Clocks
 ------
@@ -136,7 +141,7 @@ both on Metal2 at the north edge. Each drives its own tree. The SRAM clock
 pins are taken from the tree ahead of the flops on purpose, so that their
 address and data inputs need less hold padding.
 
-.. list-table:: Clock arrival at the registers, from the clock pin (r06, ns)
+.. list-table:: Clock arrival at the registers, from the clock pin (route-08, ns)
    :header-rows: 1
 
    * - clock
@@ -147,51 +152,102 @@ address and data inputs need less hold padding.
      - pin capacitance (fF)
    * - core_clk
      - slow
-     - 2.366 to 3.216
-     - 2.759
-     - 2.269 to 2.562
-     - 67.5
+     - 3.224 to 3.651
+     - 3.476
+     - 2.768 to 2.913
+     - 51.7
    * - core_clk
      - typical
-     - 1.490 to 2.044
-     - 1.741
-     - 1.445 to 1.610
-     - 61.8
+     - 2.046 to 2.305
+     - 2.196
+     - 1.756 to 1.850
+     - 47.8
    * - core_clk
      - fast
-     - 1.000 to 1.399
-     - 1.176
-     - 0.994 to 1.087
-     - 56.3
+     - 1.405 to 1.586
+     - 1.501
+     - 1.205 to 1.276
+     - 43.9
    * - fabric_clk
      - slow
-     - 1.792 to 2.108
-     - 1.999
-     - 1.230 to 1.517
-     - 132.8
+     - 1.980 to 2.166
+     - 2.093
+     - 1.397 to 1.472
+     - 47.0
    * - fabric_clk
      - typical
-     - 1.151 to 1.345
-     - 1.276
-     - 0.797 to 0.974
-     - 121.7
+     - 1.259 to 1.371
+     - 1.327
+     - 0.889 to 0.939
+     - 45.1
    * - fabric_clk
      - fast
-     - 0.797 to 0.920
-     - 0.876
-     - 0.557 to 0.670
-     - 110.9
+     - 0.869 to 0.941
+     - 0.910
+     - 0.612 to 0.649
+     - 43.4
+
+The drop has its own clock trees, built on its own placement with 8,983
+flops on ``core_clk`` against 7,967 in the base, so its arrivals and clock
+pin loads differ.
+
+.. list-table:: Clock arrival at the registers, from the clock pin (pr-02, ns)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flops, earliest to latest
+     - flops, mean
+     - SRAM clock pins
+     - pin capacitance (fF)
+   * - core_clk
+     - slow
+     - 3.498 to 3.799
+     - 3.666
+     - 2.884 to 3.103
+     - 69.5
+   * - core_clk
+     - typical
+     - 2.208 to 2.383
+     - 2.311
+     - 1.824 to 1.952
+     - 63.7
+   * - core_clk
+     - fast
+     - 1.510 to 1.623
+     - 1.574
+     - 1.251 to 1.326
+     - 57.9
+   * - fabric_clk
+     - slow
+     - 2.026 to 2.206
+     - 2.137
+     - 1.456 to 1.522
+     - 59.9
+   * - fabric_clk
+     - typical
+     - 1.296 to 1.406
+     - 1.362
+     - 0.932 to 0.978
+     - 56.5
+   * - fabric_clk
+     - fast
+     - 0.897 to 0.969
+     - 0.937
+     - 0.643 to 0.680
+     - 53.5
 
 The port budgets count from the mean arrival at our flops, so the chip's
 tree must reach our clock pins earlier than the chip's own flops that talk
 to TENC by about the mean insertion delay above. A chip flop clocked at the
 same time as our clock pin would have to hold its data for up to 1.81 ns
 after the edge at the slow corner and 0.81 ns at the fast corner
-(r06).
+(route-06).
 
 Each timing model carries the insertion delay as clock tree path arcs on
 its clock pins (``min_clock_tree_path`` and ``max_clock_tree_path``, for
-example 2.13 and 3.06 ns on ``core_clk`` at the slow corner). They count
+example 2.59 and 3.48 ns on ``core_clk`` at the slow corner in route-08, and
+2.71 and 3.62 ns in pr-02). They count
 only for a propagated clock, so the chip top must be timed with propagated
 clocks. With an ideal clock the setup and hold arcs of the inputs come out
 wrong by the insertion delay.
@@ -254,7 +310,7 @@ signed off at the slow and fast corners with 5% OCV. The table below gives
 the block's own side from the timing models, measured at our clock pin, as
 the chip top sees it through the models with propagated clocks.
 
-.. list-table:: Worst figures at the clock pin (r06, ns)
+.. list-table:: Worst figures at the clock pin (route-06, ns)
    :header-rows: 1
 
    * - interface
@@ -294,7 +350,7 @@ the chip top sees it through the models with propagated clocks.
      - 1.163
 
 A model holds one clock-to-output delay for each output, the latest, and
-the chip top uses it for hold too. In r06 the earliest flat arrival lay
+the chip top uses it for hold too. In route-06 the earliest flat arrival lay
 up to 58 ps (slow) and 37 ps (fast) before it. The chip top must therefore
 keep 0.1 ns of hold margin on its paths from our outputs, on top of its own
 uncertainty, and ``make check_liberty`` fails a model whose outputs need
@@ -376,8 +432,8 @@ Test
 
 The block has full scan in eight chains. Chains 0 to 6 shift on
 ``core_clk`` and chain 7 on ``fabric_clk``, with no chain across domains.
-The chain lengths in r06 are 1,133 flops for chain 0, 1,139 for chains
-1 to 6 and 973 for chain 7. In shift mode ``test_mode`` and ``scan_en`` are
+The chain lengths in route-08 are 1,133 flops for chain 0, 1,139 for chains
+1 to 6 and 973 for chain 7. In pr-02 they are 1,279, 1,284 and 973. In shift mode ``test_mode`` and ``scan_en`` are
 high and both clocks run at 50 MHz, with 8 ns of each period for the
 tester on each side of a scan pin. ``test_mode`` opens every clock gate and
 bypasses the reset synchronizers, so the reset pins reach the flops of
@@ -416,5 +472,6 @@ Not covered
 - The models list VDD and VSS as plain input pins without arcs, as
   ``write_timing_model`` writes them. The abstract marks them as supply
   pins.
-- No view of ``tenc_pr`` has been built yet, so every measured figure here
-  is of the base.
+- The model check figures, the worst figures at the clock pin and the hold
+  times at our clock pins are still those of route-06, and none of them is given
+  for ``tenc_pr``.

@@ -179,6 +179,28 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - +0.059 (sign-off)
      - 0 (global route)
      - 0; LVS passed
+   * - route-08
+     - 12c8bdf (clean clone, make signoff)
+     - GDS, whole sign-off: SIGNOFF FAIL on antenna (one net); own check of core_clk skew failed (0.427 ns)
+     - 54,287 (final)
+     - 1,052,561
+     - 52.2% (final)
+     - +0.194 (sign-off)
+     - +0.144 (sign-off)
+     - +0.066 (sign-off)
+     - 0 (global route)
+     - 0; LVS passed
+   * - pr-02
+     - the drop in route-08's build, at dc47287
+     - GDS of tenc_pr, whole sign-off: SIGNOFF FAIL on routing and DRC (one TopMetal1 spacing place)
+     - 56,508 (final)
+     - 1,128,014
+     - 55.9% (final)
+     - +0.164 (sign-off)
+     - +0.161 (sign-off)
+     - +0.086 (sign-off)
+     - 0 (global route)
+     - 1 (TM1.b); LVS passed
 
 Records
 -------
@@ -208,3 +230,6 @@ Records
 - ``route-07.rst``: balanced clock arrivals and SRAM inputs buffered at global
   route, SIGNOFF PASS with the skew at 0.501 ns.
 - ``pr-01.rst``: the first full run of the drop's ECO flow.
+- ``route-08.rst``: both revisions from one clean clone (route-08 and pr-02),
+  with the worst paths per clock, mode and corner, and the three misses that
+  remain.

@@ -66,3 +66,17 @@ modes = ["func"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+
+# HAND-OFF VIEWS
+# make views_tenc builds them from the final database, and make views_commit copies them here.
+[[rebuilt]]
+committed = "views/tenc/tenc.lef"
+built = "build/tenc/views/tenc.lef"
+
+[[rebuilt]]
+committed = "views/tenc/tenc_*.lib"
+built = "build/tenc/views/tenc_*.lib"
+
+[[rebuilt]]
+committed = "views/tenc/tenc.sdc"
+built = "build/tenc/views/tenc.sdc"

@@ -89,3 +89,17 @@ max = 57
 [[goal]]
 figure = "synth_cells"
 max = 45000
+
+# HAND-OFF VIEWS
+# make views_tenc_pr builds them from the final database, and make views_commit VIEW_REV=tenc_pr copies them here.
+[[rebuilt]]
+committed = "views/tenc_pr/tenc.lef"
+built = "$drop/views/tenc.lef"
+
+[[rebuilt]]
+committed = "views/tenc_pr/tenc_*.lib"
+built = "$drop/views/tenc_*.lib"
+
+[[rebuilt]]
+committed = "views/tenc_pr/tenc.sdc"
+built = "$drop/views/tenc.sdc"
