@@ -10,7 +10,11 @@ changed no input of a base stage: every base stage's checksum stamp stayed as
 it was, and nothing of the base was rebuilt. ``make signoff_pr`` then ran the
 drop's views, sign-off and own checks.
 
-The base flow took 71 minutes to GDS. Sign-off ran beside the drop's flow and
+The base flow took 71 minutes to GDS. Stages are redone on a change of their
+inputs' content (checksum stamps since 3df701e). Shown once on a scratch
+build: touching ``rtl/tenc_search.sv`` and ``flow/scripts/floorplan.tcl``
+rebuilt nothing, and one changed line in ``floorplan.tcl`` redid the
+floorplan alone. Sign-off ran beside the drop's flow and
 its own sign-off.
 
 Changes against route-07

@@ -20,22 +20,24 @@ Both revisions were built from one clean clone in run route-08 (base, commit
 dc47287, which changed no input of a base stage). Neither is signed off. The
 base's sign-off run failed one check, `antenna`: one input-port net into a
 hold cell that the post-route ECO added breaks the Metal2 rule (ratio 485
-against 200). The drop's failed one check, `routing`: three TopMetal1
-spacing markers beside a power strap on one clock net, which DRC also flags
-once (TM1.b). Our own check of the base's core_clk register skew failed at
+against 200). The drop's failed `routing` and `drc` at one place: three
+TopMetal1 spacing markers beside a power strap on one clock net, which DRC
+flags once (TM1.b). Our own check of the base's core_clk register skew failed at
 0.427 ns against 0.40 ns: it was 0.267 ns before the post-route ECO, whose
 sizing of four tree drivers made their registers earlier. These stand in
 `signoff/pending` with their cause, and their fixes have not been run.
 Everything else passed in both, including LVS, timing in both modes and
 corners, equivalence, crossings, IR drop, the base's DRC, the frozen layout
-of the drop, and our other own checks (the drop's skew is 0.301 ns). The previous run, route-07 (2190887), gave SIGNOFF PASS for the base
-with the skew at 0.501 ns. RTL is frozen (the RTL of ff20190), and the
+of the drop, and our other own checks (the drop's skew is 0.301 ns). The previous run,
+route-07 (2190887), gave SIGNOFF PASS for the base with the skew at 0.501 ns. RTL is frozen (the RTL of ff20190), and the
 outline was derived from the frozen base netlist for 51% utilization.
 
 Release 1.0 has not been made, because neither revision signs off and
 `signoff run --release` was not run. The hand-off views of both revisions are
 built by `make views`; the small ones are committed in `views/` from route-08
-and pr-02, and sign-off's `rebuilt` check passed on them against those builds.
+and pr-02, and sign-off's `rebuilt` check passed on them against those builds
+(`--only rebuilt`, after the runs; the runs themselves had no `[[rebuilt]]`
+entries and no pending rows).
 
 ## Targets and measured results
 
