@@ -27,7 +27,7 @@ $(STAMPS)/synth.sum:        flow/scripts/synth.tcl flow/config.tcl $(RTL_FILES)
 $(STAMPS)/floorplan.sum:    flow/scripts/floorplan.tcl $(SETTINGS) $(BUILD_DIR)/synth.v
 $(STAMPS)/scan.sum:         flow/scripts/scan.tcl $(SETTINGS) $(BUILD_DIR)/floorplan.odb
 $(STAMPS)/pdn.sum:          flow/scripts/pdn.tcl $(SETTINGS) $(BUILD_DIR)/scan.odb
-$(STAMPS)/global_place.sum: flow/scripts/global_place.tcl $(SETTINGS) $(BUILD_DIR)/pdn.odb
+$(STAMPS)/global_place.sum: flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl $(SETTINGS) $(BUILD_DIR)/pdn.odb
 $(STAMPS)/place.sum:        flow/scripts/place.tcl $(SETTINGS) $(BUILD_DIR)/global_place.odb
 $(STAMPS)/global_route.sum: flow/scripts/global_route.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
 $(STAMPS)/cts.sum:          flow/scripts/cts.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
@@ -145,26 +145,38 @@ early: $(BUILD_DIR)/placed.odb
 OWN_FINAL_CHECKS := check_floorplan check_floorplan_bad check_final check_final_bad \
                     scan_shift_final scan_shift_bad four_state four_state_bad \
                     check_liberty_tenc check_liberty_bad views_bad
-# The database is checked to be the one that sign-off read, since the own checks read the
-# parasitics that sign-off extracted from it.
-# The hand-off views are built first, because sign-off compares them with the committed ones.
-signoff: $(BUILD_DIR)/final.gds
+# Both revisions: the drop starts from the base's placed database, so the two flows run side by
+# side, and so do the two sign-off runs, each with its log in build/; the second starts ten minutes
+# after the first, so that their records are not written at the same moment. The hand-off views are
+# built first, because sign-off compares them with the committed ones. Each database is checked to
+# be the one that sign-off read, since the own checks read the parasitics that sign-off extracted.
+PR_OWN_CHECKS := check_frozen check_frozen_bad pr_check_final check_liberty_tenc_pr pr_scan_shift_final pr_four_state
+signoff:
+	$(MAKE) --no-print-directory -j 2 $(BUILD_DIR)/final.gds pr
 	$(MAKE) --no-print-directory views_tenc
+	$(MAKE) --no-print-directory views_tenc_pr
 	status=0; \
 	sha256sum $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds > $(BUILD_DIR)/signoff_inputs.sum; \
-	signoff run signoff/tenc.toml -j 8 --record || status=1; \
+	sha256sum $(PR_DIR)/final.odb $(PR_DIR)/final.gds > $(PR_DIR)/signoff_inputs.sum; \
+	signoff run signoff/tenc.toml -j 8 --record > build/signoff_tenc.log 2>&1 & base=$$!; \
+	sleep 600; \
+	signoff run signoff/tenc_pr.toml -j 8 --record > build/signoff_tenc_pr.log 2>&1 & drop=$$!; \
+	wait $$base || status=1; \
+	wait $$drop || status=1; \
+	cat build/signoff_tenc.log build/signoff_tenc_pr.log; \
 	$(MAKE) --no-print-directory -k $(OWN_FINAL_CHECKS) size_report || status=1; \
-	sha256sum --quiet -c $(BUILD_DIR)/signoff_inputs.sum || { echo "final database changed after sign-off"; status=1; }; \
-	$(MAKE) --no-print-directory signoff_pr || status=1; \
+	$(MAKE) --no-print-directory -k $(PR_OWN_CHECKS) || status=1; \
+	sha256sum --quiet -c $(BUILD_DIR)/signoff_inputs.sum || { echo "final database of tenc changed after sign-off"; status=1; }; \
+	sha256sum --quiet -c $(PR_DIR)/signoff_inputs.sum || { echo "final database of tenc_pr changed after sign-off"; status=1; }; \
 	exit $$status
 
-# The drop is built from the base's databases, so it follows the base in the same build folder.
+# The drop alone, once the base is built in the same build folder.
 signoff_pr:
 	$(MAKE) --no-print-directory pr views_tenc_pr
 	status=0; \
 	sha256sum $(PR_DIR)/final.odb $(PR_DIR)/final.gds > $(PR_DIR)/signoff_inputs.sum; \
 	signoff run signoff/tenc_pr.toml -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory -k check_frozen check_frozen_bad pr_check_final check_liberty_tenc_pr || status=1; \
+	$(MAKE) --no-print-directory -k $(PR_OWN_CHECKS) || status=1; \
 	sha256sum --quiet -c $(PR_DIR)/signoff_inputs.sum || { echo "final database of tenc_pr changed after sign-off"; status=1; }; \
 	exit $$status
 

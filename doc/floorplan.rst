@@ -175,7 +175,8 @@ workload's activity.
 Layers
 ------
 
-Signals and clocks route on Metal2 to TopMetal1. TopMetal2 is the chip's
+Signals and clocks route on Metal2 to Metal5. TopMetal1 carries the supply
+straps and pins only (see Routing). TopMetal2 is the chip's
 power layer and stays empty in the block: no wire, via or pin of ours is on
 it. Metal1 holds only the cells and their rails.
 
@@ -256,7 +257,12 @@ core_clk setup slack from +0.10 ns to -0.51 ns.
 Routing
 -------
 
-Signals and clocks route on Metal2 to TopMetal1. The tracks follow the cells'
+Signals and clocks route on Metal2 to Metal5. Up to pr-02 they also used
+TopMetal1, whose tracks (2.28 um) are tighter than its 3.28 um pitch; there
+the router left a clock wire 1.40 um from a VDD strap against the 1.64 um
+rule while its own check read clean, and sign-off's routing and DRC checks
+found it. From route-09 on TopMetal1 holds only the supply straps and pins.
+The tracks follow the cells'
 own pitches, 0.48 um across and 0.42 um up, on Metal1 to Metal5, because the
 platform's tracks miss the pin grid and slow the router.
 
@@ -272,7 +278,7 @@ platform's tracks miss the pin grid and slow the router.
    * - Metal3
      - 50%
      - the through bus and the east and west pins
-   * - Metal4 to TopMetal1
+   * - Metal4 and Metal5
      - 15%
      - power straps over the SRAMs
 
@@ -390,7 +396,12 @@ on, the second balancing works on the global-route estimate, with an
 incremental global route after each round, to a window of 0.20 ns. In
 route-08 that took core_clk from 2.984 to 3.760 ns on the global-route
 estimate to 3.531 to 3.735 ns, with 67 buffers, and the extraction before the
-ECO read 0.267 ns of spread and 3.767 ns of insertion.
+ECO read 0.267 ns of spread and 3.767 ns of insertion. The ECO then sized up
+three tree buffers (search lane 0 and encoder 1) because their nets read over
+0.2 ns at the slow corner, and their registers came earlier: 0.427 ns after
+it. Those nets drive only buffers, which sign-off's clock slew bar does not
+cover, so from route-09 the ECO judges only register and SRAM clock pins
+(eco_clock_slew below).
 
 Slow tree nets are met at the stage where they arise. After the tree, the
 driver of a tree net over 0.15 ns at its sinks on the placement estimate goes
@@ -416,8 +427,12 @@ of a net still over 0.2 ns on the extracted wires.
      - the sign-off bar is 150 ps at the typical corner, where slews run lower than at the slow one
    * - eco_clock_slew
      - extraction
-     - 0.2 ns
-     - the same bar, on the sign-off wires
+     - 0.18 ns
+     - register and SRAM clock pins only; sign-off bounds them at 0.15 ns at
+       the typical corner, and on route-08's extraction before the ECO those
+       pins read 0.62 to 0.76 times their slow-corner slew at typical
+       (measured with both corners' libraries on the same wires), so
+       0.18 ns slow is at most 0.137 ns typical
    * - clock_balance_window
      - placement
      - 0.25 ns

@@ -50,8 +50,11 @@ set north_pins  {core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode s
 set west_pins   {tok_* ref_in*}
 set east_pins   {ref_out* part_* hdr_*}
 set south_pins  {spill_* refill_*}
+# TopMetal1 carries the supply straps and pins only. On its tracks, which are tighter than its own
+# pitch, the router once left a wire 1.40 um from a strap against the 1.64 um rule while its own
+# check read clean (pr-02), so no signal or clock is routed there.
 set min_route_layer Metal2
-set max_route_layer TopMetal1
+set max_route_layer Metal5
 
 # SCAN
 set scan_chains 8
@@ -100,7 +103,7 @@ set clock_insertion_max 4.0            ;# ns
 # Metal2 carries the cell pins and the SRAM pin escapes, so it keeps the most reserve.
 set route_adjust_metal2 0.65
 set route_adjust_metal3 0.5
-set route_adjust_upper  0.15           ;# Metal4 to TopMetal1
+set route_adjust_upper  0.15           ;# Metal4 and Metal5
 set route_setup_margin  0.05
 set route_slew_margin   30             ;# percent
 set route_cap_margin    30             ;# percent
@@ -113,7 +116,11 @@ set antenna_rounds      3
 # ECO
 set eco_setup_margin 0.05
 set sram_pin_slew    0.45              ;# ns at the slow corner, against the SRAM inputs' 0.595
-set eco_clock_slew   0.2               ;# ns at the slow corner, extracted
+# Register and SRAM clock pins only, at the slow corner on the extracted wires. Sign-off bounds
+# them at 0.15 ns at the typical corner; at these pins route-08 read 0.62 to 0.76 times the slow
+# figure at typical, so 0.18 ns slow is at most 0.137 ns typical. A tree net that drives only
+# buffers has no such bar, and sizing its driver here would undo the balance (route-08).
+set eco_clock_slew   0.18
 
 # FINISH
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

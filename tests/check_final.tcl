@@ -1,24 +1,4 @@
-set failures 0
-set checks 0
-
-proc result {ok text} {
-  global failures checks
-  incr checks
-  if {$ok} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
-
-proc summary {} {
-  global failures checks
-  puts "$checks checks, $failures failed"
-  if {$failures} {
-    exit 1
-  }
-}
+source tests/results.tcl
 
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]

@@ -12,19 +12,7 @@ if {[info exists ::env(FLOORPLAN_CASE)]} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
-set checks 0
-
-proc result {ok text} {
-  global failures checks
-  incr checks
-  if {$ok} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
+source tests/results.tcl
 
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -179,7 +167,7 @@ result [expr {[llength $misplaced] == 0}] "$placed_pins signal pins on their edg
 
 # ROUTING LAYERS
 set tech [ord::get_db_tech]
-result [expr {$max_route_layer eq "TopMetal1" && $min_route_layer eq "Metal2"}] "settings route signals on $min_route_layer to $max_route_layer"
+result [expr {$max_route_layer eq "Metal5" && $min_route_layer eq "Metal2"}] "settings route signals on $min_route_layer to $max_route_layer"
 set min_layer [$block getMinRoutingLayer]
 set max_layer [$block getMaxRoutingLayer]
 result [expr {$min_layer == [[$tech findLayer Metal2] getRoutingLevel] && $max_layer == [[$tech findLayer TopMetal1] getRoutingLevel]}] \
@@ -302,7 +290,4 @@ for {set index 0} {$index < 8} {incr index} {
 }
 result [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops stitched"
 
-puts "$checks checks, $failures failed"
-if {$failures} {
-  exit 1
-}
+summary

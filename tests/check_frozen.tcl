@@ -1,14 +1,4 @@
-set failures 0
-
-proc result {ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
+source tests/results.tcl
 
 # DATABASES
 set drop_file $::env(BUILD_DIR)/final.odb

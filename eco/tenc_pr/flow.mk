@@ -13,7 +13,7 @@ PR_SPEF    ?= build/signoff/tenc_pr/parasitics/slow_1p08V_125C.spef
 # stamps still redo the tree and later stages when its content changes.
 PR_MAKE    := $(MAKE) --no-print-directory BUILD_DIR=$(PR_DIR) -o $(PR_DIR)/placed.odb
 
-.PHONY: pr pr_synth pr_place pr_signoff pr_check_final check_frozen check_frozen_bad
+.PHONY: pr pr_synth pr_place pr_signoff pr_check_final pr_scan_shift_final pr_four_state check_frozen check_frozen_bad
 
 # These rules are left out of the nested make for PR_DIR, where the base's rules serve.
 ifneq ($(BUILD_DIR),$(PR_DIR))
@@ -26,7 +26,7 @@ $(PR_STAMPS)/%.sum: FORCE
 $(PR_STAMPS)/eco_netlist.sum:      $(PR_SCRIPTS)/netlist.tcl $(SETTINGS) $(PR_DIR)/synth.v
 $(PR_STAMPS)/eco_import.sum:       $(PR_SCRIPTS)/import.tcl $(PR_DIR)/netlist.odb \
                                    $(PR_BASE)/pdn.odb $(PR_BASE)/placed.odb
-$(PR_STAMPS)/eco_incremental.sum:  $(PR_SCRIPTS)/incremental_place.tcl $(SETTINGS) $(PR_DIR)/import.odb
+$(PR_STAMPS)/eco_incremental.sum:  $(PR_SCRIPTS)/incremental_place.tcl flow/scripts/scan_chains.tcl $(SETTINGS) $(PR_DIR)/import.odb
 $(PR_STAMPS)/eco_place.sum:        flow/scripts/place.tcl $(SETTINGS) $(PR_DIR)/global_place.odb
 $(PR_STAMPS)/eco_displacement.sum: $(PR_SCRIPTS)/displacement.tcl $(PR_DIR)/placed.odb $(PR_BASE)/placed.odb
 
@@ -71,6 +71,14 @@ pr_signoff: $(PR_DIR)/final.gds $(PR_BASE)/final.gds
 
 pr_check_final: $(PR_DIR)/final.gds
 	+CHECK_SPEF=$(PR_SPEF) $(PR_MAKE) check_final
+
+# Scan shift through the drop's final netlist, and the four-state run of the drop's RTL, each into
+# a folder of its own.
+pr_scan_shift_final: $(PR_DIR)/final.gds
+	+$(PR_MAKE) OWN_CHECKS=build/own_checks/tenc_pr scan_shift_final
+
+pr_four_state: $(PR_DIR)/design.json
+	+$(PR_MAKE) OWN_CHECKS=build/own_checks/tenc_pr RTL_FILES="$(PR_RTL_FILES)" four_state
 
 check_frozen: $(PR_DIR)/final.gds $(PR_BASE)/final.gds
 	$(PR_ENV) $(OPENROAD) tests/check_frozen.tcl > $(PR_DIR)/check_frozen.log 2>&1 || (grep -E "^FAIL|^  |Error" $(PR_DIR)/check_frozen.log; exit 1)

@@ -103,9 +103,9 @@ proc net_loads {net_name} {
 # SRAM TAPS
 # Each macro gets its own buffer, driven from the tree net that arrives about sram_clock_advance
 # ahead of the mean register arrival of its clock. Among those nets the driver nearest the macro
-# pin wins. A net already at the fanout limit of 8 is passed over. The buffer stands beside that
-# driver and drives the long wire itself, because a clock gate's output is often the chosen net
-# and its one size can't drive the wire to the macro.
+# pin wins. A net already at the fanout limit of 8 is passed over, and so is a clock gate's own
+# output: the gate comes in one size and drives only the buffer beside it, so the tap hangs on that
+# buffer's net instead. The tap stands beside the net's driver and drives the long wire itself.
 set tap_index 0
 foreach key [dict keys $sram_clocks] {
   lassign $key macro_name source_net
@@ -126,6 +126,7 @@ foreach key [dict keys $sram_clocks] {
     set arrival [driver_arrival $net_name]
     if {$arrival > $target} continue
     set driver [net_driver [$block findNet $net_name]]
+    if {$driver ne "" && [string match *lgcp* [[[$driver getInst] getMaster] getName]]} continue
     if {$driver eq ""} {
       lassign [[lindex [[$block findNet $net_name] getBTerms] 0] getFirstPinLocation] found x y
     } else {

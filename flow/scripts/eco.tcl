@@ -40,18 +40,37 @@ set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
+# Input port nets keep their routes: a hold cell put at a port pin hangs a gate on the long wire
+# from the pin with no driver diffusion on it, which broke the Metal2 antenna rule in route-08
+# (ratio 485 against 200) beyond what the kit's small diode can mend. Repair works past the port
+# buffer instead.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+puts "input port nets held: [llength $port_nets]"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 # SRAM INPUTS AND CLOCK NETS
 # The fixes made at global route are made once more for what is still slow on the extracted
-# wires: an SRAM input gets a buffer beside it and a tree net a stronger driver. Both are found
+# wires: an SRAM input gets a buffer beside it, and a net whose register or SRAM clock pins are
+# slow gets a stronger driver. Nets that drive only tree buffers are left alone, since sizing
+# their drivers makes whole subtrees earlier and undoes the balance of the earlier stages. Both are found
 # before any edit, and no resizer command follows the edits, because they leave its parasitics out
 # of date.
 set slow_sram_pins [slow_macro_inputs $sram_pin_slew]
-set slow_clock_nets [slow_clock_nets $eco_clock_slew]
+set slow_clock_nets [slow_clock_nets $eco_clock_slew 1]
 buffer_macro_inputs $slow_sram_pins $sram_pin_buffer sram_pin_buffer
 upsize_clock_drivers $slow_clock_nets $clock_upsize
 global_connect
@@ -102,6 +121,10 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
   detailed_route {*}$route_options
 }
-check_antennas -report_file $out/eco_antennas.rpt
+set antenna_left [check_antennas -report_file $out/eco_antennas.rpt]
 
 write_db $out/eco.odb
+# The database is kept for diagnosis, but a net left over the antenna rule stops the flow here.
+if {$antenna_left} {
+  error "$antenna_left nets break the antenna rule after $antenna_rounds rounds (eco_antennas.rpt)"
+}

@@ -83,8 +83,9 @@ proc net_driver {net} {
   return ""
 }
 
-# Clock nets whose worst sink slew is over the limit, each with that slew and its sink count
-proc slow_clock_nets {limit} {
+# Clock nets whose worst sink slew is over the limit, each with that slew and its sink count. With
+# clock_pins set, only register and macro clock pins are judged, as sign-off judges them.
+proc slow_clock_nets {limit {clock_pins 0}} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -92,6 +93,8 @@ proc slow_clock_nets {limit} {
     set sinks 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {$clock_pins && ![$master isSequential] && ![$master isBlock]} continue
       set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
       incr sinks
     }

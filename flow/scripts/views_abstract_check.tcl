@@ -2,17 +2,7 @@ set lef_file $::env(VIEW_LEF)
 set stream [open $lef_file]
 set lef [read $stream]
 close $stream
-set failures 0
-
-proc result {ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
+source tests/results.tcl
 
 # LAYERS
 # TopMetal2 is the chip's power layer, so nothing of ours may be on it, and every layer from
