@@ -164,8 +164,8 @@ signoff:
 	wait $$base || status=1; \
 	wait $$drop || status=1; \
 	cat build/signoff_tenc.log build/signoff_tenc_pr.log; \
-	$(MAKE) --no-print-directory -k $(OWN_FINAL_CHECKS) size_report || status=1; \
-	$(MAKE) --no-print-directory -k $(PR_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_FINAL_CHECKS) size_report port_figures_tenc || status=1; \
+	$(MAKE) --no-print-directory -k $(PR_OWN_CHECKS) port_figures_tenc_pr || status=1; \
 	sha256sum --quiet -c $(BUILD_DIR)/signoff_inputs.sum || { echo "final database of tenc changed after sign-off"; status=1; }; \
 	sha256sum --quiet -c $(PR_DIR)/signoff_inputs.sum || { echo "final database of tenc_pr changed after sign-off"; status=1; }; \
 	exit $$status

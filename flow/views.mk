@@ -14,7 +14,8 @@ VIEW_FILES   := $(VIEW_OUT)/tenc.gds $(VIEW_OUT)/tenc.v $(VIEW_OUT)/tenc_pwr.v $
 VIEW_ENV      = VIEW_DB=$(VIEW_DB) VIEW_OUT=$(VIEW_OUT) VIEW_THREADS=$(VIEW_THREADS)
 
 .PHONY: views views_tenc views_tenc_pr view_files views_commit views_bad \
-        check_liberty check_liberty_tenc check_liberty_tenc_pr liberty_checks check_liberty_bad
+        check_liberty check_liberty_tenc check_liberty_tenc_pr liberty_checks check_liberty_bad \
+        port_figures_tenc port_figures_tenc_pr view_port_figures
 
 views: views_tenc views_tenc_pr
 
@@ -77,6 +78,15 @@ views_commit: $(VIEW_SMALL)
 # MODEL CHECK
 # Each model is held to the flat block's own timing at its ports, at its corner.
 check_liberty: check_liberty_tenc check_liberty_tenc_pr
+
+# PORT FIGURES
+# The worst port figures of the flat block by interface, for the integration notes.
+port_figures_tenc port_figures_tenc_pr: port_figures_%:
+	$(MAKE) --no-print-directory VIEW_REV=$* view_port_figures
+
+view_port_figures: $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/check/flat_$(corner).txt)
+	python3 tests/port_figures.py $(VIEW_OUT) > $(VIEW_OUT)/port_figures.txt
+	cat $(VIEW_OUT)/port_figures.txt
 
 check_liberty_tenc check_liberty_tenc_pr: check_liberty_%: views_%
 	$(MAKE) --no-print-directory VIEW_REV=$* liberty_checks
