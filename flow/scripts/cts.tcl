@@ -141,6 +141,22 @@ foreach key [dict keys $sram_clocks] {
       set best_location [list $x $y]
     }
   }
+  # A gated subtree can arrive later than the target everywhere (the count units' banks), so
+  # the earliest of its nets is taken instead, again never the gate's own output.
+  if {$best eq ""} {
+    set best_arrival 1e9
+    foreach net_name $tree_nets {
+      if {[net_loads $net_name] >= 8} continue
+      set driver [net_driver [$block findNet $net_name]]
+      if {$driver eq "" || [string match *lgcp* [[[$driver getInst] getMaster] getName]]} continue
+      set arrival [driver_arrival $net_name]
+      if {$arrival < $best_arrival} {
+        set best_arrival $arrival
+        set best $net_name
+        set best_location [[$driver getInst] getLocation]
+      }
+    }
+  }
   if {$best eq ""} {
     set best $source_net
     set best_location [list $pin_x $pin_y]
