@@ -108,6 +108,20 @@ Pins are at least 0.96 um apart. Every port connects to one cell of its own
 inside the block, a buffer or, on 73 inputs in route-08 and 75 in pr-02,
 the delay cell that hold repair put there, and some of them also to an antenna diode.
 
+Each signal pin of the abstract carries the LEF antenna areas of the cells
+behind it, given on the pin's own layer as the kit gives them for its
+cells. An input has ``ANTENNAGATEAREA``, the sum of the gate areas of every
+cell input on its net, and also ``ANTENNADIFFAREA`` where antenna diodes
+sit on that net. An output has ``ANTENNADIFFAREA``, the diffusion of its
+driver. SRAM pins on a port net would count with the areas of their own
+LEFs, but no port net of route-08 reaches an SRAM. The metal of our own
+wire from the pin to those cells is not included. The chip top's antenna
+check must read these areas, because a wire into one of our inputs is
+judged against these gates and diodes alone. In the final database of
+route-08, ``core_clk`` has 0.7254 um2 of gate, ``hdr_data[0]`` 0.7086 um2
+of diffusion, and ``refill_tdata[24]`` 0.1092 um2 of gate (a delay cell)
+with 10.077 um2 of diffusion (five diodes).
+
 Power
 -----
 

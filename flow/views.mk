@@ -53,16 +53,18 @@ $(VIEW_OUT)/tenc_%.lib: flow/scripts/views_model.tcl flow/scripts/views_librarie
 	$(VIEW_ENV) VIEW_CORNER=$* $(OPENROAD) flow/scripts/views_model.tcl > $(VIEW_OUT)/model_$*.log 2>&1 || (tail -20 $(VIEW_OUT)/model_$*.log; exit 1)
 	grep -E "clock pins|timing groups" $(VIEW_OUT)/model_$*.log
 
-# The abstract with its TopMetal1 obstruction moved to TopMetal2 and its first supply pin moved to
-# Metal5, and the SDC with a pin that the netlist lacks, must fail their checks, so success here
-# means all three faults were caught.
+# The abstract with its TopMetal1 obstruction moved to TopMetal2, its first supply pin moved to
+# Metal5 and the antenna areas of tok_valid removed, and the SDC with a pin that the netlist lacks,
+# must fail their checks, so success here means all four faults were caught.
 VIEW_BAD := $(VIEW_OUT)/check/bad
 views_bad: $(VIEW_OUT)/tenc.lef $(VIEW_OUT)/tenc.sdc
 	mkdir -p $(VIEW_BAD)
-	sed -e 's/^    LAYER TopMetal1 ;$$/    LAYER TopMetal2 ;/' -e '0,/LAYER TopMetal1 ;/s//LAYER Metal5 ;/' $(VIEW_OUT)/tenc.lef > $(VIEW_BAD)/tenc.lef
+	sed -e 's/^    LAYER TopMetal1 ;$$/    LAYER TopMetal2 ;/' -e '0,/LAYER TopMetal1 ;/s//LAYER Metal5 ;/' \
+	  -e '/^  PIN tok_valid$$/,/^  END tok_valid$$/{/ANTENNA/d}' $(VIEW_OUT)/tenc.lef > $(VIEW_BAD)/tenc.lef
 	! VIEW_LEF=$(VIEW_BAD)/tenc.lef $(OPENROAD) flow/scripts/views_abstract_check.tcl > $(VIEW_BAD)/abstract_check.log 2>&1
 	grep "^FAIL nothing on TopMetal2" $(VIEW_BAD)/abstract_check.log
 	grep -E "^FAIL (VDD|VSS)" $(VIEW_BAD)/abstract_check.log
+	grep -E "^FAIL [0-9]+ signal inputs, 1 without ANTENNAGATEAREA tok_valid$$" $(VIEW_BAD)/abstract_check.log
 	cp $(VIEW_OUT)/tenc.v $(VIEW_BAD)/tenc.v
 	cp $(VIEW_OUT)/tenc.sdc $(VIEW_BAD)/tenc.sdc
 	echo 'set_false_path -to [get_pins {u_ingest/no_such_register/D}]' >> $(VIEW_BAD)/tenc.sdc

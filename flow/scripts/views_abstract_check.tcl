@@ -28,6 +28,8 @@ foreach {supply use} {VDD POWER VSS GROUND} {
 # Signal pins are placed on Metal2 to Metal4, the layers that the floorplan gives them.
 set signals 0
 set misplaced {}
+set directions {INPUT 0 OUTPUT 0}
+set missing {INPUT {} OUTPUT {}}
 foreach {whole name} [regexp -all -inline -line {^  PIN (\S+)$} $lef] {
   if {$name in {VDD VSS}} continue
   incr signals
@@ -38,9 +40,37 @@ foreach {whole name} [regexp -all -inline -line {^  PIN (\S+)$} $lef] {
       lappend misplaced $name
     }
   }
+
+  # Every input must show the chip's antenna check a gate area, and every output the diffusion of
+  # its driver.
+  set direction ""
+  regexp {DIRECTION (\w+) ;} $body -> direction
+  switch $direction {
+    INPUT {
+      set statement ANTENNAGATEAREA
+    }
+    OUTPUT {
+      set statement ANTENNADIFFAREA
+    }
+    default {
+      error "signal pin $name has direction '$direction', expected INPUT or OUTPUT"
+    }
+  }
+  dict incr directions $direction
+  set area 0
+  regexp "\n *$statement (\\S+) " $body -> area
+  if {![string is double -strict $area] || $area <= 0} {
+    dict lappend missing $direction $name
+  }
 }
 result [expr {$signals > 0 && ![llength $misplaced]}] \
   [string trim "$signals signal pins on Metal2 to Metal4, [llength $misplaced] elsewhere [lrange $misplaced 0 4]"]
+foreach {direction statement} {INPUT ANTENNAGATEAREA OUTPUT ANTENNADIFFAREA} {
+  set count [dict get $directions $direction]
+  set lacking [dict get $missing $direction]
+  result [expr {$count > 0 && ![llength $lacking]}] \
+    [string trim "$count signal [string tolower $direction]s, [llength $lacking] without $statement [join [lrange $lacking 0 4]]"]
+}
 
 if {$failures} {
   puts "FAIL [file tail $lef_file]: $failures checks failed"
