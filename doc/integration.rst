@@ -1,10 +1,11 @@
 TENC integration notes
 ======================
 
-TENC is one hard block of 2,582.88 x 1,304.10 um with ten SRAMs, routed on
-Metal1 to TopMetal1. It takes the core clock at 115 MHz and the fabric clock
-at 100 MHz, asynchronous to each other, and has its supply pins on
-TopMetal1, under the chip's TopMetal2 power grid. These notes are for the
+TENC is one hard block of 2,582.88 x 1,304.10 um with ten SRAMs. Its signals
+are routed on Metal2 to Metal5, and TopMetal1 holds only its supply straps,
+which are its supply pins, under the chip's TopMetal2 power grid. It takes
+the core clock at 115 MHz and the fabric clock at 100 MHz, asynchronous to
+each other. These notes are for the
 engineer who places it in the chip top. What the ports carry and the rules
 of each handshake are in the interface notes.
 
