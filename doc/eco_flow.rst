@@ -269,8 +269,16 @@ Targets
    * - ``pr_check_final``
      - ``tests/check_final.tcl`` on the drop, with the parasitics in
        ``PR_SPEF`` (by default those of the drop's sign-off run)
+   * - ``pr_scan_shift_final``
+     - the scan shift run through the drop's final netlist, with its chains
+   * - ``pr_four_state``
+     - the four-state run on the drop's patched RTL
    * - ``pr_signoff``
      - ``signoff run signoff/tenc_pr.toml``
+
+``make signoff`` builds the base and the drop side by side, since the drop
+needs only the base's placed database, and then runs both sign-off runs
+and every own check of both revisions.
 
 ``PR_DIR`` and ``PR_BASE`` move the drop's and the base's folders, and
 ``FLOW_THREADS`` sets the threads of every OpenROAD step.
