@@ -50,11 +50,13 @@ set north_pins  {core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode s
 set west_pins   {tok_* ref_in*}
 set east_pins   {ref_out* part_* hdr_*}
 set south_pins  {spill_* refill_*}
-# TopMetal1 carries the supply straps and pins only. On its tracks, which are tighter than its own
-# pitch, the router once left a wire 1.40 um from a strap against the 1.64 um rule while its own
-# check read clean (pr-02), so no signal or clock is routed there.
+# Signals stay below TopMetal1, which carries the supply straps and pins. The clock trees keep it,
+# because without it the core_clk registers arrived up to 0.7 ns later at global route and could
+# not be balanced. The router once left a clock wire there 1.40 um from a strap against the 1.64 um
+# rule while its own count read clean (pr-02), so the ECO stage checks the routed block again.
 set min_route_layer Metal2
 set max_route_layer Metal5
+set clock_route_layer TopMetal1
 
 # SCAN
 set scan_chains 8

@@ -2,7 +2,7 @@ set checkpoint routed.odb
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 set_dont_use $repair_dont_use
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$clock_route_layer
 set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
 set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
 set_global_routing_layer_adjustment Metal4-$max_route_layer $route_adjust_upper
@@ -123,8 +123,25 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
 }
 set antenna_left [check_antennas -report_file $out/eco_antennas.rpt]
 
+# ROUTING CHECK
+# The nets of a marker that the router's own count missed are routed again from a new global route.
+for {set round 1} {1} {incr round} {
+  lassign [routing_marker_nets $out/eco_check_$round.rpt eco_check_$round] markers nets
+  if {!$markers || $round > 2 || ![llength $nets]} break
+  global_route -start_incremental
+  foreach net $nets {
+    puts "routed again: [$net getName]"
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file $out/eco_congestion_check.rpt
+  detailed_route {*}$route_options
+}
+
 write_db $out/eco.odb
-# The database is kept for diagnosis, but a net left over the antenna rule stops the flow here.
+# The database is kept for diagnosis, but an antenna or rule fault left stops the flow here.
 if {$antenna_left} {
   error "$antenna_left nets break the antenna rule after $antenna_rounds rounds (eco_antennas.rpt)"
+}
+if {$markers} {
+  error "$markers routing markers left between two shapes (eco_check_$round.rpt)"
 }

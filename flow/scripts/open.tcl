@@ -148,6 +148,44 @@ proc upsize_clock_drivers {nets sizes} {
   return $count
 }
 
+# ROUTING CHECK
+# The whole block goes through the router's rule check once more. A marker between two shapes is
+# a fault, and the signal and clock nets among its sources are returned. Markers within one net
+# are only counted.
+proc routing_marker_nets {report category} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report \
+    -marker_name $category
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  set between 0
+  set within 0
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+    set sources [lsort -unique [split [string trim $sources]]]
+    if {[llength $sources] < 2} {
+      incr within
+      continue
+    }
+    incr between
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $name $net
+        }
+      }
+    }
+  }
+  if {$between + $within != [regexp -all -line {^violation type:} $text]} {
+    error "$report: markers without a source line"
+  }
+  puts "$category: $between markers between two shapes, on [dict size $nets] nets, $within within one net"
+  return [list $between [dict values $nets]]
+}
+
 # CLOCK ARRIVAL BALANCING
 # The tree builder balances the gated subtrees only coarsely, so the registers' arrivals spread
 # further than the skew bar. Each round finds the highest tree nets whose whole subtree arrives
