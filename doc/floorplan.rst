@@ -175,9 +175,8 @@ workload's activity.
 Layers
 ------
 
-Signals route on Metal2 to Metal5, and the clock trees on Metal2 to
-TopMetal1, which also carries the supply straps and pins (see Routing).
-TopMetal2 is the chip's power layer and stays empty in the block: no wire, via or pin of ours is on
+Signals and clocks route on Metal2 to TopMetal1, which also carries the
+supply straps and pins (see Routing). TopMetal2 is the chip's power layer and stays empty in the block: no wire, via or pin of ours is on
 it. Metal1 holds only the cells and their rails.
 
 Scan chains
@@ -257,20 +256,26 @@ core_clk setup slack from +0.10 ns to -0.51 ns.
 Routing
 -------
 
-Signals route on Metal2 to Metal5 and the clock trees on Metal2 to
-TopMetal1. Up to pr-02 signals used TopMetal1 too. There the router left a
-clock wire 1.40 um from a VDD strap against the 1.64 um rule while its own
-count read clean, and sign-off's routing and DRC checks found it. The same
-rule check (``drt::check_drc``) run on the whole final database of pr-02
-finds those three markers in about two minutes, so the post-route ECO now
-ends with it: the nets of any marker between two shapes are routed again
-from a new global route, twice at most, and a marker left stops the flow.
-Signals keep off TopMetal1 because they gain little there. The clock
-trees keep it: a first try of route-09 with the trees on Metal5 and below
-had the core_clk registers arriving from 2.81 to 4.04 ns at global route,
-and eight rounds of balancing left them 0.45 ns apart with the latest at
-3.98 ns. With TopMetal1 for the trees they arrived from 2.87 to 3.28 ns and
-five rounds balanced them to 0.20 ns (the same placement, four threads).
+Signals and clocks route on Metal2 to TopMetal1. In pr-02 the router left
+a clock wire on TopMetal1 1.40 um from a VDD strap against the 1.64 um rule
+while its own count read clean, and sign-off's routing and DRC checks found
+it. The same rule check (``drt::check_drc``) run on the whole final
+database of pr-02 finds those three markers in about two minutes, so the
+post-route ECO now ends with it: the nets of any marker between two shapes
+are routed again from a new global route, twice at most, and a marker left
+stops the flow.
+
+Two other ways were tried first and given up:
+
+- Everything on Metal5 and below. A first try of route-09 had the core_clk
+  registers arriving from 2.81 to 4.04 ns at global route, and eight rounds
+  of balancing left them 0.45 ns apart with the latest at 3.98 ns. With
+  TopMetal1 the same placement gave 2.87 to 3.28 ns, balanced to 0.20 ns in
+  five rounds.
+- Signals on Metal5 and below with the clocks on TopMetal1. Global routing
+  did not keep the signal range: 140 signal nets of the base got TopMetal1
+  guides, and detailed routing stopped on them (DRT-0155).
+
 The tracks follow the cells'
 own pitches, 0.48 um across and 0.42 um up, on Metal1 to Metal5, because the
 platform's tracks miss the pin grid and slow the router.
@@ -287,7 +292,7 @@ platform's tracks miss the pin grid and slow the router.
    * - Metal3
      - 50%
      - the through bus and the east and west pins
-   * - Metal4 and Metal5
+   * - Metal4 to TopMetal1
      - 15%
      - power straps over the SRAMs
 

@@ -1,10 +1,9 @@
 TENC integration notes
 ======================
 
-TENC is one hard block of 2,582.88 x 1,304.10 um with ten SRAMs. Its signals
-are routed on Metal2 to Metal5 and its clock trees on Metal2 to TopMetal1.
-TopMetal1 also holds the supply straps, which are its supply pins, under the
-chip's TopMetal2 power grid. It takes
+TENC is one hard block of 2,582.88 x 1,304.10 um with ten SRAMs, routed on
+Metal2 to TopMetal1. TopMetal1 also holds the supply straps, which are its
+supply pins, under the chip's TopMetal2 power grid. It takes
 the core clock at 115 MHz and the fabric clock at 100 MHz, asynchronous to
 each other. These notes are for the
 engineer who places it in the chip top. What the ports carry and the rules

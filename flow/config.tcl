@@ -50,13 +50,12 @@ set north_pins  {core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode s
 set west_pins   {tok_* ref_in*}
 set east_pins   {ref_out* part_* hdr_*}
 set south_pins  {spill_* refill_*}
-# Signals stay below TopMetal1, which carries the supply straps and pins. The clock trees keep it,
-# because without it the core_clk registers arrived up to 0.7 ns later at global route and could
-# not be balanced. The router once left a clock wire there 1.40 um from a strap against the 1.64 um
-# rule while its own count read clean (pr-02), so the ECO stage checks the routed block again.
+# The router once left a clock wire on TopMetal1 1.40 um from a strap against the 1.64 um rule
+# while its own count read clean (pr-02), so the ECO stage checks the routed block again. Without
+# TopMetal1 the core_clk registers arrived up to 0.7 ns later at global route and could not be
+# balanced, and a signal range below the clock range is not kept by global routing.
 set min_route_layer Metal2
-set max_route_layer Metal5
-set clock_route_layer TopMetal1
+set max_route_layer TopMetal1
 
 # SCAN
 set scan_chains 8
@@ -105,7 +104,7 @@ set clock_insertion_max 4.0            ;# ns
 # Metal2 carries the cell pins and the SRAM pin escapes, so it keeps the most reserve.
 set route_adjust_metal2 0.65
 set route_adjust_metal3 0.5
-set route_adjust_upper  0.15           ;# Metal4 and Metal5
+set route_adjust_upper  0.15           ;# Metal4 to TopMetal1
 set route_setup_margin  0.05
 set route_slew_margin   30             ;# percent
 set route_cap_margin    30             ;# percent

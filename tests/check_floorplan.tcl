@@ -167,10 +167,10 @@ result [expr {[llength $misplaced] == 0}] "$placed_pins signal pins on their edg
 
 # ROUTING LAYERS
 set tech [ord::get_db_tech]
-result [expr {$max_route_layer eq "Metal5" && $min_route_layer eq "Metal2"}] "settings route signals on $min_route_layer to $max_route_layer"
+result [expr {$max_route_layer eq "TopMetal1" && $min_route_layer eq "Metal2"}] "settings route signals on $min_route_layer to $max_route_layer"
 set min_layer [$block getMinRoutingLayer]
 set max_layer [$block getMaxRoutingLayer]
-result [expr {$min_layer == [[$tech findLayer Metal2] getRoutingLevel] && $max_layer == [[$tech findLayer Metal5] getRoutingLevel]}] \
+result [expr {$min_layer == [[$tech findLayer Metal2] getRoutingLevel] && $max_layer == [[$tech findLayer TopMetal1] getRoutingLevel]}] \
   "database routing levels $min_layer to $max_layer"
 set top_shapes 0
 foreach net [$block getNets] {

@@ -1,6 +1,6 @@
 set checkpoint placed.odb
 source flow/scripts/open.tcl
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$clock_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

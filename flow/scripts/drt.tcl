@@ -1,7 +1,7 @@
 set checkpoint grt.odb
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$clock_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 if {![grt::have_routes]} {
   error "grt.odb holds no global route"
 }

@@ -2,7 +2,7 @@ set checkpoint pdn.odb
 source flow/scripts/open.tcl
 
 # ROUTING LAYERS
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$clock_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_route_layer 0.15

@@ -1,6 +1,6 @@
 set checkpoint global_place.odb
 source flow/scripts/open.tcl
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$clock_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant, which drives every tied pin of the block (flop
