@@ -54,8 +54,33 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "input port nets held: [llength $port_nets]"
+
+# Antenna diodes count as loads here but not at sign-off. A net that its diodes alone take over
+# the fanout limit of 8 is held during repair_design, because splitting it here put a one-size
+# buffer on a wire without parasitics (3.0 ns of slew in the first run of route-09).
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set loads [llength [$net getBTerms]]
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      incr diodes
+    }
+  }
+  if {$diodes && $loads > 8 && $loads - $diodes <= 8} {
+    $net setDoNotTouch 1
+    lappend diode_nets $net
+  }
+}
+puts "nets over the fanout limit by their diodes alone, held: [llength $diode_nets]"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 foreach net $port_nets {
