@@ -201,6 +201,28 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - +0.086 (sign-off)
      - 0 (global route)
      - 1 (TM1.b); LVS passed
+   * - route-09
+     - e4ec7e5 (clean clone, make signoff, both revisions)
+     - GDS, whole sign-off: SIGNOFF FAIL on electrical (one net split by the ECO, 3.0 ns), rebuilt (views committed after the run) and three stale pending rows; every own check of the base passed, core_clk skew 0.286 ns
+     - 54,339 (final)
+     - 1,052,916
+     - 52.2% (final)
+     - +0.310 (sign-off)
+     - +0.191 (sign-off)
+     - +0.043 (sign-off)
+     - 0 (global route)
+     - 0; LVS passed
+   * - pr-03
+     - e4ec7e5, beside route-09
+     - GDS of tenc_pr, whole sign-off: SIGNOFF FAIL on electrical (one net, 3.0 ns), rebuilt and two stale pending rows
+     - 56,637 (final)
+     - 1,129,916
+     - 56.0% (final)
+     - +0.291 (sign-off)
+     - +0.235 (sign-off)
+     - +0.061 (sign-off)
+     - 0 (global route)
+     - 0; LVS passed
 
 Records
 -------
@@ -233,3 +255,5 @@ Records
 - ``route-08.rst``: both revisions from one clean clone (route-08 and pr-02),
   with the worst paths per clock, mode and corner, and the three misses that
   remain.
+- ``route-09.rst``: both revisions after the closure faults were fixed at
+  their cause, with the ECO's fanout split that it showed.
