@@ -15,29 +15,22 @@ The block has two revisions. The base (`tenc`) tapes out first. The drop
 the mode record, and is an ECO of the base: same outline, pins, macro places
 and power grid, checked against the base's database.
 
-Both revisions were built from one clean clone in run route-08 (base, commit
-12c8bdf) and pr-02 (the drop, in the same build, with the commits up to
-dc47287, which changed no input of a base stage). Neither is signed off. The
-base's sign-off run failed one check, `antenna`: one input-port net into a
-hold cell that the post-route ECO added breaks the Metal2 rule (ratio 485
-against 200). The drop's failed `routing` and `drc` at one place: three
-TopMetal1 spacing markers beside a power strap on one clock net, which DRC
-flags once (TM1.b). Our own check of the base's core_clk register skew failed at
-0.427 ns against 0.40 ns: it was 0.267 ns before the post-route ECO, whose
-sizing of four tree drivers made their registers earlier. These stand in
-`signoff/pending` with their cause, and their fixes have not been run.
-Everything else passed in both, including LVS, timing in both modes and
-corners, equivalence, crossings, IR drop, the base's DRC, the frozen layout
-of the drop, and our other own checks (the drop's skew is 0.301 ns). The previous run,
-route-07 (2190887), gave SIGNOFF PASS for the base with the skew at 0.501 ns. RTL is frozen (the RTL of ff20190), and the
-outline was derived from the frozen base netlist for 51% utilization.
+The latest complete run is route-09 (base) with pr-03 (drop), both from one
+clean clone of e4ec7e5 by `make signoff`. Neither is signed off. Antenna,
+routing and DRC, which failed in route-08 and pr-02, now pass in both, and
+every own check of the base passed, including the core_clk register skew at
+0.286 ns against 0.40 ns. Each revision failed `electrical` on one net that
+the post-route ECO had split with a one-size buffer (3.0 ns of slew against
+2.507 ns), and `rebuilt`, because the committed views were still those of
+route-08. The ECO fault is fixed in aee613e and was checked by rerunning the
+ECO on route-09's routed databases, with no sign-off run on them. The views
+of route-09 were committed after the run. Run route-10 (both revisions, on
+aee613e) is not yet recorded here. RTL is frozen (the RTL of ff20190), and
+the outline was derived from the frozen base netlist for 51% utilization.
 
-Release 1.0 has not been made, because neither revision signs off and
-`signoff run --release` was not run. The hand-off views of both revisions are
-built by `make views`; the small ones are committed in `views/` from route-08
-and pr-02, and sign-off's `rebuilt` check passed on them against those builds
-(`--only rebuilt`, after the runs; the runs themselves had no `[[rebuilt]]`
-entries and no pending rows).
+Release 1.0 has not been made, because neither revision signs off, and
+`signoff run --release` was not run. `signoff/pending` is empty: nothing
+that failed in route-09 or pr-03 is taken as pending.
 
 ## Targets and measured results
 
@@ -47,32 +40,35 @@ database, at the slow corner for setup and both corners for hold.
 
 | target | specification | base (`tenc`) | drop (`tenc_pr`) | run, commit | state |
 |---|---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner, OCV | setup WNS +0.194 ns | +0.164 ns | route-08 and pr-02, 12c8bdf | closed |
-| fabric clock | 100 MHz (10 ns) | setup WNS +0.144 ns | +0.161 ns | route-08 and pr-02 | closed |
-| scan shift | 50 MHz on both clocks | met at both corners; every chain shifts through the final netlist | met at both corners | route-08 and pr-02 | closed |
-| hold, both corners | 50 ps uncertainty | WNS +0.066 ns (fast corner); 567 hold cells | +0.086 ns | route-08 and pr-02 | closed |
-| slew, capacitance, fanout, clock slew | Liberty limits, 150 ps at the clock pins (typical) | passed | passed | route-08 and pr-02 | closed |
-| register skew (own check) | at most 0.40 ns per clock | core_clk 0.427 ns (0.267 before the ECO), fabric_clk 0.185 ns | core_clk 0.301 ns, fabric_clk 0.180 ns | route-08 and pr-02 | base open, in `signoff/pending`; drop closed |
-| insertion delay (own check) | at most 4.0 ns | core_clk 3.778 ns, fabric_clk 2.283 ns | 3.957 ns, 2.348 ns | route-08 and pr-02 | closed |
-| antenna | kit's rules | one net over the Metal2 ratio (485 against 200) | passed | route-08 and pr-02 | open, in `signoff/pending` |
-| routing rules | router's checks | passed | three TopMetal1 spacing markers on one clock net | route-08 and pr-02 | open, in `signoff/pending` |
-| DRC, LVS | kit's decks, no waiver | DRC passed (0), LVS passed | DRC one TM1.b marker at the same place as the routing markers; LVS passed | route-08 and pr-02 | base closed; drop open, in `signoff/pending` |
-| static IR drop | 3% per rail | 0.19% | 0.13% | route-08 and pr-02 | closed |
-| utilization | 51% at RTL freeze, the drop near 55% | 52.2% final | 55.9% final | route-08 and pr-02 | closed |
-| outline, pins, macros, power grid | the drop keeps the base's | core 2,562.72 x 1,281.42 um | unchanged (sign-off frozen check, own check_frozen passed, and failed on its damaged copy) | pr-02 | closed |
-| size | estimate about 30,000 (base) and 32,500 (drop) | 41,024 synthesized cells, 54,287 placed instances | 42,847 synthesized, 56,508 placed | route-08 and pr-02 | estimate corrected by measurement, see Size |
-| SRAMs | ten | ten (7 two-port 512x32, 3 single-port 256x48) | the same, same places | route-08 and pr-02 | closed |
-| routing layers | Metal1 to TopMetal1 | no overflow | no overflow | route-08 and pr-02 | closed |
-| power | measured on the workload | 52.0 mW | 54.6 mW | route-08 and pr-02 | measured |
-| search time | at most 1,056 / lanes + 64 cycles | 1,068 cycles, one lane (fill 12) | 1,068 with the bit set (run `resilient_modes`) | route-08 and pr-02 | closed |
-| bool rate | stated on the workload's token mix | 2.960 bools a cycle for four encoders, 1.807 for two partitions | the same workload | route-08 | measured |
-| bench, gate-level simulation | passes on RTL and netlists | 13 of 13, 18 of 18 items | 16 of 16, 24 of 24 items | route-08 and pr-02 | closed |
-| coverage, mutants | command's bars | passed | passed | route-08 and pr-02 | closed |
-| equivalence, crossings | signoff | passed | passed | route-08 and pr-02 | closed |
-| no unknown control output after reset | four-state simulation | passes | not run on the drop | route-08 | closed for the base |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | built; Liberty models agree with the flat block (check_liberty) | built; check_liberty passed at three corners | route-08 and pr-02 | closed |
+| core clock | 115 MHz (8.695 ns), slow corner, OCV | setup WNS +0.310 ns | +0.291 ns | route-09 and pr-03, e4ec7e5 | closed |
+| fabric clock | 100 MHz (10 ns) | setup WNS +0.191 ns | +0.235 ns | route-09 and pr-03 | closed |
+| scan shift | 50 MHz on both clocks | met at both corners; every chain shifts through the final netlist | met at both corners | route-09 and pr-03 | closed for the base; the drop's shift run is in route-10 |
+| hold, both corners | 50 ps uncertainty | WNS +0.043 ns (fast corner) | +0.061 ns | route-09 and pr-03 | closed, with less margin than route-08's +0.066 ns |
+| slew, capacitance, fanout | Liberty limits | one net at 3.0 ns against 2.507 ns, made by the post-route ECO | the same fault on one net | route-09 and pr-03 | open: fixed in aee613e, not yet signed off |
+| clock slew | 150 ps at the clock pins (typical) | passed | passed | route-09 and pr-03 | closed |
+| register skew (own check) | at most 0.40 ns per clock | core_clk 0.286 ns, fabric_clk 0.193 ns | in route-10 | route-09 | closed for the base |
+| insertion delay (own check) | at most 4.0 ns | core_clk 3.617 ns, fabric_clk 2.318 ns | in route-10 | route-09 | closed for the base |
+| antenna | kit's rules | passed | passed | route-09 and pr-03 | closed |
+| routing rules | router's checks | passed | passed | route-09 and pr-03 | closed |
+| DRC, LVS | kit's decks, no waiver | DRC passed, LVS passed | DRC passed, LVS passed | route-09 and pr-03 | closed |
+| static IR drop | 3% per rail | 0.20% | 0.13% | route-09 and pr-03 | closed |
+| utilization | 51% at RTL freeze, the drop near 55% | 52.2% final | 56.0% final | route-09 and pr-03 | closed |
+| outline, pins, macros, power grid | the drop keeps the base's | core 2,562.72 x 1,281.42 um | unchanged (sign-off frozen check) | pr-03 | closed |
+| size | estimate about 30,000 (base) and 32,500 (drop) | 41,024 synthesized cells, 54,339 placed instances | 42,847 synthesized, 56,637 placed | route-09 and pr-03 | estimate corrected by measurement, see Size |
+| SRAMs | ten | ten (7 two-port 512x32, 3 single-port 256x48) | the same, same places | route-09 and pr-03 | closed |
+| routing layers | Metal2 to TopMetal1, TopMetal2 free | no overflow | no overflow | route-09 and pr-03 | closed |
+| power | measured on the workload | 52.1 mW | 54.8 mW | route-09 and pr-03 | measured |
+| search time | at most 1,056 / lanes + 64 cycles | 1,068 cycles, one lane (fill 12) | 1,068 with the bit set | route-09 and pr-03 (goals) | closed |
+| bench, gate-level simulation | passes on RTL and netlists | 13 of 13, 18 of 18 items | 16 of 16, 24 of 24 items | route-09 and pr-03 | closed |
+| coverage, mutants | command's bars | passed | passed | route-09 and pr-03 | closed |
+| equivalence, crossings | signoff | passed | passed | route-09 and pr-03 | closed |
+| no unknown control output after reset | four-state simulation | passes | in route-10 | route-09 | closed for the base |
+| hand-off views | GDS, LEF with pin antenna areas, Liberty, netlists, SPEF, SDC | built; committed from route-09 | built; committed from pr-03 | route-09 and pr-03 | rebuilt check failed in the run, since they were committed after it |
 
-`runs/signoff.csv` holds the figures that route-08 and pr-02 recorded.
+`runs/signoff.csv` holds the figures that route-09 and pr-03 recorded.
+
+The project needs the machine's `signoff` command: it is the project's
+sign-off, and only its SIGNOFF PASS counts as signed off.
 
 ## Size
 
@@ -103,7 +99,7 @@ sign-off command), `yosys` with `read_slang`, `openroad`, `verilator`,
 | `make four_state` | Icarus four-state run of the RTL: no unknown control output after reset (`four_state_bad` shows it failing on a copy without a reset) |
 | `make scan_shift` | shifts a pattern through every scan chain of the placed netlist (`scan_shift_bad` shows it failing on a cut chain) |
 | `make cts grt route eco finish` | clock trees, global and detailed routing, the post-route ECO, fillers and GDS |
-| `make signoff` | rebuilds the base to GDS, builds its views, runs the whole `signoff run` with `--record`, then our own checks on the final database (floorplan, utilization and clock arrivals, scan shift through the final netlist, four-state, the Liberty models) and their damaged cases; then the same for the drop (`make signoff_pr`) with the frozen-layout comparison |
+| `make signoff` | builds the base and the drop to GDS side by side, builds their views, runs both whole `signoff run`s with `--record`, then our own checks on both final databases (floorplan, utilization and clock arrivals, scan shift through the final netlists, four-state, the Liberty models, the frozen-layout comparison, port figures) and their damaged cases |
 | `make pr` | the drop's ECO flow from the base's databases to GDS in `build/tenc_pr` (`pr_source` makes the patched copy of the RTL and testbench) |
 | `make views` | the hand-off views of both revisions: GDS, LEF abstract, Liberty at three corners, netlists with and without supplies, SPEF, standalone SDC |
 | `make size_report` | the final instances of the base by kind |
