@@ -9,13 +9,13 @@ each other. These notes are for the
 engineer who places it in the chip top. What the ports carry and the rules
 of each handshake are in the interface notes.
 
-Figures that name route-08 were measured by us on the final database of
-that run, a clean checkout of 12c8bdf built to GDS (the checkout was later brought to dc47287, which changed no input of a base stage), with the sign-off
-extraction rules. Figures that name pr-02 are of the drop, built in the same
-checkout from the databases of route-08 and measured in the same way.
-Figures that name route-06 are of an earlier run, a clean checkout of ec6abe1
-built to GDS, and have not yet been measured again. All others are the
-specification's.
+Figures that name route-09 were measured by us on the final database of
+that run, a clean checkout of e4ec7e5 built to GDS, with the sign-off
+extraction rules, and those that name pr-03 on the drop built beside it in
+the same checkout. The committed views are those of route-09 and pr-03.
+Figures that name route-08 (12c8bdf) and pr-02 are of the run before,
+whose flow differed in the post-route ECO and the SRAM taps, and have not
+yet been measured again. All others are the specification's.
 
 Views
 -----
@@ -55,9 +55,9 @@ databases, into ``build/tenc/views`` and ``build/tenc_pr/views``.
 The abstract, the models and the SDC are also committed under ``views/``,
 and sign-off compares them with every rebuild. ``make check_liberty`` holds
 each model to the flat block's own timing at its ports, at its corner
-(route-08: all 2,012 figures of each of the three corners agree; route-06:
-setup and hold equal to within 1 ps and clock-to-output delays within
-2.5 ps).
+(route-09 and pr-03: all 2,012 figures of each of the three corners agree,
+setup and hold to within 0.1 ps, the latest clock-to-output delays to within
+2.8 ps and the earliest to within 70 ps).
 
 Pins
 ----
@@ -115,13 +115,13 @@ cells. An input has ``ANTENNAGATEAREA``, the sum of the gate areas of every
 cell input on its net, and also ``ANTENNADIFFAREA`` where antenna diodes
 sit on that net. An output has ``ANTENNADIFFAREA``, the diffusion of its
 driver. SRAM pins on a port net would count with the areas of their own
-LEFs, but no port net of route-08 reaches an SRAM. The metal of our own
+LEFs, but no port net of route-08 or route-09 reaches an SRAM. The metal of our own
 wire from the pin to those cells is not included. The chip top's antenna
 check must read these areas, because a wire into one of our inputs is
 judged against these gates and diodes alone. In the final database of
-route-08, ``core_clk`` has 0.7254 um2 of gate, ``hdr_data[0]`` 0.7086 um2
-of diffusion, and ``refill_tdata[24]`` 0.1092 um2 of gate (a delay cell)
-with 10.077 um2 of diffusion (five diodes).
+route-09, ``core_clk`` has 0.7254 um2 of gate, ``hdr_data[0]`` 0.7086 um2
+of diffusion, and ``refill_tdata[0]`` 0.1807 um2 of gate with 2.0154 um2 of
+diffusion from its diodes.
 
 Power
 -----
@@ -145,8 +145,8 @@ along the whole length of its TopMetal1 straps. Everything between the
 chip's bumps and our TopMetal1 straps, including the drop along a
 TopMetal1 strap between two TopMetal2 crossings, belongs to the chip, so the
 chip's own grid gets its total static budget less those 3% on each rail.
-The sign-off run of route-08 measured a static drop of 0.19% of the supply
-(2.3 mV).
+The sign-off run of route-09 measured a static drop of 0.20% of the supply
+(2.4 mV), and that of pr-03 0.13% (1.5 mV).
 
 Clocks
 ------
@@ -255,9 +255,9 @@ pin loads differ.
 The port budgets count from the mean arrival at our flops, so the chip's
 tree must reach our clock pins earlier than the chip's own flops that talk
 to TENC by about the mean insertion delay above. A chip flop clocked at the
-same time as our clock pin would have to hold its data for up to 1.81 ns
-after the edge at the slow corner and 0.81 ns at the fast corner
-(route-06).
+same time as our clock pin would have to hold its data for up to 2.34 ns
+after the edge at the slow corner and 1.03 ns at the fast corner in
+route-09, and 2.71 and 1.20 ns in pr-03 (``make port_figures_tenc``).
 
 Each timing model carries the insertion delay as clock tree path arcs on
 its clock pins (``min_clock_tree_path`` and ``max_clock_tree_path``, for
@@ -325,7 +325,7 @@ signed off at the slow and fast corners with 5% OCV. The table below gives
 the block's own side from the timing models, measured at our clock pin, as
 the chip top sees it through the models with propagated clocks.
 
-.. list-table:: Worst figures at the clock pin (route-06, ns)
+.. list-table:: Worst figures at the clock pin (route-09, ns)
    :header-rows: 1
 
    * - interface
@@ -334,39 +334,82 @@ the chip top sees it through the models with propagated clocks.
      - clock to output, slow
      - clock to output, earliest, fast
    * - token input
-     - 0.211
-     - 0.742
-     - 3.386
-     - 1.411
+     - -0.251
+     - 0.928
+     - 3.820
+     - 1.600
    * - through bus
-     - -0.918
-     - 0.814
-     - 4.630
-     - 1.370
+     - -1.578
+     - 1.027
+     - 4.941
+     - 1.579
    * - partition output
-     - 1.053
-     - 0.634
-     - 3.661
-     - 1.400
+     - 0.642
+     - 0.833
+     - 4.084
+     - 1.592
    * - header report
-     - 1.113
-     - 0.673
-     - 4.367
-     - 1.551
+     - 0.261
+     - 1.006
+     - 4.517
+     - 1.692
    * - spill
-     - 2.658
-     - 0.509
-     - 3.424
-     - 1.085
+     - 2.539
+     - 0.536
+     - 3.530
+     - 1.099
    * - refill
-     - -0.379
-     - 0.613
-     - 2.921
-     - 1.163
+     - -0.229
+     - 0.627
+     - 2.944
+     - 1.173
+
+.. list-table:: Worst figures at the clock pin (pr-03, ns)
+   :header-rows: 1
+
+   * - interface
+     - setup, slow
+     - hold, fast
+     - clock to output, slow
+     - clock to output, earliest, fast
+   * - token input
+     - -0.295
+     - 1.108
+     - 4.206
+     - 1.770
+   * - through bus
+     - -1.839
+     - 1.197
+     - 5.427
+     - 1.741
+   * - partition output
+     - -0.393
+     - 1.004
+     - 4.364
+     - 1.717
+   * - header report
+     - -0.083
+     - 1.122
+     - 4.810
+     - 1.847
+   * - spill
+     - 2.525
+     - 0.580
+     - 3.539
+     - 1.097
+   * - refill
+     - -0.308
+     - 0.617
+     - 3.028
+     - 1.187
+
+``make port_figures_tenc`` and ``port_figures_tenc_pr`` print these from
+the flat block's timing at each corner, which the models match.
 
 A model holds one clock-to-output delay for each output, the latest, and
-the chip top uses it for hold too. In route-06 the earliest flat arrival lay
-up to 58 ps (slow) and 37 ps (fast) before it. The chip top must therefore
+the chip top uses it for hold too. In route-09 the earliest flat arrival lay
+up to 64 ps (slow) and 41 ps (fast) before it, and in pr-03 up to 70 and
+44 ps. The chip top must therefore
 keep 0.1 ns of hold margin on its paths from our outputs, on top of its own
 uncertainty, and ``make check_liberty`` fails a model whose outputs need
 more.
@@ -487,6 +530,6 @@ Not covered
 - The models list VDD and VSS as plain input pins without arcs, as
   ``write_timing_model`` writes them. The abstract marks them as supply
   pins.
-- The model check figures, the worst figures at the clock pin and the hold
-  times at our clock pins are still those of route-06, and none of them is given
-  for ``tenc_pr``.
+- The clock arrival tables, the clock tree path arcs, the chain lengths and
+  the count of inputs with a hold cell at the pin are still those of
+  route-08 and pr-02.
