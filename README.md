@@ -74,13 +74,29 @@ sign-off, and only its SIGNOFF PASS counts as signed off.
 
 The plan estimated about 30,000 placed instances, and 32,500 with the drop.
 Built with one search lane, the smallest the requirements accept, the base
-synthesizes to 41,024 cells and ends with 54,287 placed instances
-(route-08). The specification's Size section gives the count by kind: 8,940
-scan flops carry 54% of the cell area, and the tree, ties, hold cells and
-repair buffers add a third to the synthesized count. The drop was expected
-near 56,500 from those proportions and measured 56,508 (pr-02). We take
-the measured figures as the size of record; the design was neither padded nor
-cut to meet the estimate.
+synthesizes to 41,024 cells and ends with 54,287 placed instances in
+route-08 and 54,339 in route-09. The specification's Size section gives the
+count by kind (route-08): 8,940 scan flops carry 54% of the cell area, and
+the tree, ties, hold cells and repair buffers add a third to the
+synthesized count. The drop was expected near 56,500 from those proportions
+and measured 56,508 (pr-02) and 56,637 (pr-03). We take the measured figures
+as the size of record; the design was neither padded nor cut to meet the
+estimate.
+
+Final instances of route-09 by kind (``make size_report``; cells added after
+synthesis are told apart by their nets and masters):
+
+| kind | instances | area (um2) |
+|---|---|---|
+| logic | 31,811 | 327,508 |
+| scan flops | 8,940 | 568,393 |
+| clock gates | 9 | 278 |
+| clock tree and balancing | 2,371 | 54,681 |
+| hold cells | 562 | 9,177 |
+| repair buffers | 7,508 | 70,324 |
+| tie cells | 3,017 | 21,896 |
+| antenna diodes | 121 | 659 |
+| placed cells | 54,339 | 1,052,916 |
 
 ![Placed cells of route-08 coloured by unit: red ingest and count units, blue search, green probability store, orange packer and queues, purple encoders and output ports, cyan through bus, grey unassigned, hatched macros](runs/route-08/placed_units.png)
 
