@@ -257,3 +257,5 @@ Records
   remain.
 - ``route-09.rst``: both revisions after the closure faults were fixed at
   their cause, with the ECO's fanout split that it showed.
+- ``route-10.rst``: both revisions with the ECO's fanout fix, the committed
+  views, and the run-to-run difference that cost the base its skew.
