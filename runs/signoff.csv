@@ -3,36 +3,36 @@ tenc,bench_bools_per_cycle,2.96
 tenc,bench_bools_per_cycle_two_partitions,1.807
 tenc,bench_search_cycles,1068
 tenc,bench_search_lanes,1
-tenc,cell_area_um2,1.05292e+06
+tenc,cell_area_um2,1.05432e+06
 tenc,core_area_um2,3.28392e+06
 tenc,die_area_um2,3.36833e+06
 tenc,excepted_endpoints,428
 tenc,exceptions,8
-tenc,hold_slack_ns,0.043216
+tenc,hold_slack_ns,0.069298
 tenc,max_delays_ns,8
 tenc,period_ns,8.695
-tenc,power_mw,52.127
+tenc,power_mw,52.3334
 tenc,search_fill_cycles,12
-tenc,setup_slack_ns,0.191428
+tenc,setup_slack_ns,0.166159
 tenc,synth_cells,41024
 tenc,timed_endpoints,41274
-tenc,wire_length_um,3.9684e+06
+tenc,wire_length_um,3.96748e+06
 tenc_pr,bench_bools_per_cycle,2.96
 tenc_pr,bench_bools_per_cycle_two_partitions,1.807
 tenc_pr,bench_search_cycles,1068
 tenc_pr,bench_search_lanes,1
-tenc_pr,cell_area_um2,1.12992e+06
+tenc_pr,cell_area_um2,1.12983e+06
 tenc_pr,core_area_um2,3.28392e+06
 tenc_pr,die_area_um2,3.36833e+06
 tenc_pr,excepted_endpoints,428
 tenc_pr,exceptions,8
-tenc_pr,hold_slack_ns,0.060577
+tenc_pr,hold_slack_ns,0.061317
 tenc_pr,max_delays_ns,8
 tenc_pr,period_ns,8.695
-tenc_pr,power_mw,54.785
+tenc_pr,power_mw,54.784
 tenc_pr,search_fill_cycles,12
-tenc_pr,setup_slack_ns,0.235175
+tenc_pr,setup_slack_ns,0.221271
 tenc_pr,synth_cells,42847
 tenc_pr,timed_endpoints,45354
-tenc_pr,utilization_outside_macros_pct,56.0246
-tenc_pr,wire_length_um,4.13558e+06
+tenc_pr,utilization_outside_macros_pct,56.0204
+tenc_pr,wire_length_um,4.13448e+06
