@@ -223,6 +223,28 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - +0.061 (sign-off)
      - 0 (global route)
      - 0; LVS passed
+   * - route-10
+     - e04d02a brought to aee613e before the ECO stage, signed off at 59f4ea6 (views of this build)
+     - GDS, whole sign-off: SIGNOFF PASS; own check of core_clk skew failed (0.649 ns)
+     - 54,376 (final)
+     - 1,054,322
+     - 52.3% (final)
+     - +0.307 (sign-off)
+     - +0.166 (sign-off)
+     - +0.069 (sign-off)
+     - 0 (global route)
+     - 0; LVS passed
+   * - pr-04
+     - beside route-10, the same commits
+     - GDS of tenc_pr, whole sign-off: SIGNOFF PASS; own check of core_clk insertion failed (4.039 ns)
+     - 56,623 (final)
+     - 1,129,831
+     - 56.0% (final)
+     - +0.291 (sign-off)
+     - +0.221 (sign-off)
+     - +0.061 (sign-off)
+     - 0 (global route)
+     - 0; LVS passed
 
 Records
 -------

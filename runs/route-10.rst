@@ -19,10 +19,15 @@ tree stage ``optimize_mirroring`` mirrored 22,861 cells in route-09 and
 build therefore differ in detail from the committed ones, which the
 ``rebuilt`` check of such a build would show.
 
+Verdicts::
+
+  SIGNOFF PASS tenc: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
+
 Results of the base
 -------------------
 
-Every sign-off check passed before DRC, including ``rebuilt`` (5 of 5),
+Every sign-off check passed, including ``rebuilt`` (5 of 5),
 ``electrical`` (19 of 19) and ``antenna``. The ECO held 252 input port nets
 and 5 nets that their diodes alone take over the fanout limit, added 30
 hold cells, sized up four clock drivers whose register or SRAM pins read
@@ -119,3 +124,117 @@ has been run.
 Final instances by kind (``make size_report``): logic 31,811, scan flops
 8,940, clock gates 9, tree and balancing 2,387, hold 608, repair 7,520, tie
 3,017, antenna diodes 84, 54,376 placed in all.
+
+Results of the drop
+-------------------
+
+Every sign-off check passed, ``frozen`` and ``rebuilt`` among them. The
+frozen figures: 4,551 cells added, 2,297 removed, 29,132 resized and 42,775
+moved against the base. Utilization outside the macros 56.0% (goal at most
+57%), 56,623 placed cells, 54.8 mW, IR drop 0.13%. The ECO held 252 port nets
+and 5 diode nets, added 18 hold cells and sized up four clock drivers.
+
+.. list-table:: Worst paths of the drop
+   :header-rows: 1
+
+   * - clock, mode, corner, check
+     - pr-03 (ns)
+     - slack (ns)
+     - worst path (start, end)
+   * - core_clk, func, fast, hold
+     - +0.061
+     - +0.061
+     - ``g_encoder[1].u_bool_encoder.u_fetch.entry_probs[3][51]$_DFFE_PP_`` to ``g_encoder[1].u_bool_encoder.u_fetch.entry_probs[2][51]$_DFFE_PP_``
+   * - core_clk, func, fast, setup
+     - +2.901
+     - +2.901
+     - ``ref_in[111]`` to ``u_ref_pipe.stage_one[111]$_DFF_P_``
+   * - core_clk, func, slow, hold
+     - +0.227
+     - +0.229
+     - ``g_encoder[1].u_bool_encoder.u_fetch.entry_probs[3][27]$_DFFE_PP_`` to ``g_encoder[1].u_bool_encoder.u_fetch.entry_probs[2][26]$_DFFE_PP_``
+   * - core_clk, func, slow, setup
+     - +0.291
+     - +0.291
+     - ``u_search.search_owns_tables$_DFFE_PN0P_`` to ``u_prob_store.g_memory[1].u_sram.u_macro``
+   * - core_clk, shift, fast, hold
+     - +0.061
+     - +0.061
+     - ``g_encoder[1].u_bool_encoder.u_fetch.entry_probs[3][51]$_DFFE_PP_`` to ``g_encoder[1].u_bool_encoder.u_fetch.entry_probs[2][51]$_DFFE_PP_``
+   * - core_clk, shift, fast, setup
+     - +8.633
+     - +8.624
+     - ``core_rst_n`` to ``u_search.g_lane[0].u_clock_gate.u_cell``
+   * - core_clk, shift, slow, hold
+     - +0.227
+     - +0.229
+     - ``g_encoder[1].u_bool_encoder.u_fetch.entry_probs[3][27]$_DFFE_PP_`` to ``g_encoder[1].u_bool_encoder.u_fetch.entry_probs[2][26]$_DFFE_PP_``
+   * - core_clk, shift, slow, setup
+     - +4.265
+     - +4.229
+     - ``core_rst_n`` to ``u_search.g_lane[0].u_clock_gate.u_cell``
+   * - fabric_clk, func, fast, hold
+     - +0.100
+     - +0.100
+     - ``u_refill_odd.write_word[1]$_DFF_P_`` to ``u_refill_odd.u_queue.u_macro``
+   * - fabric_clk, func, fast, setup
+     - +3.424
+     - +3.419
+     - ``spill_tready`` to ``u_spill_queue.spill_tdata[33]$_DFFE_PP_``
+   * - fabric_clk, func, slow, hold
+     - +0.277
+     - +0.277
+     - ``u_refill_odd.write_word[1]$_DFF_P_`` to ``u_refill_odd.u_queue.u_macro``
+   * - fabric_clk, func, slow, setup
+     - +0.235
+     - +0.221
+     - ``spill_tready`` to ``u_spill_queue.spill_tdata[33]$_DFFE_PP_``
+   * - fabric_clk, shift, fast, hold
+     - +0.100
+     - +0.100
+     - ``u_refill_odd.write_word[1]$_DFF_P_`` to ``u_refill_odd.u_queue.u_macro``
+   * - fabric_clk, shift, fast, setup
+     - +9.624
+     - +9.619
+     - ``spill_tready`` to ``u_spill_queue.spill_tdata[33]$_DFFE_PP_``
+   * - fabric_clk, shift, slow, hold
+     - +0.277
+     - +0.277
+     - ``u_refill_odd.write_word[1]$_DFF_P_`` to ``u_refill_odd.u_queue.u_macro``
+   * - fabric_clk, shift, slow, setup
+     - +6.435
+     - +6.421
+     - ``spill_tready`` to ``u_spill_queue.spill_tdata[33]$_DFFE_PP_``
+
+Against the base of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (route-10)
+     - drop (pr-04)
+   * - synthesized cells
+     - 41,024
+     - 42,847
+   * - placed cells
+     - 54,376
+     - 56,623
+   * - setup WNS core_clk / fabric_clk (ns)
+     - +0.307 / +0.166
+     - +0.291 / +0.221
+   * - hold WNS, fast corner (ns)
+     - +0.069
+     - +0.061
+   * - core_clk skew / insertion (ns, own check)
+     - 0.649 / 3.992
+     - 0.382 / 4.039
+   * - power (mW)
+     - 52.3
+     - 54.8
+
+Own check of the drop: ``check_final`` failed on the core_clk insertion
+delay, 4.039 ns against our 4.0 ns (as in pr-03); the skew passed at
+0.382 ns.
+
+Not run: ``signoff run --release`` on either revision.
