@@ -12,7 +12,12 @@ of each handshake are in the interface notes.
 Figures that name route-09 were measured by us on the final database of
 that run, a clean checkout of e4ec7e5 built to GDS, with the sign-off
 extraction rules, and those that name pr-03 on the drop built beside it in
-the same checkout. The committed views are those of route-09 and pr-03.
+the same checkout. The committed views are those of the signed-off run
+route-10 and pr-04, whose models also agree with their flat block at all
+2,012 figures of each corner. The port figures of pr-04 equal those of
+pr-03 given here; route-10's base needs up to 2.66 ns of hold at the clock
+pin (slow) and 1.16 ns (fast), with the earliest outputs up to 71 and 45 ps
+before the latest (``make port_figures_tenc``).
 Figures that name route-08 (12c8bdf) and pr-02 are of the run before,
 whose flow differed in the post-route ECO and the SRAM taps, and have not
 yet been measured again. All others are the specification's.

@@ -237,4 +237,12 @@ Own check of the drop: ``check_final`` failed on the core_clk insertion
 delay, 4.039 ns against our 4.0 ns (as in pr-03); the skew passed at
 0.382 ns.
 
+Own checks of both revisions (the second ``make signoff``): the floorplan
+check (64 checks), scan shift through both final netlists, four-state on
+both RTLs, the Liberty models at three corners (2,012 figures each), the
+abstract and SDC checks, the frozen-layout comparison, and every damaged
+case behaved as they must, and neither final database changed during
+sign-off. ``check_final`` failed on the base's skew and the drop's insertion
+delay, as above.
+
 Not run: ``signoff run --release`` on either revision.

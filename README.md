@@ -71,7 +71,8 @@ database, at the slow corner for setup and both corners for hold.
 | search time | at most 1,056 / lanes + 64 cycles | 1,068 cycles, one lane (fill 12) | 1,068 with the bit set | route-10 and pr-04 (goals) | closed |
 | bench, gate-level simulation | passes on RTL and netlists | 13 of 13, 18 of 18 items | 16 of 16, 24 of 24 items | route-10 and pr-04 | closed |
 | coverage, mutants, equivalence, crossings | signoff | passed | passed | route-10 and pr-04 | closed |
-| scan shift, four-state (own checks) | every chain shifts; no unknown control output after reset | passed in route-09 | passed in pr-03 | route-09 and pr-03 | closed; route-10's own checks are in its record |
+| scan shift, four-state (own checks) | every chain shifts through the final netlist; no unknown control output after reset | passed | passed | route-10 and pr-04 | closed |
+| other own checks | floorplan, Liberty models, frozen layout, abstract and SDC, damaged cases | passed; each damaged case failed as it must | passed | route-10 and pr-04 | closed |
 | hand-off views | GDS, LEF with pin antenna areas, Liberty, netlists, SPEF, SDC | committed from route-10; `rebuilt` passed | committed from pr-04; `rebuilt` passed | route-10 and pr-04 | closed |
 
 `runs/signoff.csv` holds the figures that route-10 and pr-04 recorded.
