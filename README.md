@@ -50,30 +50,30 @@ build described above (stage inputs of aee613e, views of 59f4ea6).
 Timing figures are from the sign-off command on the extracted final
 database, at the slow corner for setup and both corners for hold.
 
-| target | specification | base (`tenc`) | drop (`tenc_pr`) | run | state |
+| target | specification | base (`tenc`) | drop (`tenc_pr`) | run, commit | state |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | route-10 and pr-04 | closed |
-| core clock | 115 MHz (8.695 ns), slow corner, OCV | setup WNS +0.307 ns | +0.291 ns | route-10 and pr-04 | closed |
-| fabric clock | 100 MHz (10 ns) | setup WNS +0.166 ns | +0.221 ns | route-10 and pr-04 | closed |
-| hold, both corners | 50 ps uncertainty | WNS +0.069 ns (fast corner) | +0.061 ns | route-10 and pr-04 | closed |
-| slew, capacitance, fanout, clock slew | Liberty limits, 150 ps at the clock pins (typical) | passed | passed | route-10 and pr-04 | closed |
-| register skew (own check) | at most 0.40 ns per clock | core_clk 0.649 ns (0.286 in route-09), fabric_clk 0.196 ns | core_clk 0.382 ns, fabric_clk 0.174 ns | route-10 and pr-04 | base open, in `signoff/pending`; drop closed |
-| insertion delay (own check) | at most 4.0 ns | core_clk 3.992 ns, fabric_clk 2.384 ns | core_clk 4.039 ns, fabric_clk 2.296 ns | route-10 and pr-04 | base closed; drop open, in `signoff/pending` |
-| antenna, routing rules | kit's rules, router's checks | passed | passed | route-10 and pr-04 | closed |
-| DRC, LVS | kit's decks, no waiver | passed | passed | route-10 and pr-04 | closed |
-| static IR drop | 3% per rail | 0.14% | 0.13% | route-10 and pr-04 | closed |
-| utilization | 51% at RTL freeze, the drop near 55% | 52.3% final | 56.0% final | route-10 and pr-04 | closed |
-| outline, pins, macros, power grid | the drop keeps the base's | core 2,562.72 x 1,281.42 um | unchanged (sign-off frozen check; 4,551 cells added, 2,297 removed, 29,132 resized, 42,775 moved) | pr-04 | closed |
-| size | estimate about 30,000 (base) and 32,500 (drop) | 41,024 synthesized cells, 54,376 placed instances | 42,847 synthesized, 56,623 placed | route-10 and pr-04 | estimate corrected by measurement, see Size |
-| SRAMs | ten | ten (7 two-port 512x32, 3 single-port 256x48) | the same, same places | route-10 and pr-04 | closed |
-| routing layers | Metal2 to TopMetal1, TopMetal2 free | no overflow | no overflow | route-10 and pr-04 | closed |
-| power | measured on the workload | 52.3 mW | 54.8 mW | route-10 and pr-04 | measured |
-| search time | at most 1,056 / lanes + 64 cycles | 1,068 cycles, one lane (fill 12) | 1,068 with the bit set | route-10 and pr-04 (goals) | closed |
-| bench, gate-level simulation | passes on RTL and netlists | 13 of 13, 18 of 18 items | 16 of 16, 24 of 24 items | route-10 and pr-04 | closed |
-| coverage, mutants, equivalence, crossings | signoff | passed | passed | route-10 and pr-04 | closed |
-| scan shift, four-state (own checks) | every chain shifts through the final netlist; no unknown control output after reset | passed | passed | route-10 and pr-04 | closed |
-| other own checks | floorplan, Liberty models, frozen layout, abstract and SDC, damaged cases | passed; each damaged case failed as it must | passed | route-10 and pr-04 | closed |
-| hand-off views | GDS, LEF with pin antenna areas, Liberty, netlists, SPEF, SDC | committed from route-10; `rebuilt` passed | committed from pr-04; `rebuilt` passed | route-10 and pr-04 | closed |
+| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | route-10 and pr-04, 59f4ea6 | closed |
+| core clock | 115 MHz (8.695 ns), slow corner, OCV | setup WNS +0.307 ns | +0.291 ns | route-10 and pr-04, 59f4ea6 | closed |
+| fabric clock | 100 MHz (10 ns) | setup WNS +0.166 ns | +0.221 ns | route-10 and pr-04, 59f4ea6 | closed |
+| hold, both corners | 50 ps uncertainty | WNS +0.069 ns (fast corner) | +0.061 ns | route-10 and pr-04, 59f4ea6 | closed |
+| slew, capacitance, fanout, clock slew | Liberty limits, 150 ps at the clock pins (typical) | passed | passed | route-10 and pr-04, 59f4ea6 | closed |
+| register skew (own check) | at most 0.40 ns per clock | core_clk 0.649 ns (0.286 in route-09, e4ec7e5), fabric_clk 0.196 ns | core_clk 0.382 ns, fabric_clk 0.174 ns | route-10 and pr-04, 59f4ea6 | base open, in `signoff/pending`; drop closed |
+| insertion delay (own check) | at most 4.0 ns | core_clk 3.992 ns, fabric_clk 2.384 ns | core_clk 4.039 ns, fabric_clk 2.296 ns | route-10 and pr-04, 59f4ea6 | base closed; drop open, in `signoff/pending` |
+| antenna, routing rules | kit's rules, router's checks | passed | passed | route-10 and pr-04, 59f4ea6 | closed |
+| DRC, LVS | kit's decks, no waiver | passed | passed | route-10 and pr-04, 59f4ea6 | closed |
+| static IR drop | 3% per rail | 0.14% | 0.13% | route-10 and pr-04, 59f4ea6 | closed |
+| utilization | 51% at RTL freeze, the drop near 55% | 52.3% final | 56.0% final | route-10 and pr-04, 59f4ea6 | closed |
+| outline, pins, macros, power grid | the drop keeps the base's | core 2,562.72 x 1,281.42 um | unchanged (sign-off frozen check; 4,551 cells added, 2,297 removed, 29,132 resized, 42,775 moved) | pr-04, 59f4ea6 | closed |
+| size | estimate about 30,000 (base) and 32,500 (drop) | 41,024 synthesized cells, 54,376 placed instances | 42,847 synthesized, 56,623 placed | route-10 and pr-04, 59f4ea6 | estimate corrected by measurement, see Size |
+| SRAMs | ten | ten (7 two-port 512x32, 3 single-port 256x48) | the same, same places | route-10 and pr-04, 59f4ea6 | closed |
+| routing layers | Metal2 to TopMetal1, TopMetal2 free | no overflow | no overflow | route-10 and pr-04, 59f4ea6 | closed |
+| power | measured on the workload | 52.3 mW | 54.8 mW | route-10 and pr-04, 59f4ea6 | measured |
+| search time | at most 1,056 / lanes + 64 cycles | 1,068 cycles, one lane (fill 12) | 1,068 with the bit set | route-10 and pr-04 (goals), 59f4ea6 | closed |
+| bench, gate-level simulation | passes on RTL and netlists | 13 of 13, 18 of 18 items | 16 of 16, 24 of 24 items | route-10 and pr-04, 59f4ea6 | closed |
+| coverage, mutants, equivalence, crossings | signoff | passed | passed | route-10 and pr-04, 59f4ea6 | closed |
+| scan shift, four-state (own checks) | every chain shifts through the final netlist; no unknown control output after reset | passed | passed | route-10 and pr-04, 59f4ea6 | closed |
+| other own checks | floorplan, Liberty models, frozen layout, abstract and SDC, damaged cases | passed; each damaged case failed as it must | passed | route-10 and pr-04, 59f4ea6 | closed |
+| hand-off views | GDS, LEF with pin antenna areas, Liberty, netlists, SPEF, SDC | committed from route-10; `rebuilt` passed | committed from pr-04; `rebuilt` passed | route-10 and pr-04, 59f4ea6 | closed |
 
 `runs/signoff.csv` holds the figures that route-10 and pr-04 recorded.
 
