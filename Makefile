@@ -158,9 +158,9 @@ signoff:
 	status=0; \
 	sha256sum $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds > $(BUILD_DIR)/signoff_inputs.sum; \
 	sha256sum $(PR_DIR)/final.odb $(PR_DIR)/final.gds > $(PR_DIR)/signoff_inputs.sum; \
-	signoff run signoff/tenc.toml -j 8 --record > build/signoff_tenc.log 2>&1 & base=$$!; \
+	signoff run signoff/tenc.toml -j 8 --release --record > build/signoff_tenc.log 2>&1 & base=$$!; \
 	sleep 600; \
-	signoff run signoff/tenc_pr.toml -j 8 --record > build/signoff_tenc_pr.log 2>&1 & drop=$$!; \
+	signoff run signoff/tenc_pr.toml -j 8 --release --record > build/signoff_tenc_pr.log 2>&1 & drop=$$!; \
 	wait $$base || status=1; \
 	wait $$drop || status=1; \
 	cat build/signoff_tenc.log build/signoff_tenc_pr.log; \

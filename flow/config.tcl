@@ -91,7 +91,11 @@ set sram_clock_buffer_delay 0.15       ;# ns, the tap buffer and its wire
 set clock_balance_window 0.25          ;# ns at the slow corner, placement estimate
 set clock_balance_buffer sg13g2_buf_8  ;# behind a clock gate or the clock port
 set clock_balance_rounds 8
-set route_balance_window 0.20          ;# ns at the slow corner, global-route estimate
+set route_balance_window 0.15          ;# ns at the slow corner, global-route estimate
+set route_balance_rounds 16            ;# 0.1 ns a round, route-10 began 1.21 ns apart
+set route_insertion_target 3.75        ;# ns, latest register at the global-route estimate
+set route_shorten_rounds 12
+set clock_padding_distance 20          ;# um, a delay buffer taken out only beside its driver
 set cts_clock_slew       0.15          ;# ns at the slow corner, placement estimate
 set clock_upsize     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set cts_setup_margin 0.1

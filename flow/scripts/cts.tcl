@@ -237,8 +237,9 @@ if {[llength $chained]} {
 repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
+# No mirroring here. From one database it mirrored 22,861 cells in route-09 and 22,862 in
+# route-10, so the runs did not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -66,12 +66,17 @@ if {$split_index || $pin_buffers} {
 # ARRIVAL BALANCING
 # The routes run round the macros and add most to the long nets of the ungated tree, so the
 # arrivals are balanced again on the global-route estimate, with an incremental route each round.
-# The placement estimate in between clears the nets that the edits marked, as above.
+# The placement estimate in between clears the nets that the edits marked, as above. The latest
+# branch is first made faster where it carries delay buffers, so that balancing aims lower.
+set route_edit_begin {global_route -start_incremental}
+set route_edit_end {detailed_placement; estimate_parasitics -placement; global_route -end_incremental; estimate_parasitics -global_routing}
 foreach clock {core_clk fabric_clk} {
+  set removed [shorten_late_branches $clock $route_insertion_target $clock_padding_distance \
+                 $route_shorten_rounds $route_edit_begin $route_edit_end]
+  puts "$clock: $removed delay buffers removed"
   set delayed [balance_clock_arrivals $clock $route_balance_window $clock_balance_buffer \
-                 $clock_balance_rounds route_balance_[string map {_clk ""} $clock] \
-                 {global_route -start_incremental} \
-                 {detailed_placement; estimate_parasitics -placement; global_route -end_incremental; estimate_parasitics -global_routing}]
+                 $route_balance_rounds route_balance_[string map {_clk ""} $clock] \
+                 $route_edit_begin $route_edit_end]
   puts "$clock: $delayed balancing buffers"
 }
 

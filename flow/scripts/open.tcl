@@ -324,3 +324,96 @@ proc balance_clock_arrivals {clock window default_master rounds prefix {before_e
   }
   return $inserted
 }
+
+# LATE BRANCHES
+# Balancing on the placement estimate leaves delay buffers that the routed estimate may not need,
+# and a branch that holds them can become the latest one, which then sets the insertion delay.
+# While the latest register is over the target, the delay buffer nearest to it on its path is
+# taken out. Only a buffer beside its own driver is taken, so that no wire gets longer.
+proc latest_clock_sink {net} {
+  lassign [clock_tree_children $net] children sinks
+  set latest -1e9
+  set latest_iterm ""
+  foreach iterm $sinks {
+    set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_iterm $iterm
+    }
+  }
+  foreach child $children {
+    lassign [latest_clock_sink $child] arrival iterm
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_iterm $iterm
+    }
+  }
+  return [list $latest $latest_iterm]
+}
+
+proc padding_buffer_on_path {iterm distance} {
+  set block [ord::get_db_block]
+  set limit [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    set upstream [net_driver $net]
+    if {$upstream eq "" || ![regexp {^(clock_balance|route_balance|delaybuf)_} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign [[$upstream getInst] getLocation] upstream_x upstream_y
+    if {abs($x - $upstream_x) + abs($y - $upstream_y) <= $limit} {
+      return $inst
+    }
+  }
+}
+
+proc remove_clock_buffer {inst} {
+  set input [$inst findITerm A]
+  set output [$inst findITerm X]
+  set input_net [$input getNet]
+  set output_net [$output getNet]
+  set loads [clock_net_loads $output_net]
+  $input disconnect
+  $output disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+proc shorten_late_branches {clock target distance rounds {before_edits {}} {after_edits {estimate_parasitics -placement}}} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock] getNet]
+  set removed 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [latest_clock_sink $root] latest iterm
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts [format "%s latest register %.3f ns, %s" $clock $latest $pin]
+    if {$latest <= $target} break
+    set inst [padding_buffer_on_path $iterm $distance]
+    if {$inst eq ""} {
+      puts "  no delay buffer beside its driver on the path"
+      break
+    }
+    puts "  removed [$inst getName]"
+    uplevel #0 $before_edits
+    remove_clock_buffer $inst
+    incr removed
+    uplevel #0 $after_edits
+  }
+  return $removed
+}
