@@ -417,6 +417,28 @@ it. Those nets drive only buffers, which sign-off's clock slew bar does not
 cover, so from route-09 the ECO judges only register and SRAM clock pins
 (eco_clock_slew below).
 
+Balancing only delays early subtrees, so the latest register sets the
+insertion delay, and in route-10 that register sat behind delay buffers that
+the balancing on the placement estimate had added. On the global-route
+estimate its branch no longer needed them: core_clk started 2.824 to
+4.035 ns apart, eight rounds left 0.658 ns, and the drop ended at 4.039 ns
+of insertion. From route-11 on, the global-route stage first shortens the
+latest branch. While the latest register is over 3.75 ns, the delay buffer
+nearest to it on its path is taken out, if it sits within 20 um of its own
+driver (so no wire grows). Balancing then runs up to 16 rounds to a window
+of 0.15 ns. The 0.25 ns left below 4.0 ns cover the growth that we measured
+from the global-route estimate to the sign-off extraction, up to 0.08 ns of
+latest arrival (pr-04), and the 0.25 ns between the window and the 0.40 ns
+bar cover up to 0.18 ns of spread growth (pr-04, 0.09 ns in route-09). On
+route-10's tree databases, with a window of 0.20 ns, this took three delay
+buffers out of each revision, brought the latest register from 4.035 to
+3.664 ns (drop 4.007 to 3.748 ns) and balanced to 0.208 and 0.199 ns in ten
+and seven rounds.
+
+The tree stage no longer mirrors cells after its repairs. From the same
+database it mirrored 22,861 cells in route-09 and 22,862 in route-10, and
+every stage after it differed.
+
 Slow tree nets are met at the stage where they arise. After the tree, the
 driver of a tree net over 0.15 ns at its sinks on the placement estimate goes
 one size up (the estimate reads about 0.05 ns light against global route on
@@ -453,5 +475,13 @@ of a net still over 0.2 ns on the extracted wires.
      - coarse balance before timing repair
    * - route_balance_window
      - global route
-     - 0.20 ns
-     - leaves 0.2 ns of the 0.40 ns bar to extraction and the ECO
+     - 0.15 ns
+     - leaves 0.25 ns of the 0.40 ns bar to extraction and the ECO
+   * - route_insertion_target
+     - global route
+     - 3.75 ns
+     - leaves 0.25 ns of the 4.0 ns bar to extraction and the ECO
+   * - clock_padding_distance
+     - placement
+     - 20 um
+     - a delay buffer is taken out only beside its driver
