@@ -6,7 +6,7 @@ export BUILD_DIR RTL_FILES
 
 SETTINGS := flow/config.tcl flow/scripts/open.tcl flow/rc/rc.tcl constraints/tenc.sdc
 
-.PHONY: signoff_pr
+.PHONY: signoff_pr release
 .PHONY: all synth floorplan scan pdn global_place place global_route report picture final_picture flow_checks \
         check_floorplan check_floorplan_bad check_final check_final_bad early bench ci clean cts grt route eco finish signoff
 
@@ -158,9 +158,9 @@ signoff:
 	status=0; \
 	sha256sum $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds > $(BUILD_DIR)/signoff_inputs.sum; \
 	sha256sum $(PR_DIR)/final.odb $(PR_DIR)/final.gds > $(PR_DIR)/signoff_inputs.sum; \
-	signoff run signoff/tenc.toml -j 8 --release --record > build/signoff_tenc.log 2>&1 & base=$$!; \
+	signoff run signoff/tenc.toml -j 8 --record > build/signoff_tenc.log 2>&1 & base=$$!; \
 	sleep 600; \
-	signoff run signoff/tenc_pr.toml -j 8 --release --record > build/signoff_tenc_pr.log 2>&1 & drop=$$!; \
+	signoff run signoff/tenc_pr.toml -j 8 --record > build/signoff_tenc_pr.log 2>&1 & drop=$$!; \
 	wait $$base || status=1; \
 	wait $$drop || status=1; \
 	cat build/signoff_tenc.log build/signoff_tenc_pr.log; \
@@ -168,6 +168,18 @@ signoff:
 	$(MAKE) --no-print-directory -k $(PR_OWN_CHECKS) port_figures_tenc_pr || status=1; \
 	sha256sum --quiet -c $(BUILD_DIR)/signoff_inputs.sum || { echo "final database of tenc changed after sign-off"; status=1; }; \
 	sha256sum --quiet -c $(PR_DIR)/signoff_inputs.sum || { echo "final database of tenc_pr changed after sign-off"; status=1; }; \
+	exit $$status
+
+# A release run compares its figures with runs/signoff.csv, so it follows a recorded run whose
+# record has been committed.
+release:
+	status=0; \
+	signoff run signoff/tenc.toml -j 8 --release --out build/signoff/tenc.release > build/release_tenc.log 2>&1 & base=$$!; \
+	sleep 600; \
+	signoff run signoff/tenc_pr.toml -j 8 --release --out build/signoff/tenc_pr.release > build/release_tenc_pr.log 2>&1 & drop=$$!; \
+	wait $$base || status=1; \
+	wait $$drop || status=1; \
+	tail -3 build/release_tenc.log build/release_tenc_pr.log; \
 	exit $$status
 
 # The drop alone, once the base is built in the same build folder.
