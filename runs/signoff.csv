@@ -21,18 +21,18 @@ tenc_pr,bench_bools_per_cycle,2.96
 tenc_pr,bench_bools_per_cycle_two_partitions,1.807
 tenc_pr,bench_search_cycles,1068
 tenc_pr,bench_search_lanes,1
-tenc_pr,cell_area_um2,1.12983e+06
+tenc_pr,cell_area_um2,1.13022e+06
 tenc_pr,core_area_um2,3.28392e+06
 tenc_pr,die_area_um2,3.36833e+06
 tenc_pr,excepted_endpoints,428
 tenc_pr,exceptions,8
-tenc_pr,hold_slack_ns,0.061317
+tenc_pr,hold_slack_ns,0.086035
 tenc_pr,max_delays_ns,8
 tenc_pr,period_ns,8.695
-tenc_pr,power_mw,54.784
+tenc_pr,power_mw,54.6477
 tenc_pr,search_fill_cycles,12
-tenc_pr,setup_slack_ns,0.221271
+tenc_pr,setup_slack_ns,0.253835
 tenc_pr,synth_cells,42847
 tenc_pr,timed_endpoints,45354
-tenc_pr,utilization_outside_macros_pct,56.0204
-tenc_pr,wire_length_um,4.13448e+06
+tenc_pr,utilization_outside_macros_pct,56.0397
+tenc_pr,wire_length_um,4.13184e+06
