@@ -176,7 +176,10 @@ Results
 -------
 
 These are the figures of run pr-01 (``runs/pr-01.rst``), on the patch of
-that run. The base's are those of the base run that pr-01 started from.
+that run. The base's are those of the base run that pr-01 started from. The
+import and placement reports of pr-05 (``runs/route-11.rst``) give the same
+figures on every row that they hold, which is all but the HPWL and the
+setup slack.
 
 .. list-table::
    :header-rows: 1

@@ -433,7 +433,9 @@ bar cover up to 0.18 ns of spread growth (pr-04, 0.09 ns in route-09). On
 route-10's tree databases, with a window of 0.20 ns, this took three delay
 buffers out of each revision, brought the latest register from 4.035 to
 3.664 ns (drop 4.007 to 3.748 ns) and balanced to 0.208 and 0.199 ns in ten
-and seven rounds.
+and seven rounds. In route-11 the base needed no delay buffer taken out
+(3.619 ns latest) and the drop four, and the sign-off extraction read a
+core_clk skew of 0.263 and 0.287 ns with 3.473 and 3.684 ns of insertion.
 
 The tree stage no longer mirrors cells after its repairs. From the same
 database it mirrored 22,861 cells in route-09 and 22,862 in route-10, and

@@ -9,18 +9,11 @@ each other. These notes are for the
 engineer who places it in the chip top. What the ports carry and the rules
 of each handshake are in the interface notes.
 
-Figures that name route-09 were measured by us on the final database of
-that run, a clean checkout of e4ec7e5 built to GDS, with the sign-off
-extraction rules, and those that name pr-03 on the drop built beside it in
-the same checkout. The committed views are those of the signed-off run
-route-10 and pr-04, whose models also agree with their flat block at all
-2,012 figures of each corner. The port figures of pr-04 equal those of
-pr-03 given here; route-10's base needs up to 2.66 ns of hold at the clock
-pin (slow) and 1.16 ns (fast), with the earliest outputs up to 71 and 45 ps
-before the latest (``make port_figures_tenc``).
-Figures that name route-08 (12c8bdf) and pr-02 are of the run before,
-whose flow differed in the post-route ECO and the SRAM taps, and have not
-yet been measured again. All others are the specification's.
+Figures that name route-11 were measured by us on the final database of
+that run, a clean checkout of 2731b2e built to GDS, with the sign-off
+extraction rules, and those that name pr-05 on the drop built beside it in
+the same checkout. Both revisions were signed off on these databases, and
+the committed views are theirs. All other figures are the specification's.
 
 Views
 -----
@@ -60,9 +53,9 @@ databases, into ``build/tenc/views`` and ``build/tenc_pr/views``.
 The abstract, the models and the SDC are also committed under ``views/``,
 and sign-off compares them with every rebuild. ``make check_liberty`` holds
 each model to the flat block's own timing at its ports, at its corner
-(route-09 and pr-03: all 2,012 figures of each of the three corners agree,
+(route-11 and pr-05: all 2,012 figures of each of the three corners agree,
 setup and hold to within 0.1 ps, the latest clock-to-output delays to within
-2.8 ps and the earliest to within 70 ps).
+2.8 ps and the earliest to within 68 ps).
 
 Pins
 ----
@@ -111,7 +104,7 @@ floorplan. Positions count from the lower left corner of the block.
      - x 1,871 to 1,887
 
 Pins are at least 0.96 um apart. Every port connects to one cell of its own
-inside the block, a buffer or, on 73 inputs in route-08 and 75 in pr-02,
+inside the block, a buffer or, on 71 inputs in route-11 and 75 in pr-05,
 the delay cell that hold repair put there, and some of them also to an antenna diode.
 
 Each signal pin of the abstract carries the LEF antenna areas of the cells
@@ -120,13 +113,13 @@ cells. An input has ``ANTENNAGATEAREA``, the sum of the gate areas of every
 cell input on its net, and also ``ANTENNADIFFAREA`` where antenna diodes
 sit on that net. An output has ``ANTENNADIFFAREA``, the diffusion of its
 driver. SRAM pins on a port net would count with the areas of their own
-LEFs, but no port net of route-08 or route-09 reaches an SRAM. The metal of our own
+LEFs, but no port net of route-11 or pr-05 reaches an SRAM. The metal of our own
 wire from the pin to those cells is not included. The chip top's antenna
 check must read these areas, because a wire into one of our inputs is
-judged against these gates and diodes alone. In the final database of
-route-09, ``core_clk`` has 0.7254 um2 of gate, ``hdr_data[0]`` 0.7086 um2
-of diffusion, and ``refill_tdata[0]`` 0.1807 um2 of gate with 2.0154 um2 of
-diffusion from its diodes.
+judged against these gates and diodes alone. In the abstract of route-11,
+``core_clk`` has 0.7254 um2 of gate, ``hdr_data[0]`` 0.7086 um2 of
+diffusion, and ``refill_tdata[12]`` 0.1807 um2 of gate with 2.0154 um2 of
+diffusion from its diodes (31 inputs carry diodes).
 
 Power
 -----
@@ -150,8 +143,8 @@ along the whole length of its TopMetal1 straps. Everything between the
 chip's bumps and our TopMetal1 straps, including the drop along a
 TopMetal1 strap between two TopMetal2 crossings, belongs to the chip, so the
 chip's own grid gets its total static budget less those 3% on each rail.
-The sign-off run of route-09 measured a static drop of 0.20% of the supply
-(2.4 mV), and that of pr-03 0.13% (1.5 mV).
+The sign-off run of route-11 measured a static drop of 0.19% of the supply
+(2.3 mV), and that of pr-05 0.13% (1.6 mV).
 
 Clocks
 ------
@@ -161,7 +154,7 @@ both on Metal2 at the north edge. Each drives its own tree. The SRAM clock
 pins are taken from the tree ahead of the flops on purpose, so that their
 address and data inputs need less hold padding.
 
-.. list-table:: Clock arrival at the registers, from the clock pin (route-08, ns)
+.. list-table:: Clock arrival at the registers, from the clock pin (route-11, ns)
    :header-rows: 1
 
    * - clock
@@ -170,48 +163,55 @@ address and data inputs need less hold padding.
      - flops, mean
      - SRAM clock pins
      - pin capacitance (fF)
+     - tree path arcs, min / max (rise)
    * - core_clk
      - slow
-     - 3.224 to 3.651
-     - 3.476
-     - 2.768 to 2.913
-     - 51.7
+     - 3.083 to 3.346
+     - 3.217
+     - 2.525 to 2.735
+     - 51.8
+     - 2.37 / 3.19
    * - core_clk
      - typical
-     - 2.046 to 2.305
-     - 2.196
-     - 1.756 to 1.850
+     - 1.952 to 2.158
+     - 2.032
+     - 1.608 to 1.731
      - 47.8
+     - 1.51 / 2.06
    * - core_clk
      - fast
-     - 1.405 to 1.586
-     - 1.501
-     - 1.205 to 1.276
-     - 43.9
+     - 1.333 to 1.502
+     - 1.386
+     - 1.104 to 1.187
+     - 44.0
+     - 1.03 / 1.43
    * - fabric_clk
      - slow
-     - 1.980 to 2.166
-     - 2.093
-     - 1.397 to 1.472
-     - 47.0
+     - 2.076 to 2.257
+     - 2.144
+     - 1.448 to 1.512
+     - 57.9
+     - 1.36 / 2.15
    * - fabric_clk
      - typical
-     - 1.259 to 1.371
-     - 1.327
-     - 0.889 to 0.939
-     - 45.1
+     - 1.324 to 1.435
+     - 1.366
+     - 0.929 to 0.972
+     - 54.8
+     - 0.87 / 1.37
    * - fabric_clk
      - fast
-     - 0.869 to 0.941
-     - 0.910
-     - 0.612 to 0.649
-     - 43.4
+     - 0.913 to 0.986
+     - 0.941
+     - 0.644 to 0.677
+     - 52.0
+     - 0.60 / 0.94
 
 The drop has its own clock trees, built on its own placement with 8,983
 flops on ``core_clk`` against 7,967 in the base, so its arrivals and clock
 pin loads differ.
 
-.. list-table:: Clock arrival at the registers, from the clock pin (pr-02, ns)
+.. list-table:: Clock arrival at the registers, from the clock pin (pr-05, ns)
    :header-rows: 1
 
    * - clock
@@ -220,54 +220,60 @@ pin loads differ.
      - flops, mean
      - SRAM clock pins
      - pin capacitance (fF)
+     - tree path arcs, min / max (rise)
    * - core_clk
      - slow
-     - 3.498 to 3.799
-     - 3.666
-     - 2.884 to 3.103
-     - 69.5
+     - 3.295 to 3.583
+     - 3.469
+     - 2.706 to 3.042
+     - 40.3
+     - 2.54 / 3.41
    * - core_clk
      - typical
-     - 2.208 to 2.383
-     - 2.311
-     - 1.824 to 1.952
-     - 63.7
+     - 2.083 to 2.260
+     - 2.188
+     - 1.716 to 1.927
+     - 37.5
+     - 1.61 / 2.15
    * - core_clk
      - fast
-     - 1.510 to 1.623
-     - 1.574
-     - 1.251 to 1.326
-     - 57.9
+     - 1.417 to 1.553
+     - 1.490
+     - 1.178 to 1.326
+     - 34.9
+     - 1.10 / 1.48
    * - fabric_clk
      - slow
-     - 2.026 to 2.206
-     - 2.137
-     - 1.456 to 1.522
-     - 59.9
+     - 2.083 to 2.220
+     - 2.144
+     - 1.444 to 1.519
+     - 41.1
+     - 1.36 / 2.11
    * - fabric_clk
      - typical
-     - 1.296 to 1.406
-     - 1.362
-     - 0.932 to 0.978
-     - 56.5
+     - 1.327 to 1.414
+     - 1.366
+     - 0.925 to 0.976
+     - 39.8
+     - 0.87 / 1.35
    * - fabric_clk
      - fast
-     - 0.897 to 0.969
-     - 0.937
-     - 0.643 to 0.680
-     - 53.5
+     - 0.914 to 0.974
+     - 0.939
+     - 0.640 to 0.678
+     - 38.8
+     - 0.60 / 0.93
 
 The port budgets count from the mean arrival at our flops, so the chip's
 tree must reach our clock pins earlier than the chip's own flops that talk
 to TENC by about the mean insertion delay above. A chip flop clocked at the
-same time as our clock pin would have to hold its data for up to 2.34 ns
-after the edge at the slow corner and 1.03 ns at the fast corner in
-route-09, and 2.71 and 1.20 ns in pr-03 (``make port_figures_tenc``).
+same time as our clock pin would have to hold its data for up to 2.23 ns
+after the edge at the slow corner and 1.00 ns at the fast corner in
+route-11, and 2.40 and 1.06 ns in pr-05 (``make port_figures_tenc``).
 
 Each timing model carries the insertion delay as clock tree path arcs on
-its clock pins (``min_clock_tree_path`` and ``max_clock_tree_path``, for
-example 2.59 and 3.48 ns on ``core_clk`` at the slow corner in route-08, and
-2.71 and 3.62 ns in pr-02). They count
+its clock pins (``min_clock_tree_path`` and ``max_clock_tree_path``, the
+last column above, from ``runs/clock_figures.py``). They count
 only for a propagated clock, so the chip top must be timed with propagated
 clocks. With an ideal clock the setup and hold arcs of the inputs come out
 wrong by the insertion delay.
@@ -330,7 +336,7 @@ signed off at the slow and fast corners with 5% OCV. The table below gives
 the block's own side from the timing models, measured at our clock pin, as
 the chip top sees it through the models with propagated clocks.
 
-.. list-table:: Worst figures at the clock pin (route-09, ns)
+.. list-table:: Worst figures at the clock pin (route-11, ns)
    :header-rows: 1
 
    * - interface
@@ -339,37 +345,37 @@ the chip top sees it through the models with propagated clocks.
      - clock to output, slow
      - clock to output, earliest, fast
    * - token input
-     - -0.251
-     - 0.928
-     - 3.820
-     - 1.600
+     - -0.107
+     - 0.876
+     - 3.681
+     - 1.547
    * - through bus
-     - -1.578
-     - 1.027
-     - 4.941
-     - 1.579
+     - -1.445
+     - 0.980
+     - 4.828
+     - 1.505
    * - partition output
-     - 0.642
-     - 0.833
-     - 4.084
-     - 1.592
+     - 0.344
+     - 1.000
+     - 3.881
+     - 1.526
    * - header report
-     - 0.261
-     - 1.006
-     - 4.517
-     - 1.692
+     - 0.682
+     - 0.716
+     - 4.456
+     - 1.671
    * - spill
-     - 2.539
-     - 0.536
-     - 3.530
-     - 1.099
+     - 2.482
+     - 0.584
+     - 3.564
+     - 1.144
    * - refill
-     - -0.229
-     - 0.627
-     - 2.944
-     - 1.173
+     - -0.297
+     - 0.661
+     - 3.108
+     - 1.237
 
-.. list-table:: Worst figures at the clock pin (pr-03, ns)
+.. list-table:: Worst figures at the clock pin (pr-05, ns)
    :header-rows: 1
 
    * - interface
@@ -378,43 +384,43 @@ the chip top sees it through the models with propagated clocks.
      - clock to output, slow
      - clock to output, earliest, fast
    * - token input
-     - -0.295
-     - 1.108
-     - 4.206
-     - 1.770
+     - -0.001
+     - 0.983
+     - 3.926
+     - 1.647
    * - through bus
-     - -1.839
-     - 1.197
-     - 5.427
-     - 1.741
+     - -1.500
+     - 1.057
+     - 5.108
+     - 1.596
    * - partition output
-     - -0.393
-     - 1.004
-     - 4.364
-     - 1.717
+     - -0.216
+     - 0.900
+     - 4.080
+     - 1.610
    * - header report
-     - -0.083
-     - 1.122
-     - 4.810
-     - 1.847
+     - 0.098
+     - 0.961
+     - 4.465
+     - 1.671
    * - spill
-     - 2.525
-     - 0.580
-     - 3.539
-     - 1.097
+     - 2.417
+     - 0.616
+     - 3.741
+     - 1.142
    * - refill
-     - -0.308
-     - 0.617
-     - 3.028
-     - 1.187
+     - -0.331
+     - 0.666
+     - 3.116
+     - 1.237
 
 ``make port_figures_tenc`` and ``port_figures_tenc_pr`` print these from
 the flat block's timing at each corner, which the models match.
 
 A model holds one clock-to-output delay for each output, the latest, and
-the chip top uses it for hold too. In route-09 the earliest flat arrival lay
-up to 64 ps (slow) and 41 ps (fast) before it, and in pr-03 up to 70 and
-44 ps. The chip top must therefore
+the chip top uses it for hold too. In route-11 the earliest flat arrival lay
+up to 64 ps (slow) and 40 ps (fast) before it, and in pr-05 up to 67 and
+43 ps. The chip top must therefore
 keep 0.1 ns of hold margin on its paths from our outputs, on top of its own
 uncertainty, and ``make check_liberty`` fails a model whose outputs need
 more.
@@ -495,8 +501,8 @@ Test
 
 The block has full scan in eight chains. Chains 0 to 6 shift on
 ``core_clk`` and chain 7 on ``fabric_clk``, with no chain across domains.
-The chain lengths in route-08 are 1,133 flops for chain 0, 1,139 for chains
-1 to 6 and 973 for chain 7. In pr-02 they are 1,279, 1,284 and 973. In shift mode ``test_mode`` and ``scan_en`` are
+The chain lengths in route-11 are 1,133 flops for chain 0, 1,139 for chains
+1 to 6 and 973 for chain 7. In pr-05 they are 1,279, 1,284 and 973. In shift mode ``test_mode`` and ``scan_en`` are
 high and both clocks run at 50 MHz, with 8 ns of each period for the
 tester on each side of a scan pin. ``test_mode`` opens every clock gate and
 bypasses the reset synchronizers, so the reset pins reach the flops of
@@ -535,6 +541,3 @@ Not covered
 - The models list VDD and VSS as plain input pins without arcs, as
   ``write_timing_model`` writes them. The abstract marks them as supply
   pins.
-- The clock arrival tables, the clock tree path arcs, the chain lengths and
-  the count of inputs with a hold cell at the pin are still those of
-  route-08 and pr-02.

@@ -245,6 +245,28 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - +0.061 (sign-off)
      - 0 (global route)
      - 0; LVS passed
+   * - route-11
+     - clean clone of 2731b2e, signed off at 248a9f6 (views of this build), release run at 9383cea
+     - GDS, whole sign-off: SIGNOFF PASS, and SIGNOFF PASS with the release bars; every own check passed, core_clk skew 0.263 ns
+     - 54,365 (final)
+     - 1,054,114
+     - 52.3% (final)
+     - +0.344 (sign-off)
+     - +0.198 (sign-off)
+     - +0.081 (sign-off)
+     - 0 (global route)
+     - 0; LVS passed
+   * - pr-05
+     - beside route-11, the same commits, release run at 47c640e
+     - GDS of tenc_pr, whole sign-off: SIGNOFF PASS, and SIGNOFF PASS with the release bars; every own check passed, core_clk insertion 3.684 ns
+     - 56,639 (final)
+     - 1,130,221
+     - 56.0% (final)
+     - +0.354 (sign-off)
+     - +0.254 (sign-off)
+     - +0.086 (sign-off)
+     - 0 (global route)
+     - 0; LVS passed
 
 Records
 -------
@@ -281,3 +303,5 @@ Records
   their cause, with the ECO's fanout split that it showed.
 - ``route-10.rst``: both revisions with the ECO's fanout fix, the committed
   views, and the run-to-run difference that cost the base its skew.
+- ``route-11.rst``: both revisions with the latest clock branch shortened at
+  global route, every own check passing, and the release runs.
