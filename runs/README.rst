@@ -267,6 +267,17 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - +0.086 (sign-off)
      - 0 (global route)
      - 0; LVS passed
+   * - route-12 and pr-06
+     - clean clone of c80e1cf, one ``make signoff``
+     - repeat of route-11 and pr-05: SIGNOFF PASS on both, every own check passed, the same databases and views (see ``route-11.rst``)
+     - 54,365 / 56,639 (final)
+     - as route-11 and pr-05
+     - as route-11 and pr-05
+     - +0.344 / +0.354 (sign-off)
+     - +0.198 / +0.254 (sign-off)
+     - +0.081 / +0.086 (sign-off)
+     - 0 (global route)
+     - 0; LVS passed
 
 Records
 -------

@@ -73,12 +73,8 @@ not reached (0.177 and 0.195 ns).
 
 The run repeats route-10 exactly up to the placed database: ``synth.v``,
 ``floorplan.odb``, ``scan.odb``, ``pdn.odb``, ``global_place.odb`` and
-``placed.odb`` have the same checksums. The tree stage, run a second time on
-the same placed database, wrote a ``cts.odb`` with the same checksum. The
-global-route stage, run a second time on that, gave the same log, the same
-route guides and the same DEF, but a database file that differs in 36
-bytes, which we have not traced. Detailed routing and the later stages were
-not repeated.
+``placed.odb`` have the same checksums. Whether the later stages repeat was
+shown by route-12 and pr-06 (below).
 
 Verdicts of the recorded runs and of the release runs::
 
@@ -307,5 +303,25 @@ comparison (outline, 593 pins, 10 macros, the grid on Metal1, Metal5 and
 TopMetal1 and its vias), and every damaged case behaved as it must. Neither
 final database changed during sign-off.
 
-Not done: detailed routing and the later stages were not run a second time
-to show that they repeat.
+Repeat: route-12 and pr-06
+--------------------------
+
+A second clean clone, of c80e1cf (this record's commit, whose stage inputs
+equal 2731b2e's), ran one ``make signoff`` from an empty build folder at 8
+threads. Every database of the base, from ``synth.v`` to ``final.odb``, and
+of the drop, from its ``synth.v`` to ``final.odb``, has the same
+checksum as in route-11 and pr-05, with two exceptions that carry no design
+data. The drop's ``grt.odb`` differs in 40 bytes of internal numbering while
+its DEF, route guides and log are equal, and its ``routed.odb`` and every
+later database are equal again. Each ``final.gds`` differs only in the dates
+that GDS records in its library and structure headers. All ten committed
+views equal the rebuilt ones byte for byte.
+
+Its make ended with status 0, with every own check passing, the same skew
+and insertion figures as above, and a ``runs/signoff.csv`` equal to the
+committed one::
+
+  SIGNOFF PASS tenc: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
+
+The release runs were not repeated in that clone.

@@ -28,16 +28,18 @@ every stage run in that build. Its small views were committed (83e9ffa),
 the clone was brought to 248a9f6, and `make signoff` ran there: it rebuilt
 nothing, because no stage input differs between those commits, and ran both
 recorded sign-off runs and all own checks. Each record was then committed
-and the release runs followed (see `runs/route-11.rst`). So the build and
-the sign-off ran in one clean clone, but not as one invocation of `make
-signoff` on one commit. Nothing is pending in `signoff/pending`. RTL is
-frozen (the RTL of ff20190), and the outline was derived from the frozen base
-netlist for 51% utilization.
+and the release runs followed (see `runs/route-11.rst`). Nothing is pending
+in `signoff/pending`. RTL is frozen (the RTL of ff20190), and the outline
+was derived from the frozen base netlist for 51% utilization.
 
-The flow repeats route-10 exactly up to the placed database, and the tree
-stage repeats exactly on a second run. The global-route stage gave the same
-DEF and route guides on a second run, but its database file differed in 36
-bytes. Detailed routing and the later stages have not been shown to repeat.
+The flow repeats exactly at 8 threads. A second clean clone, of c80e1cf,
+ran one whole `make signoff` from an empty build folder (route-12 and
+pr-06). Every database of both revisions has the same checksum as in
+route-11 and pr-05, except for 40 bytes of internal numbering in the drop's
+global-route database (its DEF is equal) and the dates in the GDS headers,
+and all ten committed views equal the rebuilt ones. That make gave SIGNOFF PASS on both
+revisions, every own check passed, and it wrote a `runs/signoff.csv` equal
+to the committed one. The release runs were not repeated there.
 
 ## Release 1.0
 
