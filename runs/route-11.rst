@@ -325,3 +325,13 @@ committed one::
   SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
 
 The release runs were not repeated in that clone.
+
+Open items
+----------
+
+- The release runs were not repeated in the second clone.
+- Balancing stopped with leaf nets held (0.177 and 0.195 ns on the
+  global-route estimate), so its 0.15 ns window was not reached.
+- ``eco.tcl`` writes the fanout limit of 8 as a number rather than the
+  ``tie_fanout`` setting, and holds port nets and diode nets in two blocks
+  that could be one proc.
