@@ -324,8 +324,6 @@ committed one::
   SIGNOFF PASS tenc: 30 passed; not applicable: frozen, levels, faults, record
   SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
 
-The release runs were not repeated in that clone.
-
 Open items
 ----------
 
@@ -335,3 +333,7 @@ Open items
 - ``eco.tcl`` writes the fanout limit of 8 as a number rather than the
   ``tie_fanout`` setting, and holds port nets and diode nets in two blocks
   that could be one proc.
+- ``latest_clock_sink`` in ``open.tcl`` walks the clock tree again for the
+  latest register, where ``subtree_span`` already walks it for the latest
+  arrival and could return the pin as well. Merging them changes a stage
+  input, so it waits for the next run.

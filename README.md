@@ -37,9 +37,9 @@ ran one whole `make signoff` from an empty build folder (route-12 and
 pr-06). Every database of both revisions has the same checksum as in
 route-11 and pr-05, except for 40 bytes of internal numbering in the drop's
 global-route database (its DEF is equal) and the dates in the GDS headers,
-and all ten committed views equal the rebuilt ones. That make gave SIGNOFF PASS on both
-revisions, every own check passed, and it wrote a `runs/signoff.csv` equal
-to the committed one. The release runs were not repeated there.
+and all ten committed views equal the rebuilt ones. That make gave SIGNOFF
+PASS on both revisions, every own check passed, and it wrote a
+`runs/signoff.csv` equal to the committed one. The release runs were not repeated there.
 
 ## Release 1.0
 
