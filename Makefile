@@ -145,13 +145,14 @@ early: $(BUILD_DIR)/placed.odb
 OWN_FINAL_CHECKS := check_floorplan check_floorplan_bad check_final check_final_bad \
                     scan_shift_final scan_shift_bad four_state four_state_bad \
                     check_liberty_tenc check_liberty_bad views_bad check_slot check_slot_bad \
-                    power_states power_states_bad
+                    power_states power_states_bad gate_paths
 # Both revisions: the drop starts from the base's placed database, so the two flows run side by
 # side, and so do the two sign-off runs, each with its log in build/; the second starts ten minutes
 # after the first, so that their records are not written at the same moment. The hand-off views are
 # built first, because sign-off compares them with the committed ones. Each database is checked to
 # be the one that sign-off read, since the own checks read the parasitics that sign-off extracted.
-PR_OWN_CHECKS := check_frozen check_frozen_bad pr_check_final check_liberty_tenc_pr pr_scan_shift_final pr_four_state
+PR_OWN_CHECKS := check_frozen check_frozen_bad pr_check_final check_liberty_tenc_pr pr_scan_shift_final pr_four_state \
+                 pr_gate_paths
 signoff:
 	$(MAKE) --no-print-directory -j 2 $(BUILD_DIR)/final.gds pr
 	$(MAKE) --no-print-directory views_tenc
@@ -315,5 +316,20 @@ $(BUILD_DIR)/size.txt: flow/scripts/size.tcl $(BUILD_DIR)/final.gds
 
 size_report: $(BUILD_DIR)/size.txt
 .PHONY: size_report
+
+# PORT CELLS
+port_cells: $(BUILD_DIR)/final.gds
+	$(OPENROAD) flow/scripts/port_cells.tcl > $(BUILD_DIR)/port_cells.log 2>&1 || (tail -5 $(BUILD_DIR)/port_cells.log; exit 1)
+	tail -2 $(BUILD_DIR)/port_cells.log
+
+# The copy with the cell of tok_last moved onto tok_valid must fail on both ports.
+port_cells_bad: $(BUILD_DIR)/final.gds tests/cases/port_shared.tcl
+	! PORT_CELLS_CASE=tests/cases/port_shared.tcl $(OPENROAD) flow/scripts/port_cells.tcl > $(BUILD_DIR)/port_cells_bad.log 2>&1
+	grep -E "^FAIL .*tok_valid \(sg13g2_\S+ sg13g2_\S+\)" $(BUILD_DIR)/port_cells_bad.log
+	grep -E "^FAIL .*tok_last \(\)" $(BUILD_DIR)/port_cells_bad.log
+
+pr_port_cells: $(PR_DIR)/final.gds
+	+$(PR_MAKE) port_cells
+.PHONY: port_cells port_cells_bad pr_port_cells
 -include tests/power/power.mk
 -include tests/equiv/equiv.mk

@@ -12,10 +12,7 @@ import sys
 import tempfile
 from pathlib import Path
 
-RUNS = {
-    "route-11": ("tenc", "/var/cache/tenc/rf/tenc", "/var/cache/tenc/rf/signoff/tenc"),
-    "pr-05": ("tenc_pr", "/var/cache/tenc/rf/tenc_pr", "/var/cache/tenc/rf/signoff/tenc_pr"),
-}
+RUNS = {}
 DOCUMENT = Path(__file__).resolve().parent.parent / "doc" / "power.rst"
 CORE_PERIOD_NS = 1000.0 / 115.0
 
@@ -794,15 +791,19 @@ def update(document, blocks):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--print", action="store_true", help="print the tables instead of updating the document")
-    parser.add_argument("--rtl", default="/tmp/ana/flat.json", help="flattened RTL written by yosys as JSON")
-    parser.add_argument("--run", action="append", default=[], metavar="NAME=DESIGN,BUILD,SIGNOFF",
-                        help="where a run's final netlist and its sign-off folder are")
+    parser.add_argument("--rtl", help="flattened RTL written by yosys as JSON, for the 1.0 analysis")
+    parser.add_argument("--run", action="append", required=True, metavar="NAME=DESIGN,BUILD,SIGNOFF",
+                        help="where a run's final netlist and its sign-off folder are, once for each run")
     parser.add_argument("--after", nargs=2, metavar=("BASE", "DROP"),
                         help="runs of release 1.1, written beside release 1.0 instead of the 1.0 analysis")
     arguments = parser.parse_args()
     for given in arguments.run:
         name, paths = given.split("=", 1)
         RUNS[name] = tuple(paths.split(","))
+    needed = ["route-11", "pr-05"] + (arguments.after or [])
+    missing = [name for name in needed if name not in RUNS]
+    if missing:
+        sys.exit(f"no --run for {', '.join(missing)}")
     for name, (design, build, signoff) in RUNS.items():
         for path in (build, signoff):
             if not Path(path).is_dir():
@@ -821,7 +822,7 @@ def main():
             "gates 1.1": gate_table(base_after),
         }
     else:
-        if not Path(arguments.rtl).is_file():
+        if not arguments.rtl or not Path(arguments.rtl).is_file():
             sys.exit(f"{arguments.rtl}: flattened RTL not found")
         blocks = {
             "components": components_table([base, drop]),

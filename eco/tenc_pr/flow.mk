@@ -13,7 +13,7 @@ PR_SPEF    ?= build/signoff/tenc_pr/parasitics/slow_1p08V_125C.spef
 # stamps still redo the tree and later stages when its content changes.
 PR_MAKE    := $(MAKE) --no-print-directory BUILD_DIR=$(PR_DIR) -o $(PR_DIR)/placed.odb
 
-.PHONY: pr pr_synth pr_place pr_signoff pr_check_final pr_scan_shift_final pr_four_state check_frozen check_frozen_bad
+.PHONY: pr pr_synth pr_place pr_signoff pr_check_final pr_gate_paths pr_scan_shift_final pr_four_state check_frozen check_frozen_bad
 
 # These rules are left out of the nested make for PR_DIR, where the base's rules serve.
 ifneq ($(BUILD_DIR),$(PR_DIR))
@@ -71,6 +71,9 @@ pr_signoff: $(PR_DIR)/final.gds $(PR_BASE)/final.gds
 
 pr_check_final: $(PR_DIR)/final.gds
 	+CHECK_SPEF=$(PR_SPEF) $(PR_MAKE) check_final
+
+pr_gate_paths: $(PR_DIR)/final.gds
+	+$(PR_MAKE) gate_paths
 
 # Scan shift through the drop's final netlist, and the four-state run of the drop's RTL, each into
 # a folder of its own.
