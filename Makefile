@@ -332,4 +332,5 @@ pr_port_cells: $(PR_DIR)/final.gds
 	+$(PR_MAKE) port_cells
 .PHONY: port_cells port_cells_bad pr_port_cells
 -include tests/power/power.mk
+-include tests/power/stimulus.mk
 -include tests/equiv/equiv.mk

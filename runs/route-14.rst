@@ -75,7 +75,11 @@ splits any tree net over the fanout limit of 8.
 
 The locked bench's workload drove 11,217 tokens in route-14 against 11,080
 in route-11 (its workload logs), so 1.1 was measured on a slightly heavier
-run. The power notes give the figures by unit, tree level and gate. Our own
+run. ``make stimulus_seed`` repeats both counts with Verilator on the two
+RTLs and shows why. The bench's always blocks draw from one ``$urandom``
+generator, in an order that Verilator fixes for the whole design, and the
+1.1 RTL swaps the draws of ``part_ready`` and ``hdr_ready`` (53 swapped
+cycles in the first 669, where everything else agrees). The power notes give the figures by unit, tree level and gate. Our own
 figures (``make power_states``) of route-14 are 16.97 mW idle and 19.33 mW
 at the 720p30 token rate, against 28.08 and 30.30 mW in route-11.
 

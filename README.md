@@ -74,11 +74,15 @@ Open for release 1.1:
   base, and the hold cells doubled (1,069 against 552). Balancing buffers
   fell only a little (117 at global route against 154), because the tree
   builder adds delay buffers of its own for the 44 gated subtrees.
-- The workload's throughput figure moved from 2.96 to 3.043 bools a cycle
-  with the 1.1 RTL, and its token count from 11,080 to 11,217, so the locked
-  bench's stimulus itself differs between the two runs. The cause (the order
-  in which the simulator runs the bench's processes with the new gated
-  clocks) is not confirmed, and the figure is not compared across releases.
+- The workload's stimulus differs between the releases (11,080 tokens and
+  2.96 bools a cycle on 1.0, 11,217 and 3.043 on 1.1), so 1.1's power was
+  measured on a run with 1.2% more tokens. `make stimulus_seed` shows the
+  cause. The bench's always blocks draw from one `$urandom` generator in an
+  order that Verilator fixes when it builds the whole design, and with the
+  1.1 RTL the draws for `part_ready` and `hdr_ready` are swapped. Both runs
+  agree cycle for cycle until that swap changes a frame, and a bench seed
+  does not prevent it. The locked bench keeps this, and the throughput figure
+  is not compared across releases.
 - The enable paths of the drop's gates were not reported (`make gate_paths`
   ran on the base only).
 - The integration notes' port figures, antenna examples and worst clock pin
