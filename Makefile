@@ -322,11 +322,11 @@ port_cells: $(BUILD_DIR)/final.gds
 	$(OPENROAD) flow/scripts/port_cells.tcl > $(BUILD_DIR)/port_cells.log 2>&1 || (tail -5 $(BUILD_DIR)/port_cells.log; exit 1)
 	tail -2 $(BUILD_DIR)/port_cells.log
 
-# The copy with the cell of tok_last moved onto tok_valid must fail on both ports.
+# The copy with the cell of tok_data[0] moved onto tok_valid must fail on both ports.
 port_cells_bad: $(BUILD_DIR)/final.gds tests/cases/port_shared.tcl
 	! PORT_CELLS_CASE=tests/cases/port_shared.tcl $(OPENROAD) flow/scripts/port_cells.tcl > $(BUILD_DIR)/port_cells_bad.log 2>&1
 	grep -E "^FAIL .*tok_valid \(sg13g2_\S+ sg13g2_\S+\)" $(BUILD_DIR)/port_cells_bad.log
-	grep -E "^FAIL .*tok_last \(\)" $(BUILD_DIR)/port_cells_bad.log
+	grep -E "^FAIL .*tok_data\[0\] \(\)" $(BUILD_DIR)/port_cells_bad.log
 
 pr_port_cells: $(PR_DIR)/final.gds
 	+$(PR_MAKE) port_cells

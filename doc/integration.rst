@@ -109,8 +109,11 @@ floorplan. Positions count from the lower left corner of the block.
      - x 1,871 to 1,887
 
 Pins are at least 0.96 um apart. Every port connects to one cell of its own
-inside the block, a buffer or, on 71 inputs in route-11 and 75 in pr-05,
-the delay cell that hold repair put there, and some of them also to an antenna diode.
+inside the block, a buffer, and some of them also to an antenna diode
+(``make port_cells`` and ``pr_port_cells``). In release 1.0, hold repair
+had put a delay cell there on 71 inputs (route-11) and 75 (pr-05). Release
+1.1 keeps hold cells off the input port nets, so in route-14 and pr-08 every
+input starts at a buffer.
 
 Each signal pin of the abstract carries the LEF antenna areas of the cells
 behind it, given on the pin's own layer as the kit gives them for its
@@ -121,10 +124,12 @@ driver. SRAM pins on a port net would count with the areas of their own
 LEFs, but no port net of route-11 or pr-05 reaches an SRAM. The metal of our own
 wire from the pin to those cells is not included. The chip top's antenna
 check must read these areas, because a wire into one of our inputs is
-judged against these gates and diodes alone. In the abstract of route-11,
-``core_clk`` has 0.7254 um2 of gate, ``hdr_data[0]`` 0.7086 um2 of
-diffusion, and ``refill_tdata[12]`` 0.1807 um2 of gate with 2.0154 um2 of
-diffusion from its diodes (31 inputs carry diodes).
+judged against these gates and diodes alone. In the abstract of route-14,
+``core_clk`` has 1.4508 um2 of gate, ``hdr_data[0]`` 0.7086 um2 of
+diffusion, and ``refill_tdata[15]`` 0.1807 um2 of gate with 2.0154 um2 of
+diffusion from its diodes. Diodes sit on 26 inputs of route-14 and 13 of
+pr-08 (31 in route-11), so the chip top must read the abstract of the
+revision that it places.
 
 Power
 -----
