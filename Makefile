@@ -317,6 +317,15 @@ $(BUILD_DIR)/size.txt: flow/scripts/size.tcl $(BUILD_DIR)/final.gds
 size_report: $(BUILD_DIR)/size.txt
 .PHONY: size_report
 
+# HOLD CELLS
+# Each hold cell with the paths that it serves, on sign-off's fast extraction unless HOLD_SPEF
+# names another.
+HOLD_SPEF ?= build/signoff/$(notdir $(BUILD_DIR))/parasitics/fast_1p32V_m40C.spef
+hold_cells: $(BUILD_DIR)/final.gds
+	HOLD_SPEF=$(HOLD_SPEF) $(OPENROAD) flow/scripts/hold_cells.tcl > $(BUILD_DIR)/hold_cells.log 2>&1 || (tail -5 $(BUILD_DIR)/hold_cells.log; exit 1)
+	sed -n '/^BY CLOCK GATING/,/^$$/p' $(BUILD_DIR)/hold_cells.log
+.PHONY: hold_cells
+
 # PORT CELLS
 port_cells: $(BUILD_DIR)/final.gds
 	$(OPENROAD) flow/scripts/port_cells.tcl > $(BUILD_DIR)/port_cells.log 2>&1 || (tail -5 $(BUILD_DIR)/port_cells.log; exit 1)
