@@ -181,7 +181,7 @@ release:
 	signoff run signoff/tenc_pr.toml -j 8 --release --out build/signoff/tenc_pr.release > build/release_tenc_pr.log 2>&1 & drop=$$!; \
 	wait $$base || status=1; \
 	wait $$drop || status=1; \
-	tail -3 build/release_tenc.log build/release_tenc_pr.log; \
+	tail -n 3 build/release_tenc.log build/release_tenc_pr.log; \
 	exit $$status
 
 # The drop alone, once the base is built in the same build folder.

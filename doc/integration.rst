@@ -10,15 +10,15 @@ engineer who places it in the chip top. What the ports carry and the rules
 of each handshake are in the interface notes.
 
 The committed views are those of release 1.1, runs route-14 (base) and
-pr-08 (drop), built in one clean checkout (stage inputs of aa9e40a) and
-signed off there. Release 1.1 keeps the outline, pins, macro places and
+pr-08 (drop). Runs route-15 and pr-09 built them again in one ``make
+signoff`` from a clean checkout of 7c4ee6c, with the same stage inputs, and
+all ten views came out byte for byte equal, as did every figure of the
+sign-off record. Release 1.1 keeps the outline, pins, macro places and
 power grid of release 1.0, so every pin, strap and supply figure below holds
-for both releases. Figures that name route-14 or pr-08 were measured by us
-on those final databases with the sign-off extraction rules. Figures that
-still name route-11 and pr-05 (release 1.0, stage inputs of 2731b2e) were not
-measured again for 1.1: the port figures, the antenna examples, the worst
-figures at the clock pins and the flat arrival offsets. All other figures
-are the specification's.
+for both releases. Figures that name a run were measured by us on its final
+database with the sign-off extraction rules, and figures of route-11 and
+pr-05 are release 1.0's, kept for comparison. All other figures are the
+specification's.
 
 Views
 -----
@@ -58,9 +58,9 @@ databases, into ``build/tenc/views`` and ``build/tenc_pr/views``.
 The abstract, the models and the SDC are also committed under ``views/``,
 and sign-off compares them with every rebuild. ``make check_liberty`` holds
 each model to the flat block's own timing at its ports, at its corner
-(route-11 and pr-05: all 2,012 figures of each of the three corners agree,
+(route-15 and pr-09: all 2,012 figures of each of the three corners agree,
 setup and hold to within 0.1 ps, the latest clock-to-output delays to within
-2.8 ps and the earliest to within 68 ps).
+2.6 ps and the earliest to within 62 ps).
 
 Pins
 ----
@@ -112,7 +112,7 @@ Pins are at least 0.96 um apart. Every port connects to one cell of its own
 inside the block, a buffer, and some of them also to an antenna diode
 (``make port_cells`` and ``pr_port_cells``). In release 1.0, hold repair
 had put a delay cell there on 71 inputs (route-11) and 75 (pr-05). Release
-1.1 keeps hold cells off the input port nets, so in route-14 and pr-08 every
+1.1 keeps hold cells off the input port nets, so in route-15 and pr-09 every
 input starts at a buffer.
 
 Each signal pin of the abstract carries the LEF antenna areas of the cells
@@ -121,7 +121,7 @@ cells. An input has ``ANTENNAGATEAREA``, the sum of the gate areas of every
 cell input on its net, and also ``ANTENNADIFFAREA`` where antenna diodes
 sit on that net. An output has ``ANTENNADIFFAREA``, the diffusion of its
 driver. SRAM pins on a port net would count with the areas of their own
-LEFs, but no port net of route-11 or pr-05 reaches an SRAM. The metal of our own
+LEFs, but no port net of route-15 or pr-09 reaches an SRAM. The metal of our own
 wire from the pin to those cells is not included. The chip top's antenna
 check must read these areas, because a wire into one of our inputs is
 judged against these gates and diodes alone. In the abstract of route-14,
@@ -281,9 +281,10 @@ pin loads differ.
 The port budgets count from the mean arrival at our flops, so the chip's
 tree must reach our clock pins earlier than the chip's own flops that talk
 to TENC by about the mean insertion delay above. A chip flop clocked at the
-same time as our clock pin would have to hold its data for up to 2.23 ns
-after the edge at the slow corner and 1.00 ns at the fast corner in
-route-11, and 2.40 and 1.06 ns in pr-05 (``make port_figures_tenc``).
+same time as our clock pin would have to hold its data for up to 2.52 ns
+after the edge at the slow corner and 1.07 ns at the fast corner in
+route-15, and 2.36 and 1.02 ns in pr-09 (``make port_figures_tenc``; 2.23
+and 1.00 ns in route-11).
 
 Each timing model carries the insertion delay as clock tree path arcs on
 its clock pins (``min_clock_tree_path`` and ``max_clock_tree_path``, the
@@ -350,7 +351,7 @@ signed off at the slow and fast corners with 5% OCV. The table below gives
 the block's own side from the timing models, measured at our clock pin, as
 the chip top sees it through the models with propagated clocks.
 
-.. list-table:: Worst figures at the clock pin (route-11, ns)
+.. list-table:: Worst figures at the clock pin (route-15, ns)
    :header-rows: 1
 
    * - interface
@@ -359,37 +360,37 @@ the chip top sees it through the models with propagated clocks.
      - clock to output, slow
      - clock to output, earliest, fast
    * - token input
-     - -0.107
-     - 0.876
-     - 3.681
-     - 1.547
+     - -0.802
+     - 1.046
+     - 4.002
+     - 1.649
    * - through bus
-     - -1.445
-     - 0.980
-     - 4.828
-     - 1.505
+     - -1.397
+     - 1.067
+     - 4.992
+     - 1.592
    * - partition output
-     - 0.344
-     - 1.000
-     - 3.881
-     - 1.526
+     - -0.607
+     - 1.001
+     - 4.541
+     - 1.615
    * - header report
-     - 0.682
-     - 0.716
-     - 4.456
-     - 1.671
+     - -0.647
+     - 1.021
+     - 4.325
+     - 1.600
    * - spill
-     - 2.482
-     - 0.584
-     - 3.564
-     - 1.144
+     - 2.736
+     - 0.377
+     - 3.213
+     - 1.017
    * - refill
-     - -0.297
-     - 0.661
-     - 3.108
-     - 1.237
+     - 0.217
+     - 0.559
+     - 2.869
+     - 1.126
 
-.. list-table:: Worst figures at the clock pin (pr-05, ns)
+.. list-table:: Worst figures at the clock pin (pr-09, ns)
    :header-rows: 1
 
    * - interface
@@ -398,43 +399,43 @@ the chip top sees it through the models with propagated clocks.
      - clock to output, slow
      - clock to output, earliest, fast
    * - token input
-     - -0.001
-     - 0.983
-     - 3.926
-     - 1.647
+     - -0.711
+     - 0.986
+     - 3.977
+     - 1.629
    * - through bus
-     - -1.500
-     - 1.057
-     - 5.108
-     - 1.596
+     - -1.025
+     - 1.020
+     - 5.063
+     - 1.575
    * - partition output
-     - -0.216
-     - 0.900
-     - 4.080
-     - 1.610
+     - -0.393
+     - 0.913
+     - 4.443
+     - 1.589
    * - header report
-     - 0.098
-     - 0.961
-     - 4.465
-     - 1.671
+     - -0.277
+     - 0.969
+     - 4.270
+     - 1.552
    * - spill
-     - 2.417
-     - 0.616
-     - 3.741
-     - 1.142
+     - 2.601
+     - 0.379
+     - 3.484
+     - 1.017
    * - refill
-     - -0.331
-     - 0.666
-     - 3.116
-     - 1.237
+     - 0.063
+     - 0.567
+     - 2.649
+     - 1.065
 
 ``make port_figures_tenc`` and ``port_figures_tenc_pr`` print these from
 the flat block's timing at each corner, which the models match.
 
 A model holds one clock-to-output delay for each output, the latest, and
-the chip top uses it for hold too. In route-11 the earliest flat arrival lay
-up to 64 ps (slow) and 40 ps (fast) before it, and in pr-05 up to 67 and
-43 ps. The chip top must therefore
+the chip top uses it for hold too. In route-15 the earliest flat arrival lay
+up to 61 ps (slow) and 39 ps (fast) before it, and in pr-09 up to 62 and
+39 ps. The chip top must therefore
 keep 0.1 ns of hold margin on its paths from our outputs, on top of its own
 uncertainty, and ``make check_liberty`` fails a model whose outputs need
 more.

@@ -341,3 +341,7 @@ Records
 - ``route-14.rst``: release 1.1, its first build that stopped on an antenna
   fault at a hold cell, the fix, the lighter tree and the figures before and
   after.
+- ``route-15.rst``: release 1.1 in one ``make signoff`` from a clean
+  checkout of 7c4ee6c, equal to route-14 and pr-08 in every view and
+  recorded figure, with the cause of the doubled hold cells and of the
+  workload's moved stimulus.

@@ -146,7 +146,7 @@ Three figures fell against 1.0:
   ``g_encoder[0].u_bool_encoder.u_packer.word_bytes[0]``, and balancing only
   delays early subtrees, so it can't bring the latest one earlier.
 
-The hold cells doubled (552 to 1,069). The cause was not analysed. Balancing
+The hold cells doubled (552 to 1,069). The record of route-15 gives the cause. Balancing
 buffers did not fall as the plan intended: the tree builder adds delay
 buffers of its own for the gated subtrees (121 in the trial at global route).
 

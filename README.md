@@ -24,12 +24,10 @@ The analysis, the goal and the figures are in `doc/power.rst`.
 
 ## Release 1.1
 
-Runs route-14 (base) and pr-08 (drop) were built in one clean clone: the
-stages to the tree from 5ecfa49, the tree stage onward again after the fix of
-aa9e40a (hold cells kept off the input port nets, after pr-07 stopped on an
-antenna fault), see `runs/route-14.rst`. Their small views were committed
-(9716085), and `make signoff` then ran in that clone at ea0c7dc, rebuilding
-nothing. The base gave
+Release 1.1 is commit 7c4ee6c. A clean clone of it, on a new machine with an
+empty build folder, ran one whole `make signoff` (runs route-15 and pr-09,
+`runs/route-15.rst`): both flows from the RTL, the views, both recorded
+sign-off runs and every own check, ending with status 0. The base gave
 
     SIGNOFF PASS tenc: 30 passed; not applicable: frozen, levels, faults, record
 
@@ -37,43 +35,52 @@ and the drop
 
     SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
 
-Every own check of `make signoff` passed on both revisions, and each damaged
-case failed as it must except one: the damaged case of `check_final` could
-not find its flop by name (odb keeps escaped names for some cells) and
-stopped before damaging anything, so `make signoff` ended with status 2.
-The case was fixed at 1c84765 and `make check_final_bad` run again in the
-same clone failed on utilization, skew and insertion as it must. The checks
-include the slot check against release 1.0's base
-(outline, 593 pin shapes, 10 macros, the grid on Metal1, Metal5 and
-TopMetal1 and its vias all equal) and the idle and 720p30 power states.
+Every own check passed and each damaged case failed as it must. The checks
+include the slot check against release 1.0's base, rebuilt from 47c640e in
+the same checkout (outline, 593 pin shapes, 10 macros, the grid on Metal1,
+Metal5 and TopMetal1 and its vias all equal), and the idle and 720p30 power
+states. The run has the stage inputs of route-14 and pr-08 (aa9e40a), which
+were built in steps (`runs/route-14.rst`), and repeats them exactly: the ten
+committed views came out byte for byte equal and the sign-off record did not
+change. Figures below that name route-14 or pr-08 are therefore also those
+of route-15 and pr-09.
 
-`make release` then ran both release runs in the same clone at 1c84765,
-after the record of both revisions was committed (d8632d0):
+`make release` then ran both release runs in the same clean checkout, still
+at 7c4ee6c, against the committed record, which this run had left
+unchanged:
 
     SIGNOFF PASS tenc: 31 passed; not applicable: frozen, levels, faults  (release)
     SIGNOFF PASS tenc_pr: 32 passed; not applicable: levels, faults  (release)
 
+Its closing summary did not print, because `tail -3` with two files is
+refused by this machine's `tail`. The verdicts above are the last lines of
+the two run logs, and `make release` uses `tail -n 3` from the commit after
+the release.
+
 Open for release 1.1:
 
-- `make signoff` has not yet run as one whole command from a clean checkout
-  of a single release commit; the build above was made in steps, and the
-  views were committed between the flow and the sign-off run.
-- The release runs (below) left out the kit's extra DRC rules, as the
-  command does for over 10,000 cells; the recorded runs ran them, clean.
-  Density was checked in neither.
+- The release runs left out the kit's extra DRC rules, as the command does
+  for over 10,000 cells; the recorded runs ran them, clean. Density was
+  checked in neither.
 - The top-level gating equivalence (`make equiv`, module `tenc`) is
   undecided after 25 minutes, so it counts as failed. The 13 changed units
-  below it prove, the count unit with its bypassed read kept apart. The search lane's pipeline fill differs from 1.0
-  internally after a dropped count-bank read (`make gating_lockstep`), with no
-  difference at the ports in any bench run (`doc/verification.rst`).
+  below it prove, the count unit with its bypassed read kept apart. The
+  search lane's pipeline fill differs from 1.0 internally after a dropped
+  count-bank read (`make gating_lockstep`), with no difference at the ports
+  in any bench run (`doc/verification.rst`).
 - Scan capture does not observe the gates' enable logic, because the
   specification puts `test_mode` on every gate's test enable (design review
   P1).
 - The tree's margins are smaller than in 1.0: core_clk skew 0.337 ns (base)
-  and 0.360 ns (drop) against the 0.40 ns bar, insertion 3.718 ns in the
-  base, and the hold cells doubled (1,069 against 552). Balancing buffers
-  fell only a little (117 at global route against 154), because the tree
-  builder adds delay buffers of its own for the 44 gated subtrees.
+  and 0.360 ns (drop) against the 0.40 ns bar, and insertion 3.718 ns in the
+  base. Balancing buffers fell only a little (117 at global route against
+  154), because the tree builder adds delay buffers of its own for the 44
+  gated subtrees.
+- The hold cells doubled (1,069 against 552). `make hold_cells` shows why
+  (`runs/route-15.rst`): most of the new ones sit on scan hops and data
+  paths between different gated subtrees, which share almost no tree, so
+  the clock derates count in full. Stitching the scan chains within each
+  gate's group was not tried.
 - The workload's stimulus differs between the releases (11,080 tokens and
   2.96 bools a cycle on 1.0, 11,217 and 3.043 on 1.1), so 1.1's power was
   measured on a run with 1.2% more tokens. `make stimulus_seed` shows the
@@ -83,11 +90,7 @@ Open for release 1.1:
   agree cycle for cycle until that swap changes a frame, and a bench seed
   does not prevent it. The locked bench keeps this, and the throughput figure
   is not compared across releases.
-- The enable paths of the drop's gates were not reported (`make gate_paths`
-  ran on the base only).
-- The integration notes' port figures, antenna examples and worst clock pin
-  figures still name route-11 and pr-05; the clock arrival tables, IR drop,
-  power and scan chains were renewed from route-14 and pr-08.
+- `make power_states` was run on the base only.
 
 ## Release 1.0
 
@@ -113,7 +116,7 @@ at the typical corner on the bench's workload.
 | core clock setup | 115 MHz (8.695 ns), slow corner, OCV | +0.329 ns | +0.285 ns | +0.344 ns | +0.354 ns | closed |
 | fabric clock setup | 100 MHz (10 ns) | +0.338 ns | +0.493 ns | +0.198 ns | +0.254 ns | closed |
 | hold, both corners | 50 ps uncertainty | +0.092 ns (fast) | +0.096 ns | +0.081 ns | +0.086 ns | closed |
-| clock gate enables (own report) | setup at the slow corner | worst +0.217 ns (spill_tready), 44 gates | not reported | 9 gates, not reported | not reported | closed for the base |
+| clock gate enables (own report) | setup at the slow corner | worst +0.217 ns (spill_tready), 44 gates | worst +0.395 ns (spill_tready), 44 gates, pr-09 | 9 gates, not reported | not reported | closed |
 | register skew (own check) | at most 0.40 ns | core 0.337, fabric 0.216 ns | core 0.360, fabric 0.214 ns | core 0.263, fabric 0.181 ns | core 0.287, fabric 0.137 ns | closed |
 | insertion delay (own check) | at most 4.0 ns | core 3.718, fabric 2.131 ns | core 3.682, fabric 2.141 ns | core 3.473, fabric 2.395 ns | core 3.684, fabric 2.322 ns | closed |
 | slew, capacitance, fanout, antenna, routing | Liberty and kit rules | passed | passed | passed | passed | closed |
@@ -123,19 +126,21 @@ at the typical corner on the bench's workload.
 | same slot | 1.1 keeps 1.0's outline, pins, macros and grid; the drop keeps the base's | equal to 1.0's base (`make check_slot`) | equal to the 1.1 base (sign-off frozen check) | reference | equal to the base | closed |
 | size | about 30,000 (base), 32,500 (drop) | 40,068 synthesized, 53,459 placed | 42,032 synthesized | 41,024 and 54,365 | 42,847 and 56,639 | estimate corrected by measurement |
 | clock gates, flops | | 44 gates, 8,942 flops | 44 gates | 9 gates, 8,940 flops | 9 gates | |
-| hold cells | | 1,069 | | 552 | | |
+| hold cells | | 1,069 (cause in route-15) | | 552 | | |
 | search time | at most 1,056 / lanes + 64 cycles | 1,068 (fill 12) | 1,068 | 1,068 | 1,068 | closed |
 | bench, coverage, mutants, equivalence, crossings | signoff | passed | passed | passed | passed | closed |
 | gating equivalence (own check) | each changed unit against 1.0, gates read as load enables | 13 units proved; top level undecided | drop search proved | not applicable | not applicable | open (top level) |
 | scan shift, four-state (own checks) | every chain shifts; no unknown control output after reset | passed | passed | passed | passed | closed |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed from route-14; `rebuilt` passed | committed from pr-08; `rebuilt` passed | at 47c640e | at 47c640e | closed |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed from route-14, rebuilt byte for byte in route-15; `rebuilt` passed | committed from pr-08, rebuilt byte for byte in pr-09; `rebuilt` passed | at 47c640e | at 47c640e | closed |
 
 All 1.1 figures come from the build of route-14 and pr-08 (stage inputs of
-aa9e40a, signed off at ea0c7dc); all 1.0 figures from route-11 and pr-05
-(stage inputs of 2731b2e, signed off at 248a9f6).
+aa9e40a, signed off at ea0c7dc), and route-15 and pr-09 repeated every one
+of them in one `make signoff` from a clean checkout of 7c4ee6c. The drop's
+gate enable figure was first reported in pr-09. All 1.0 figures come from
+route-11 and pr-05 (stage inputs of 2731b2e, signed off at 248a9f6).
 
-`runs/signoff.csv` holds the figures of the last recorded runs (route-14 and
-pr-08).
+`runs/signoff.csv` holds the figures of the last recorded runs (route-15 and
+pr-09, equal to those of route-14 and pr-08).
 
 The project needs the machine's `signoff` command: it is the project's
 sign-off, and only its SIGNOFF PASS counts as signed off.
@@ -201,11 +206,16 @@ sign-off command), `yosys` with `read_slang`, `openroad`, `verilator`,
 | `make four_state` | Icarus four-state run of the RTL: no unknown control output after reset (`four_state_bad` shows it failing on a copy without a reset) |
 | `make scan_shift` | shifts a pattern through every scan chain of the placed netlist (`scan_shift_bad` shows it failing on a cut chain) |
 | `make cts grt route eco finish` | clock trees, global and detailed routing, the post-route ECO, fillers and GDS |
-| `make signoff` | builds the base and the drop to GDS side by side, builds their views, runs both whole `signoff run`s with `--record`, then our own checks on both final databases (floorplan, utilization and clock arrivals, scan shift through the final netlists, four-state, the Liberty models, the frozen-layout comparison, port figures) and their damaged cases |
+| `make signoff` | builds the base and the drop to GDS side by side, builds their views, runs both whole `signoff run`s with `--record`, then our own checks on both final databases (floorplan, utilization and clock arrivals, scan shift through the final netlists, four-state, the Liberty models, the frozen-layout and slot comparisons, power states, gate enable paths, port figures) and their damaged cases |
 | `make release` | both whole `signoff run`s with the release bars, against the committed record |
 | `make pr` | the drop's ECO flow from the base's databases to GDS in `build/tenc_pr` (`pr_source` makes the patched copy of the RTL and testbench) |
 | `make views` | the hand-off views of both revisions: GDS, LEF abstract, Liberty at three corners, netlists with and without supplies, SPEF, standalone SDC |
 | `make size_report` | the final instances of the base by kind |
+| `make gate_paths pr_gate_paths` | each clock gate's enable path at the slow corner, on sign-off's extraction (both also run in `make signoff`) |
+| `make hold_cells` | each hold chain of the base with the path it serves, grouped by the clock subtrees of launch and capture |
+| `make port_cells pr_port_cells` | the cell behind every signal port (`port_cells_bad` shows it failing on a port that shares its cell) |
+| `make stimulus_seed` | the locked bench's workload on the 1.0 and 1.1 RTL, and why its stimulus moved (`stimulus_seed_bad` shows the order check failing on two bench seeds) |
+| `make release_1_0_base check_slot` | release 1.0's base rebuilt from its commit, and the slot comparison against it |
 | `make picture final_picture` | the placed cells coloured by unit, and the routed signal wires |
 
 A stage is redone when the content of its inputs changes, not their dates:
