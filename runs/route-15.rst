@@ -49,7 +49,7 @@ damaged case failed as it must.
      - (frozen check against route-15, equal)
    * - power, idle and 720p30 (mW)
      - 16.97, 19.33
-     - not run
+     - 16.80, 19.68 (by hand)
    * - worst gate enable slack, slow (ns)
      - +0.217 (``spill_tready``)
      - +0.395 (``spill_tready``)
@@ -189,8 +189,10 @@ two run logs.
 What was not run
 ----------------
 
-- ``make power_states`` on the drop (the power notes give the base only).
-- The gating equivalence of the top level, undecided after 25 minutes in
-  route-14's session and not run again.
+- ``make power_states`` on the drop within ``make signoff``. It was run by
+  hand in the same checkout afterwards (``POWER_NETLIST``, ``POWER_SPEF``
+  and ``POWER_DIR`` pointed at pr-09), with the drop's own mode off.
+- The gating equivalence of the top level, undecided after 25 minutes when
+  route-14 was built, and not run again.
 - The kit's extra DRC rules in the release runs, which the command leaves
   out over 10,000 cells, and density in any run.

@@ -90,7 +90,8 @@ Open for release 1.1:
   agree cycle for cycle until that swap changes a frame, and a bench seed
   does not prevent it. The locked bench keeps this, and the throughput figure
   is not compared across releases.
-- `make power_states` was run on the base only.
+- `make signoff` measures the idle and 720p30 power of the base only. The
+  drop's figures were measured by hand on pr-09 with the same target.
 
 ## Release 1.0
 
@@ -160,7 +161,9 @@ Sign-off power by component, bench workload, typical corner (mW):
 
 Own figures (`make power_states`, typical corner, our own bench on the final
 netlist): idle with clocks running 28.08 mW in route-11 and 16.97 mW in
-route-14, at the 720p30 token rate 30.30 and 19.33 mW.
+route-15 (equal to route-14), at the 720p30 token rate 30.30 and 19.33 mW.
+The drop draws 27.86 and 30.62 mW in pr-05, and 16.80 and 19.68 mW in
+pr-09.
 
 ## Size
 
