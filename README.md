@@ -45,6 +45,11 @@ committed views came out byte for byte equal and the sign-off record did not
 change. Figures below that name route-14 or pr-08 are therefore also those
 of route-15 and pr-09.
 
+The commits after 7c4ee6c add reports, own checks and documents
+(`make hold_cells`, `make stimulus_seed`, the corrected damaged case of
+`make port_cells`, `tail -n 3` in `make release`) and change no stage input,
+sign-off configuration or view.
+
 `make release` then ran both release runs in the same clean checkout, still
 at 7c4ee6c, against the committed record, which this run had left
 unchanged:
