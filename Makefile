@@ -340,6 +340,8 @@ port_cells_bad: $(BUILD_DIR)/final.gds tests/cases/port_shared.tcl
 pr_port_cells: $(PR_DIR)/final.gds
 	+$(PR_MAKE) port_cells
 .PHONY: port_cells port_cells_bad pr_port_cells
+
+# The stimulus check takes release 1.0's RTL from the equivalence rules, so it comes after them.
 -include tests/power/power.mk
--include tests/power/stimulus.mk
 -include tests/equiv/equiv.mk
+-include tests/power/stimulus.mk

@@ -804,6 +804,11 @@ def main():
     missing = [name for name in needed if name not in RUNS]
     if missing:
         sys.exit(f"no --run for {', '.join(missing)}")
+    if not arguments.after:
+        if not arguments.rtl:
+            sys.exit("the 1.0 analysis needs --rtl")
+        if not Path(arguments.rtl).is_file():
+            sys.exit(f"{arguments.rtl}: flattened RTL not found")
     for name, (design, build, signoff) in RUNS.items():
         for path in (build, signoff):
             if not Path(path).is_dir():
@@ -822,8 +827,6 @@ def main():
             "gates 1.1": gate_table(base_after),
         }
     else:
-        if not arguments.rtl or not Path(arguments.rtl).is_file():
-            sys.exit(f"{arguments.rtl}: flattened RTL not found")
         blocks = {
             "components": components_table([base, drop]),
             "units": unit_table([base, drop]),

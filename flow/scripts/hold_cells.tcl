@@ -49,39 +49,15 @@ if {[info exists ::env(HOLD_SPEF)]} {
 set block [ord::get_db_block]
 
 # HOLD CELLS
-# Classed as size.tcl classes them, so that the count here is its count.
-set synthesized [dict create]
-set stream [open $build/synth.v]
-while {[gets $stream line] >= 0} {
-  if {[regexp {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\S+)\s*\($} $line -> master name]} {
-    dict set synthesized [string map {\\ {}} $name] 1
-  }
-}
-close $stream
-if {![dict size $synthesized]} {
-  error "no cells read from $build/synth.v"
-}
-
+# Classed as the size report classes them, so that the count here is its count.
+source flow/scripts/cell_kinds.tcl
+set synthesized [synthesized_cells $build/synth.v]
 set hold [dict create]
 set masters [dict create]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set master_name [$master getName]
-  set name [$inst getName]
-  if {[$master isBlock] || $master_name in $filler_cells || [string match *antenna* $master_name] ||
-      [string match *tie* $master_name] || [string match *lgcp* $master_name] || [$master isSequential] ||
-      [dict exists $synthesized [string map {\\ {}} $name]]} continue
-  set on_clock 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set on_clock 1
-    }
-  }
-  if {$on_clock} continue
-  if {[string match *dlygate* $master_name] || [string match hold* $name]} {
-    dict set hold $name $inst
-    dict incr masters $master_name
-  }
+  if {[cell_kind $inst $synthesized] ne "hold"} continue
+  dict set hold [$inst getName] $inst
+  dict incr masters [[$inst getMaster] getName]
 }
 if {![dict size $hold]} {
   error "no hold cells in $build/final.odb"

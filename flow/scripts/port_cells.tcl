@@ -1,12 +1,11 @@
-# PORT CELLS
-# What the chip top meets behind each signal port: the first cell of an input, with or without
-# antenna diodes, and the driver of an output.
-source flow/config.tcl
+# DATABASE
 read_db $::env(BUILD_DIR)/final.odb
 if {[info exists ::env(PORT_CELLS_CASE)]} {
   source $::env(PORT_CELLS_CASE)
 }
 
+# CELLS ON EACH PORT NET
+# Antenna diodes don't count as the port's cell.
 set inputs 0
 set delay_inputs 0
 set diode_inputs 0

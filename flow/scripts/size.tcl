@@ -1,22 +1,9 @@
 source flow/config.tcl
 read_db $::env(BUILD_DIR)/final.odb
 
-# SYNTHESIZED CELLS
-# A cell whose name is in the synthesized netlist is logic, however the repairs sized it. The rest
-# were added by the flow and are told apart by their nets: a cell on a clock net is a tree cell, a
-# delay cell or a hold repair's name a hold cell, and any other buffer or inverter a repair cell.
-set synthesized [dict create]
-set stream [open $::env(BUILD_DIR)/synth.v]
-while {[gets $stream line] >= 0} {
-  if {[regexp {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\S+)\s*\($} $line -> master name]} {
-    dict set synthesized [string map {\\ {}} $name] 1
-  }
-}
-close $stream
+source flow/scripts/cell_kinds.tcl
+set synthesized [synthesized_cells $::env(BUILD_DIR)/synth.v]
 puts "synthesized cells: [dict size $synthesized]"
-if {![dict size $synthesized]} {
-  error "no cells read from $::env(BUILD_DIR)/synth.v"
-}
 
 # INSTANCES BY KIND
 set kinds {macros logic flops clock_gates tree hold repair tie antenna filler}
@@ -30,37 +17,10 @@ set unknown {}
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  set master_name [$master getName]
-  set name [$inst getName]
-  set on_clock 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set on_clock 1
-    }
-  }
-  if {[$master isBlock]} {
-    set kind macros
-  } elseif {$master_name in $filler_cells} {
-    set kind filler
-  } elseif {[string match *antenna* $master_name]} {
-    set kind antenna
-  } elseif {[string match *tie* $master_name]} {
-    set kind tie
-  } elseif {[string match *lgcp* $master_name]} {
-    set kind clock_gates
-  } elseif {[$master isSequential]} {
-    set kind flops
-  } elseif {[dict exists $synthesized [string map {\\ {}} $name]]} {
+  set kind [cell_kind $inst $synthesized]
+  if {$kind eq "unknown"} {
     set kind logic
-  } elseif {$on_clock} {
-    set kind tree
-  } elseif {[string match *dlygate* $master_name] || [string match hold* $name]} {
-    set kind hold
-  } elseif {[regexp {_(buf|inv)_\d+$} $master_name]} {
-    set kind repair
-  } else {
-    set kind logic
-    lappend unknown "$name ($master_name)"
+    lappend unknown "[$inst getName] ([$master getName])"
   }
   dict incr count $kind
   dict set area $kind [expr {[dict get $area $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]

@@ -5,7 +5,6 @@
 # other way round. The runs below show that the random start draws nothing from that stream, that
 # both sign-off counts repeat, and that until the first change the releases differ only by that swap.
 STIM_DIR     ?= $(or $(OWN_CHECKS),build/own_checks)/stimulus
-STIM_BASE    ?= 47c640e
 STIM_JOBS    ?= 2
 STIM_RUN     ?= +test=workload
 STIM_SIGNOFF ?= 11080 2.960 11217 3.043
@@ -49,22 +48,18 @@ $(STIM_DIR)/.folder:
 $(STIM_DIR)/stim_trace.sv: tests/power/stimulus.mk | $(STIM_DIR)/.folder
 	$(file >$@,$(STIM_TRACE))
 
-$(STIM_DIR)/release_10/design.json: | $(STIM_DIR)/.folder
-	rm -rf $(STIM_DIR)/release_10
-	mkdir -p $(STIM_DIR)/release_10
-	git archive $(STIM_BASE) rtl design.json | tar -x -C $(STIM_DIR)/release_10
-
 # $(1) folder, $(2) RTL files
 define stim_build
 	verilator $(STIM_FLAGS) -Mdir $(1)/obj $(STIM_MODELS) $(2) $(STIM_BENCH) $(STIM_DIR)/stim_trace.sv \
 	  > $(1)/build.log 2>&1 || (grep -m 10 "%Error" $(1)/build.log; exit 1)
 endef
 
-$(STIM_DIR)/r10/obj/Vtenc_tb: $(STIM_DIR)/release_10/design.json $(STIM_DIR)/stim_trace.sv $(STIM_BENCH)
-	$(call stim_build,$(STIM_DIR)/r10,$$(python3 -c 'import json; print(" ".join("$(STIM_DIR)/release_10/" + f for f in json.load(open("$(STIM_DIR)/release_10/design.json"))["files"]))'))
+# The 1.0 RTL is the copy that the gating equivalence writes from git.
+$(STIM_DIR)/r10/obj/Vtenc_tb: $(EQUIV_BASE_STAMP) $(STIM_DIR)/stim_trace.sv $(STIM_BENCH)
+	$(call stim_build,$(STIM_DIR)/r10,$(addprefix $(EQUIV_DIR)/base_rtl/,$(EQUIV_BASE_FILES)))
 
-$(STIM_DIR)/r11/obj/Vtenc_tb: design.json $(RTL_FILES) $(STIM_DIR)/stim_trace.sv $(STIM_BENCH)
-	$(call stim_build,$(STIM_DIR)/r11,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+$(STIM_DIR)/r11/obj/Vtenc_tb: $(RTL_FILES) $(STIM_DIR)/stim_trace.sv $(STIM_BENCH)
+	$(call stim_build,$(STIM_DIR)/r11,$(RTL_FILES))
 
 # Every case on both releases, from the project's root as sign-off runs them, and a table.
 stimulus_seed_runs: $(STIM_DIR)/r10/obj/Vtenc_tb $(STIM_DIR)/r11/obj/Vtenc_tb
