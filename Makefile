@@ -4,7 +4,7 @@ OPENROAD  := openroad -exit -no_init
 PYTHON_EXE ?= python3
 export BUILD_DIR RTL_FILES
 
-SETTINGS := flow/config.tcl flow/scripts/open.tcl flow/rc/rc.tcl constraints/tenc.sdc
+SETTINGS := flow/config.tcl flow/scripts/open.tcl flow/scripts/spare_check.tcl flow/rc/rc.tcl constraints/tenc.sdc
 
 .PHONY: signoff_pr release
 .PHONY: all synth floorplan scan pdn global_place place global_route report picture final_picture flow_checks \
@@ -27,14 +27,14 @@ $(STAMPS)/synth.sum:        flow/scripts/synth.tcl flow/config.tcl $(RTL_FILES)
 $(STAMPS)/floorplan.sum:    flow/scripts/floorplan.tcl $(SETTINGS) $(BUILD_DIR)/synth.v
 $(STAMPS)/scan.sum:         flow/scripts/scan.tcl $(SETTINGS) $(BUILD_DIR)/floorplan.odb
 $(STAMPS)/pdn.sum:          flow/scripts/pdn.tcl $(SETTINGS) $(BUILD_DIR)/scan.odb
-$(STAMPS)/global_place.sum: flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl $(SETTINGS) $(BUILD_DIR)/pdn.odb
+$(STAMPS)/global_place.sum: flow/scripts/global_place.tcl flow/scripts/spares.tcl flow/scripts/scan_chains.tcl $(SETTINGS) $(BUILD_DIR)/pdn.odb
 $(STAMPS)/place.sum:        flow/scripts/place.tcl $(SETTINGS) $(BUILD_DIR)/global_place.odb
 $(STAMPS)/global_route.sum: flow/scripts/global_route.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
 $(STAMPS)/cts.sum:          flow/scripts/cts.tcl flow/scripts/held_nets.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
 $(STAMPS)/grt.sum:          flow/scripts/grt.tcl flow/scripts/held_nets.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb
 $(STAMPS)/route.sum:        flow/scripts/drt.tcl $(SETTINGS) $(BUILD_DIR)/grt.odb
 $(STAMPS)/eco.sum:          flow/scripts/eco.tcl flow/scripts/held_nets.tcl flow/scripts/extract.tcl $(SETTINGS) $(BUILD_DIR)/routed.odb
-$(STAMPS)/finish.sum:       flow/scripts/finish.tcl $(SETTINGS) $(BUILD_DIR)/eco.odb
+$(STAMPS)/finish.sum:       flow/scripts/finish.tcl flow/scripts/gds.tcl $(SETTINGS) $(BUILD_DIR)/eco.odb
 
 # FLOW STAGES
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.sum
@@ -145,43 +145,54 @@ early: $(BUILD_DIR)/placed.odb
 OWN_FINAL_CHECKS := check_floorplan check_floorplan_bad check_final check_final_bad \
                     scan_shift_final scan_shift_bad four_state four_state_bad \
                     check_liberty_tenc check_liberty_bad views_bad check_slot check_slot_bad \
-                    power_states power_states_bad gate_paths
-# Both revisions: the drop starts from the base's placed database, so the two flows run side by
-# side, and so do the two sign-off runs, each with its log in build/; the second starts ten minutes
-# after the first, so that their records are not written at the same moment. The hand-off views are
-# built first, because sign-off compares them with the committed ones. Each database is checked to
-# be the one that sign-off read, since the own checks read the parasitics that sign-off extracted.
+                    power_states power_states_bad gate_paths spare_report spare_report_bad
+# All three levels: the drop starts from the base's placed database and tenc_m1 from its final
+# one, so the flows run side by side, and so do the three sign-off runs, each with its log in
+# build/; each starts ten minutes after the one before, so that their records are not written at
+# the same moment. The hand-off views are built first, because sign-off compares them with the
+# committed ones. Each database is checked to be the one that sign-off read, since the own checks
+# read the parasitics that sign-off extracted.
 PR_OWN_CHECKS := check_frozen check_frozen_bad pr_check_final check_liberty_tenc_pr pr_scan_shift_final pr_four_state \
-                 pr_gate_paths
+                 pr_gate_paths pr_power_states
+M1_OWN_CHECKS := masks masks_bad m1_check_final check_liberty_tenc_m1 m1_scan_shift_final m1_four_state m1_gate_paths
+SIGNOFF_DIRS   = $(BUILD_DIR) $(M1_DIR) $(PR_DIR)
 signoff:
-	$(MAKE) --no-print-directory -j 2 $(BUILD_DIR)/final.gds pr
+	$(MAKE) --no-print-directory -j 2 $(BUILD_DIR)/final.gds pr m1
 	$(MAKE) --no-print-directory views_tenc
+	$(MAKE) --no-print-directory views_tenc_m1
 	$(MAKE) --no-print-directory views_tenc_pr
 	status=0; \
-	sha256sum $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds > $(BUILD_DIR)/signoff_inputs.sum; \
-	sha256sum $(PR_DIR)/final.odb $(PR_DIR)/final.gds > $(PR_DIR)/signoff_inputs.sum; \
-	signoff run signoff/tenc.toml -j 8 --record > build/signoff_tenc.log 2>&1 & base=$$!; \
+	for dir in $(SIGNOFF_DIRS); do sha256sum $$dir/final.odb $$dir/final.gds > $$dir/signoff_inputs.sum; done; \
+	signoff run signoff/tenc.toml -j 5 --record > build/signoff_tenc.log 2>&1 & base=$$!; \
 	sleep 600; \
-	signoff run signoff/tenc_pr.toml -j 8 --record > build/signoff_tenc_pr.log 2>&1 & drop=$$!; \
+	signoff run signoff/tenc_m1.toml -j 5 --record > build/signoff_tenc_m1.log 2>&1 & metal=$$!; \
+	sleep 600; \
+	signoff run signoff/tenc_pr.toml -j 5 --record > build/signoff_tenc_pr.log 2>&1 & drop=$$!; \
 	wait $$base || status=1; \
+	wait $$metal || status=1; \
 	wait $$drop || status=1; \
-	cat build/signoff_tenc.log build/signoff_tenc_pr.log; \
+	cat build/signoff_tenc.log build/signoff_tenc_m1.log build/signoff_tenc_pr.log; \
 	$(MAKE) --no-print-directory -k $(OWN_FINAL_CHECKS) size_report port_figures_tenc || status=1; \
+	$(MAKE) --no-print-directory -k $(M1_OWN_CHECKS) port_figures_tenc_m1 || status=1; \
 	$(MAKE) --no-print-directory -k $(PR_OWN_CHECKS) port_figures_tenc_pr || status=1; \
-	sha256sum --quiet -c $(BUILD_DIR)/signoff_inputs.sum || { echo "final database of tenc changed after sign-off"; status=1; }; \
-	sha256sum --quiet -c $(PR_DIR)/signoff_inputs.sum || { echo "final database of tenc_pr changed after sign-off"; status=1; }; \
+	for dir in $(SIGNOFF_DIRS); do \
+	  sha256sum --quiet -c $$dir/signoff_inputs.sum || { echo "final database in $$dir changed after sign-off"; status=1; }; \
+	done; \
 	exit $$status
 
 # A release run compares its figures with runs/signoff.csv, so it follows a recorded run whose
 # record has been committed.
 release:
 	status=0; \
-	signoff run signoff/tenc.toml -j 8 --release --out build/signoff/tenc.release > build/release_tenc.log 2>&1 & base=$$!; \
+	signoff run signoff/tenc.toml -j 5 --release --out build/signoff/tenc.release > build/release_tenc.log 2>&1 & base=$$!; \
 	sleep 600; \
-	signoff run signoff/tenc_pr.toml -j 8 --release --out build/signoff/tenc_pr.release > build/release_tenc_pr.log 2>&1 & drop=$$!; \
+	signoff run signoff/tenc_m1.toml -j 5 --release --out build/signoff/tenc_m1.release > build/release_tenc_m1.log 2>&1 & metal=$$!; \
+	sleep 600; \
+	signoff run signoff/tenc_pr.toml -j 5 --release --out build/signoff/tenc_pr.release > build/release_tenc_pr.log 2>&1 & drop=$$!; \
 	wait $$base || status=1; \
+	wait $$metal || status=1; \
 	wait $$drop || status=1; \
-	tail -n 3 build/release_tenc.log build/release_tenc_pr.log; \
+	tail -n 3 build/release_tenc.log build/release_tenc_m1.log build/release_tenc_pr.log; \
 	exit $$status
 
 # The drop alone, once the base is built in the same build folder.
@@ -304,8 +315,10 @@ check_slot_bad: $(BUILD_DIR)/final.gds $(SLOT_BASE)/final.gds
 	grep "^FAIL grid TopMetal1" $(BUILD_DIR)/check_slot_bad.log
 
 # REVISION tenc_pr AND HAND-OFF VIEWS
+-include eco/tenc_m1/source.mk
 -include eco/tenc_pr/source.mk
 -include eco/tenc_pr/flow.mk
+-include eco/tenc_m1/flow.mk
 -include flow/views.mk
 
 # SIZE
@@ -316,6 +329,19 @@ $(BUILD_DIR)/size.txt: flow/scripts/size.tcl $(BUILD_DIR)/final.gds
 
 size_report: $(BUILD_DIR)/size.txt
 .PHONY: size_report
+
+# SPARE CELLS
+# Count, area share, utilization with and without them, and the distance from every cell to the
+# nearest group whose cells are all free.
+spare_report: $(BUILD_DIR)/final.gds
+	$(OPENROAD) flow/scripts/spare_report.tcl > $(BUILD_DIR)/spare_report.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)|^spare|^utilization|^reach" $(BUILD_DIR)/spare_report.log; exit $$status
+
+# The copy without spare group 30 must fail on the count.
+spare_report_bad: $(BUILD_DIR)/final.gds tests/cases/spare_removed.tcl
+	! SPARE_CASE=tests/cases/spare_removed.tcl $(OPENROAD) flow/scripts/spare_report.tcl > $(BUILD_DIR)/spare_report_bad.log 2>&1
+	grep "^FAIL spare cells: 1284 found, 1300 placed" $(BUILD_DIR)/spare_report_bad.log
+.PHONY: spare_report spare_report_bad
 
 # HOLD CELLS
 # Each hold cell with the paths that it serves, on sign-off's fast extraction unless HOLD_SPEF

@@ -400,3 +400,86 @@ the equivalence method.
      - The rewrite is made by a script on the elaborated RTL, and
        ``test_mode`` is held low in the comparison.
      - ``make equiv`` and ``make equiv_bad``
+
+Release 1.2 spares and no-update bit
+------------------------------------
+
+The plan of the spare cells (floorplan notes, Spare cells), of the metal-only
+change (ECO flows, Level tenc_m1) and the no-update bit in the specification
+were reviewed by working through the bit's meaning across mode records,
+resets, queued frames and the drop, the timing, reset, clock and scan of the
+spare flops, and what a metal-only route can and cannot reach. The bit's
+meaning held in every case worked through (which mode record a frame takes
+it from, a bad partition count, a core reset in mid-frame, two queued
+frames with different bits, the bit with the resilient bit, the header
+report, the probabilities and the token-port hold). The rows below are the
+faults found, and the two found while the bench and the documents were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The comment in the mapping file put entry 1 of the descriptor queue in
+       bits 1 to 3 of ``entry_count``, which contradicts the siblings that
+       the mapping names. If a named data net does not reach the sibling's
+       register, the copy would silently take the sibling's bit.
+     - medium
+     - The comment now gives the flattened layout (entry 1 in bits 0 to 2,
+       entry 0, the head, in bits 3 to 5). The mapping stops when a
+       substituted net does not reach the sibling's data input through its
+       multiplexers.
+     - ``make m1`` (mapping step); sign-off equivalence of ``tenc_m1``
+   * - N2
+     - The clear of the decision register puts a multiplexer and a detour
+       to a spare in front of ``decide_update``, and the copied multiplexer
+       chains leave out any hold cell of the sibling's path. Nothing in the
+       plan can resize or buffer.
+     - medium
+     - The base's slack at ``decide_update`` was read before the change
+       (4.77 ns at placement), and every new path is timed at both corners by
+       the sign-off run of ``tenc_m1``. The spare buffers in every group
+       remain for hold.
+     - sign-off timing of ``tenc_m1``, run record of 1.2
+   * - N3
+     - An antenna violation on a rerouted net stops the step, though layer
+       jumps up to Metal4 are allowed.
+     - low
+     - Left as a stop: no diode can be added, and the change reached no
+       violation.
+     - ``make m1`` (antenna check after routing)
+   * - N4
+     - The size table and the drop's utilization leave out the spares.
+     - low
+     - The size report counts them as a kind of their own, and the
+       utilization is given with and without them.
+     - ``make size_report``, ``make spare_report``
+   * - N5
+     - The requirements ask that every cell serve the function, and the 1,300
+       spares serve none in the base.
+     - low
+     - The spares are the means of the metal-only change asked for in
+       release 1.2 and serve its function in ``tenc_m1``. The reason is in
+       the floorplan notes.
+     - ``make spare_report``
+   * - N6
+     - In the drop, the lane's joint group decision does not read the
+       no-update bit. It is right only because the search clears its
+       resilient mode for such a frame, so any later change to that gating
+       must keep the override.
+     - low
+     - Kept, with the override stated in the specification.
+     - drop bench run ``no_update_resilient``
+   * - N7
+     - The base testbench's model leaves the frame mode as it was after a
+       core reset, so a reset test of the bit fails on the model alone.
+     - low
+     - The bench patch of ``tenc_m1`` sets one partition and both bits clear
+       after a core reset in the model.
+     - bench run ``no_update_core_reset``

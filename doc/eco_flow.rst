@@ -1,5 +1,88 @@
+ECO flows
+=========
+
+Two changes are built as ECOs on the base's databases. The no-update bit
+(level ``tenc_m1``) is a metal-only change of the base's final database,
+made from its spare cells, so that it can reach the base's silicon through
+new metal masks. The partition-resilient update mode (revision ``tenc_pr``,
+the drop) is a placement ECO on the base's placed database, and from
+release 1.2 carries the no-update bit as well.
+
+Level tenc_m1: metal-only change
+--------------------------------
+
+The change sets every update flag of a frame to zero when bit 4 of its mode
+record is set (see the specification). In the RTL, the bit rides with the
+resilient bit through the ingest's pending, started and frame registers and
+the frame control's two-entry descriptor queue into the search, where it
+clears the lane's decision register. That is six new registers and one
+changed register. The base's netlist has none of the resilient bit's
+registers, because nothing in the base reads them, so every register of the
+bit must come from a spare flop.
+
+Steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script
+     - checkpoint
+   * - patched sources
+     - ``eco/tenc_m1/source.mk`` (``m1_source``)
+     - ``src/``, ``design.json``
+   * - synthesis of the patched RTL (``files.synth`` of the sign-off run)
+     - ``flow/scripts/synth.tcl`` (base)
+     - ``synth.v``
+   * - mapping onto spares, routing of the changed nets
+     - ``eco/tenc_m1/scripts/map.tcl`` with ``eco/tenc_m1/patch.tcl``
+     - ``mapped.odb``, ``routed.odb``, ``eco_map.txt``
+   * - netlist and GDS
+     - ``eco/tenc_m1/scripts/finish.tcl``
+     - ``final.odb``, ``final.gds``
+   * - mask comparison with the base
+     - ``eco/tenc_m1/scripts/masks.py`` (``make masks``)
+     - ``masks.txt``
+
+Mapping. The changed cones are written down in ``eco/tenc_m1/patch.tcl`` and
+built by ``map.tcl`` from free spares only. A new register is declared
+like a sibling register of the base that follows the same enable rule (the
+partition count's bit 1), with the data nets it reads instead. The script
+copies the sibling's multiplexer chain from the data to the register,
+keeps every select net shared, and substitutes the data nets. The search's
+copy of the bit has no sibling, so it is a multiplexer on the hold term of
+the search start's gate. The decision register gets a multiplexer in front
+of its data input whose other input keeps the spare's tie to ground.
+Multiplexers and flops are the only masters the patch needs. Each new cell
+takes the free spare of its master nearest to its pins (the drivers of the
+nets it reads, the pins it drives and the other new cells), in two passes.
+A new flop's reset leaves its tie for the nearest branch of the core reset
+tree with room for one more load. Every net that takes a load is held to
+the fanout limit of eight, and a new register's output net takes its name
+from the patched netlist, so that the equivalence check pairs them.
+
+Routing. Inside one session, global routing is started incrementally, the
+spares are connected, the wires of every net whose pins changed are
+removed (the new nets, the nets that gained or lost a load, the tie nets
+that lost one), and only those nets are routed again, on Metal2 to Metal4.
+No cell is added, moved, resized or removed, filler included, and no
+antenna diode can be added, so an antenna violation stops the step.
+
+Masks. The change may make Metal1 to Metal4 and Via1 to Via3 again.
+``make masks`` compares the base's and the level's GDS layer by layer
+through the hierarchy and lists the masks that must be made again. It
+fails when any other mask differs. ``make masks_bad`` runs it on a copy of
+the base's GDS with one standard cell moved by one site, which must fail on
+the Activ mask.
+
+Sign-off. ``signoff/tenc_m1.toml`` includes the base's locked limits, takes
+the patched design and netlist, and freezes the base's final database
+with ``base_layers`` (the same cells in the same places, fill too), pins,
+outline and ports, and the wires of Via4 to TopMetal2. Its targets are
+those of the base, the power goal included.
+
 Revision tenc_pr: ECO flow
-==========================
+--------------------------
 
 The final drop adds the partition-resilient update mode. It changes the
 search lane's decision and write-back, adds about 8% logic and no pins, and
@@ -10,7 +93,7 @@ and databases stay as they are, so ``make`` still rebuilds the base in
 ``build/tenc``, and the drop is built in ``build/tenc_pr``.
 
 Steps
------
+~~~~~
 
 Every step writes a checkpoint in ``build/tenc_pr``. The steps up to
 placement are our own, and the later stages are the base's scripts, run by
@@ -62,7 +145,7 @@ it when its content changes. The nested make writes only in
 ``build/tenc_pr``.
 
 What is kept
-------------
+~~~~~~~~~~~~
 
 The import starts from the base's ``pdn.odb``, which holds the outline,
 rows, tracks, pins, macros (FIRM), placement blockages and power grid as the
@@ -101,7 +184,7 @@ TopMetal1 moved one track (2.28 um). That target succeeds only when the check
 fails on all three groups.
 
 Classification
---------------
+~~~~~~~~~~~~~~
 
 The reference document "Incremental Tuning & ECO Re-Placement" (section
 "The ECO Flow for a Revised Netlist") classifies every instance as
@@ -146,7 +229,7 @@ timing and wire length show whether the incremental placement costs
 anything (see below).
 
 Placement
----------
+~~~~~~~~~
 
 The kept cells come out of the import LOCKED at their base places, in the
 base's size, and the new cells unplaced. The placer takes LOCKED cells as
@@ -173,7 +256,7 @@ buffers, repairs and legalizes as it does for the base.
 ``eco_placement.txt`` compares the result with the base's placed database.
 
 Results
--------
+~~~~~~~
 
 These are the figures of run pr-01 (``runs/pr-01.rst``), on the patch of
 that run. The base's are those of the base run that pr-01 started from. The
@@ -235,7 +318,7 @@ The scan chains hold 973 fabric_clk flops and six core_clk chains of 1,284
 and one of 1,279.
 
 Sign-off configuration
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/tenc_pr.toml`` includes the same locked limits as the base and
 differs from ``signoff/tenc.toml`` only in its files, its design file
@@ -254,7 +337,7 @@ table and its own goals. Its folders are the variables ``drop`` and
   the base's 41,024 plus about 8% and a margin.
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1

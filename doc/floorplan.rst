@@ -190,6 +190,83 @@ chains by clock, so the flow moves the fabric_clk chain to scan_in[7] and
 scan_out[7]. A chain that would end on a synchronizer's first stage gets its
 last ordinary flop moved to the end.
 
+Spare cells
+-----------
+
+From release 1.2 the base carries spare cells, so that a functional fix
+can reach it through new metal masks alone. They come in groups, each a
+short row of gates and flops with its own tie cells, and are placed by
+``flow/scripts/spares.tcl`` right after global placement.
+
+.. list-table:: Group contents
+   :header-rows: 1
+
+   * - cells
+     - grid group
+     - control group
+   * - inverter (inv_1)
+     - 2
+     - 2
+   * - NAND2, NOR2 (nand2_1, nor2_1)
+     - 2 each
+     - 2 each
+   * - AOI21, OAI21 (a21oi_1, o21ai_1)
+     - 1 each
+     - 1 each
+   * - 2:1 multiplexer (mux2_1)
+     - 1
+     - 2
+   * - XOR2 (xor2_1), buffer (buf_2)
+     - 1 each
+     - 1 each
+   * - scan flop with reset (sdfrbpq_1)
+     - 1
+     - 2
+   * - tie cells (tielo, tiehi)
+     - 3 and 1
+     - 4 and 1
+
+The mix follows what a fix here is likely to need. Most changes to a
+control unit add a mode or state bit, which takes a flop and a
+multiplexer, and a qualifier, which takes a NAND, NOR or AOI gate.
+
+Placement. The grid groups sit on a 200 um grid over the core. A grid point
+off the rows (over a macro or its halo) moves to the nearest row point
+within half a pitch, and is dropped if there is none. The control groups
+are weighted to the control logic: three groups surround the centroid of
+the registers of each of the ingest, the frame control, the search
+decision (the lane's decide registers) and the header port, 40 um from it.
+The script finds the rows and the registers by query. The placement stage
+legalizes the spares with the other cells and then makes them FIRM, so no
+later stage moves them.
+
+Ties, clock, reset and scan. Every logic input and every flop's data input
+is tied low, and every flop's reset is tied high, by tie cells of the group
+(at most eight pins each, the kit's fanout limit). The flops hang on the
+core_clk port's net before the tree is built, so the tree builder clocks
+them like any register of the ungated tree. A flop used by a later change
+then needs no clock wire, and only its reset pin moves from the tie to the
+nearest branch of the core reset tree. The spare flops are stitched into
+the core_clk scan chains by placement like the other flops, so a used spare
+flop is scanned, and the shift check covers the unused ones too. Their
+outputs drive only the next scan input.
+
+Keeping them. The logic spares and their ties are dont_touch from their
+creation, and so are their tie nets, so no repair resizes, buffers or
+removes them, and the tie grouping of the placement stage skips them. The
+flops are not dont_touch, because the tree builder refuses a dont_touch
+clock pin and repair stops with an error where a dont_touch scan input
+needs a buffer in front of it. Repair may therefore size a spare flop up,
+as it does any flop that drives a long scan hop. Every stage from placement
+on counts the spares of its checkpoint (``flow/scripts/spare_check.tcl``)
+against the number that global placement put in, stored in the database,
+and stops on a lost spare or a gate of another master. A spare counts as
+in use once its output reaches a pin other than a scan input, through any
+buffers that repair put on the scan hop.
+
+Figures. There are 79 groups (67 on the grid and 12 beside the control
+units), 1,300 cells and 16,260 um2.
+
 Clock tree
 ----------
 

@@ -214,6 +214,9 @@ Where requests meet
    * - a mode record during a frame
      - the frame keeps the mode it took at its first token; the record sets
        the mode of the next frame
+   * - bits 3 and 4 set in one mode record
+     - in ``tenc_m1`` and ``tenc_pr`` the frame is a no-update frame
+       (specification, No-update frames)
    * - the report pass against the encoders
      - cannot meet: coding of frame N starts after its report, and the search
        of frame N+1 starts after N is coded
@@ -230,14 +233,24 @@ Where requests meet
    * - each reset
      - as the specification's section on resets states
 
-Revision tenc_pr
-----------------
+Levels
+------
 
-The revision ``tenc_pr`` has the ports, handshakes and port timing of the
-base, and no pin is added. Bit 3 of a mode record selects the
-partition-resilient update mode for every frame that takes its mode from that
-record (specification, Partition-resilient update mode). Only the content of
-the header reports of such frames differs:
+The levels ``tenc_m1`` and ``tenc_pr`` have the ports, handshakes and port
+timing of the base ``tenc``, and no pin is added. They differ from it only in
+the use of bits 3 and 4 of the mode record (specification, Records), which
+change the content of the header reports and the tables that frames are
+coded with. Each frame in flight is searched with its own bits.
+
+In ``tenc_m1`` and ``tenc_pr`` bit 4 of a mode record makes every frame that
+takes its mode from that record a no-update frame (specification, No-update
+frames). Its report is that of a frame without any update, and it leaves
+every probability unchanged.
+
+In ``tenc_pr`` bit 3 selects the partition-resilient update mode for every
+frame that takes its mode from that record and has bit 4 clear
+(specification, Partition-resilient update mode). The header reports of such
+frames differ as follows:
 
 - the three flag words of each type and band are equal;
 - every node flagged in a context is flagged in the other two, and each of
@@ -245,8 +258,8 @@ the header reports of such frames differs:
   probability;
 - a report still has 96 to 672 words and ends with ``hdr_last``.
 
-Frames in flight may have different bits, and each is searched in its own
-mode. In the base revision the bit changes nothing at any port.
+In ``tenc`` neither bit changes anything at any port, and in ``tenc_m1``
+bit 3 changes nothing.
 
 Through bus
 -----------

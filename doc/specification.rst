@@ -8,6 +8,17 @@ those decisions to the header writer, and codes the returned tokens with four
 boolean encoders. It is one flat block, top module ``tenc``, in IHP SG13G2 at
 115 MHz, with ten SRAM macros.
 
+The block is built at three levels, with the same ports and outline:
+
+- ``tenc``, the all-layer base
+- ``tenc_m1``, the base with the no-update bit, made as a metal-only ECO of
+  ``tenc``
+- ``tenc_pr``, the final drop, with the partition-resilient update mode and
+  the no-update bit
+
+At the ports, the levels differ only in what bits 3 and 4 of the mode record
+do (see Records).
+
 This document is the plan of record. The port-level behaviour that a testbench
 checks is in the interface notes, and the review findings are in the design
 review table.
@@ -39,11 +50,13 @@ Three rules keep overlapping frames apart.
   probability) waits with ``tok_ready`` low until that count is zero. A key
   frame that opens with the default table therefore stalls ingest for one
   coding time of the previous frame.
-- The mode (partition count and partition-resilient bit) of a frame is taken
-  once, at its first well-formed token record, or at its end-of-frame record
-  if it has none. It travels with the frame to the packer, the search, the
-  report pass and the encoders. A mode record affects the next frame that has
-  not yet taken its mode.
+- The mode of a frame (partition count, partition-resilient bit and, in
+  ``tenc_m1`` and ``tenc_pr``, no-update bit) is taken once, from the last
+  well-formed mode record accepted before its first well-formed token record,
+  or before its end-of-frame record if it has no such token. A malformed
+  token record does not take the mode. The mode travels with the frame to the
+  packer, the search, the report pass and the encoders, so a mode record
+  affects the next frame that has not yet taken its mode.
 - The outside memory controller follows the rules in the interface notes. In
   short, it returns no refill beat of frame N+1 before the TLAST of every
   partition of frame N, and it alternates single beats between even and odd
@@ -51,7 +64,8 @@ Three rules keep overlapping frames apart.
 
 At most two frames are past their end-of-frame record at once: one being
 coded and one waiting for its search. The frame control keeps a two-entry
-queue of frame descriptors (partition count, resilient bit, aborted flag).
+queue of frame descriptors (partition count, resilient bit, aborted flag and,
+in ``tenc_m1`` and ``tenc_pr``, no-update bit).
 
 Records
 -------
@@ -87,7 +101,8 @@ record (1).
      - payload
    * - 0
      - mode
-     - 2:0 partition count (1, 2 or 4), 3 partition-resilient bit
+     - 2:0 partition count (1, 2 or 4), 3 partition-resilient bit, 4 no-update
+       bit
    * - 1
      - coefficient probability
      - 18:8 address {type[1:0], band[2:0], context[1:0], node[3:0]}, 7:0 value
@@ -101,9 +116,36 @@ record (1).
      - reserved
      - none
 
+The levels use the payload of a mode record as follows.
+
+.. list-table:: Mode record payload by level
+   :header-rows: 1
+
+   * - bits
+     - tenc
+     - tenc_m1
+     - tenc_pr
+   * - 2:0
+     - partition count
+     - partition count
+     - partition count
+   * - 3
+     - resilient bit, carried and not used
+     - resilient bit, carried and not used
+     - resilient bit (Partition-resilient update mode)
+   * - 4
+     - unused
+     - no-update bit (No-update frames)
+     - no-update bit (No-update frames)
+   * - 27:5
+     - unused
+     - unused
+     - unused
+
 Unused payload bits are ignored. After a core reset the mode is one
-partition with the resilient bit clear until a mode record arrives. A token's partition is its partition field
-masked to the frame's partition count (``field & (count - 1)``).
+partition with bits 3 and 4 clear until a mode record arrives. A token's
+partition is its partition field masked to the frame's partition count
+(``field & (count - 1)``).
 
 A token skips the end-of-block branch when its context is 0 and its band is
 past the first band of its block type (band 1 for type 0, band 0 for the other
@@ -117,12 +159,10 @@ counted, spilled or coded, and it changes no state. These records are dropped:
 
 - a token record with context 3, a token of 12 to 15, band 0 of type 0, or a
   DCT_EOB in a context that skips the end-of-block branch;
-- a mode record whose partition count is not 1, 2 or 4;
+- a mode record whose partition count is not 1, 2 or 4 (its bits 3 and 4 are
+  dropped with it);
 - a probability record with context 3, a node above 10, or a value of 0;
 - a control record with opcode 4 to 7.
-
-The same rules hold for the partition-resilient bit in the base design, which
-decodes the bit, carries it with the frame and ignores it.
 
 Counting
 --------
@@ -338,6 +378,46 @@ token and node 0 of the 27 contexts that skip the end-of-block branch never
 updates. The report of an aborted frame is the single word 0x8000 with
 ``hdr_last``.
 
+No-update frames
+----------------
+
+In ``tenc_m1`` and ``tenc_pr`` bit 4 of the mode record is the no-update bit.
+A frame with the bit set keeps the probabilities that it was searched
+against. It is counted, spilled and coded as any other frame, and only the
+decisions of its search change. In ``tenc`` bit 4 is unused.
+
+Decision. Every one of the 1,056 entries of a no-update frame is taken as not
+updated, whatever its savings. Its frame end therefore gives the header writer
+the same as a frame in which no entry has S > U:
+
+- the report is 96 flag words of 0x0000, one for each context, with no value
+  word and with ``hdr_last`` on the 96th;
+- copy 0 and copy 1 keep every probability, so the frame is coded, and the
+  next frame searched, with the tables that the previous report pass or table
+  load left;
+- the update probabilities are kept, and the flag words of the update table
+  are written with zeros.
+
+In ``tenc_pr`` the no-update bit overrides the partition-resilient bit. A
+frame with both bits set is searched as a no-update frame with the resilient
+bit clear, so it writes nothing to copy 0 and its report pass starts as in the
+base.
+
+Search time. The counts are still streamed, cleared and evaluated, so the
+token port is held after the end-of-frame record for the same number of
+cycles as for the same frame with the bit clear.
+
+Changing the bit. The bit may differ from frame to frame, and the frame
+descriptor carries it for each frame in flight. No table load and no idle
+time are needed before or after a no-update frame.
+
+Implementation. The bit follows the resilient bit through the ingest's mode
+registers (pending, started and frame end) and the frame control's descriptor
+queue to the search. The search lane clears its decision register for every
+node of a no-update frame, so no copy-0 byte and no flag is set, and the
+report pass takes every byte from copy 1. In ``tenc_pr`` the search also
+clears its resilient mode for such a frame.
+
 Partition-resilient update mode
 -------------------------------
 
@@ -345,15 +425,12 @@ The revision ``tenc_pr`` adds the partition-resilient update mode. With the
 mode record's bit 3 set, the search decides each (type, band, node) once for
 the three contexts of that band, and the three contexts update together or
 not at all. Ports, record formats and report formats are those of the base.
-The base revision ``tenc`` decodes the bit, carries it with the frame and
-never uses it, so a frame with the bit set is searched there exactly as with
-the bit clear.
+In ``tenc`` and ``tenc_m1`` the bit is carried with the frame and never used,
+so a frame with the bit set is searched there as with the bit clear.
 
-Mode. A frame takes the bit together with the partition count from the last
-well-formed mode record accepted before its first well-formed token record,
-or before its end-of-frame record if it has no such token. A malformed token
-record does not take the mode. A mode record with a bad partition count is
-dropped with its bit. The bit is clear after a core reset.
+Mode. A frame takes the bit with the rest of its mode (see Frame sequence).
+A frame that also has the no-update bit set is not searched in this mode (see
+No-update frames).
 
 Decision. For a type, band and node, each context c (0 to 2) first gets its
 own c0, c1, new probability q_c, savings S_c and update cost U_c exactly as

@@ -198,19 +198,123 @@ probability changes, and each report is 96 zero flag words.
   These shift out 6, 7, 14 and 15 bits, so the flush starts one or two bits
   short of the first or second byte. Every partition must be four bytes.
 
+Level tenc_m1
+-------------
+
+The level ``tenc_m1`` is the base with the no-update bit (specification,
+No-update frames). Its bench is this one with a patch
+(``eco/tenc_m1/tb.patch``), which ``make m1_source`` applies to the copy of
+the sources that carries the level's RTL patch. The base keeps the bench as
+it is, so its runs never set bit 4 of a mode record.
+
+The model takes the no-update bit with the partition count when a frame
+opens. In a frame with the bit it takes every decision of the search as no
+update and counts the entries that would have updated without the bit (held
+back). In a frame without the bit it counts the entries that update. After a
+core reset the model's mode is one partition with both bits clear, as the
+specification states. The base's model keeps its mode across a core reset.
+
+Every frame of the new tests that has tokens also carries 100 tokens in
+context 1 of chroma band 7, all ZERO while node 0 of that context is at 128
+or above and all DCT_EOB while it is below. They move the node to the other
+end of its range and save more than three update costs, so a frame without
+the bit always updates something. A run fails with a ``stimulus:`` line when
+a frame takes another bit or partition count than its test meant, or when
+the bit decides nothing in it (no entry held back with the bit, or none
+updated without it).
+
+Runs of tenc_m1
+~~~~~~~~~~~~~~~
+
+The sign-off command takes at most 12 runs a bench, so each new run names
+several tests (``+test=no_update_frame,no_update_alternate``). Every test
+after the first starts from the default traffic settings and a reset of the
+whole block. The first nine runs are those of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - test
+     - checks
+   * - ``+test=no_update_frame,no_update_alternate``
+     - ``no_update_frame``
+     - The every-node frame at update probability 1 with the bit set must
+       report 96 zero flag words, the same tokens without the bit must then
+       update exactly the entries held back, and the token port must be held
+       no longer for the first frame than for the second and at most
+       1,056 / L + 64 cycles, after which the margin frames (below) repeat
+       the pair.
+   * -
+     - ``no_update_alternate``
+     - Eight frames back to back, whose bit (1, 0, 1, 1, 0, 0, 1, 0) and
+       partition count (4, 4, 2, 4, 1, 4, 4, 2) change from frame to frame,
+       each wait in the descriptor queue behind a frame whose refill is held,
+       and each must take its own bit.
+   * - ``+test=no_update_bad_count,no_update_core_reset``
+     - ``no_update_bad_count``
+     - Mode records with a partition count of 0, 3, 5, 6 or 7 must be
+       dropped with their bit, set or clear, and unused payload bits,
+       opcodes 4 to 7, a malformed first token, a mode record after a
+       frame's first token and a frame without tokens must leave the bit as
+       the mode rule says.
+   * -
+     - ``no_update_core_reset``
+     - Three core resets in mid-frame with the bit set are followed by a
+       mode record with the bit set, one with it clear and none at all (one
+       partition, bit clear), a fourth comes one cycle after the end of
+       frame of a no-update frame, and a fabric reset alone must leave the
+       pending bit as it was.
+   * - ``+test=no_update_random``
+     - ``no_update_random``
+     - Sixteen frames with the partition count, both bits and the unused
+       payload bits drawn at random, with dropped mode records, mode records
+       after a frame's first token, frames without tokens, frames back to
+       back and from an idle block, interleaved refill and 10% stalls on the
+       partition, header and spill ports, must each take the mode that the
+       rule gives.
+
+The margin frames of ``no_update_frame`` start from a flat table of 128.
+Node n of margin context k (22 contexts, n = k mod 11) gets 41 tokens on its
+0 branch and 77 on its 1 branch, which save 2,052 against an update cost of
+2,048 at u = 128 and 2,054 at u = 129. The first 11 contexts keep u = 128
+and update, the other 11 get u = 129 and do not, so the lowest bit of every
+update probability decides. One more context (type 3, band 6, context 2)
+updates nodes 0 and 6 at u = 1, which puts node 6 in the second value of a
+report word (q of 85 and 192).
+
+What the bench cannot see
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the tests were written we found three changes of the RTL that the
+ports cannot show. No test covers them:
+
+- In the frame control, the multiplexer that moves the bit of the second
+  queue entry forward, and the source of ``search_no_update``, could take
+  the ingest's bit of the last frame (``frame_no_update``) instead. The
+  token port is held until each frame's search, so the ports show no
+  difference.
+- The reset values of ``started_no_update``, ``entry_no_update`` and
+  ``search_no_update`` are always overwritten before they are used.
+- The bit of a frame without tokens has no effect, because such a frame
+  updates nothing anyway. The bench checks only that the model took it.
+
 Revision tenc_pr
 ----------------
 
-The revision ``tenc_pr`` adds the partition-resilient update mode. Its bench
-is this one with a patch (``eco/tenc_pr/tb.patch``), which ``make pr_source``
-applies to the copy of the sources that carries the RTL patch. The base
-revision keeps the bench as it is.
+The revision ``tenc_pr`` adds the partition-resilient update mode to
+``tenc_m1``, so it carries the no-update bit too. Its bench is this one with
+the patch of ``tenc_m1`` and then its own (``eco/tenc_pr/tb.patch``), which
+``make pr_source`` applies to the copy of the sources that carries both RTL
+patches.
 
 The model takes the resilient bit with the partition count when a frame opens.
 Its search works out two decisions for every entry, its own (S > U) and its
 group's, from the sums of S and of U over the three contexts of the type,
-band and node. The report and the tables follow the frame's own mode. For
-each frame the model also counts what the runs must reach:
+band and node. The report and the tables follow the frame's own mode. With
+the no-update bit also set, the model holds back every decision of the
+resilient mode and counts those that would have updated. For each frame the
+model also counts what the runs must reach:
 
 - entries that their group carries along or holds back against their own
   decision, carried contexts without tokens, and carried node 0 of the
@@ -228,17 +332,68 @@ occur, because S_0 + S_1 + S_2 > U_0 + U_1 + U_2 needs S_c > U_c for at least
 one c. We use the nearest case instead: one context pays alone, the other two
 do not, and all three update.
 
+Runs of tenc_pr
+~~~~~~~~~~~~~~~
+
+The first nine runs are those of the base. The three resilient runs of
+release 1.1 now carry the no-update tests too, under new names:
+
 .. list-table::
    :header-rows: 1
 
    * - run
+     - test
+     - checks
+   * - ``+test=resilient_groups,no_update_resilient,no_update_frame``
+     - ``resilient_groups``
+     - Hand-built groups must reach every case of the resilient decision in
+       one frame, and the repeat of that frame must update nothing.
+   * -
+     - ``no_update_resilient``
+     - The hand-built groups with both bits set must report 96 zero flag
+       words, the same groups with the resilient bit alone must then update
+       exactly the entries held back, with the token port held no longer for
+       the first frame, and six generated frames follow with the two bits in
+       every combination.
+   * -
+     - ``no_update_frame``
+     - As on ``tenc_m1``, with the resilient bit clear.
+   * - ``+test=resilient_modes,no_update_alternate,no_update_bad_count``
+     - ``resilient_modes``
+     - Eight generated frames back to back, with the resilient bit changing
+       and mode records where the mode is taken or must not be, must each
+       take the expected bit and report differently in the two modes.
+   * -
+     - ``no_update_alternate``
+     - As on ``tenc_m1``.
+   * -
+     - ``no_update_bad_count``
+     - As on ``tenc_m1``.
+   * - ``+test=resilient_every_node,no_update_core_reset,no_update_random``
+     - ``resilient_every_node``
+     - The every-node frame with the resilient bit set must give the
+       model's report length, and a core reset must clear the bit.
+   * -
+     - ``no_update_core_reset``
+     - As on ``tenc_m1``.
+   * -
+     - ``no_update_random``
+     - As on ``tenc_m1``, where the resilient bit drawn for a frame now
+       decides the frames without the no-update bit.
+
+The resilient tests in detail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
      - drives
      - checks beyond the common ones
-   * - ``+test=resilient_groups``
+   * - ``resilient_groups``
      - flat table of 128, update probability 128, and groups of ZERO tokens
        built by hand (a context with n of them saves 255 n at nodes 0 and 1
-       against 2,048 a context); the same frame twice with the bit set, then
-       once with it clear on a fresh table
+       against 2,048 a context); the same frame twice with the resilient
+       bit set, then once with it clear on a fresh table
      - every case above is reached in the first frame: a group that pays
        with two contexts that do not pay alone, a context that pays alone in
        a group that does not, a context without tokens, node 0 of a skipping
@@ -246,78 +401,125 @@ do not, and all three update.
        partition codes bools at updated and at restored entries; the second
        frame updates nothing, which holds only if copy 1 took the updates;
        nodes 6, 8 and 10 give the second value of a report word
-   * - ``+test=resilient_modes``
-     - eight frames of generated traffic back to back with the bit set,
-       clear, set, clear, set, set, set, clear and no table load between
-       them; a mode record dropped for its partition count, one after a
-       frame's first token, a malformed first token, a frame without tokens;
-       each generated frame adds 60 tokens to context 1 of chroma band 7, all
-       DCT_EOB or all ZERO in turn, so that node 0 of that band updates
+   * - ``resilient_modes``
+     - eight frames of generated traffic back to back with the resilient
+       bit set, clear, set, clear, set, set, set, clear and no table load
+       between them; a mode record dropped for its partition count, one
+       after a frame's first token, a malformed first token, a frame without
+       tokens; each generated frame adds 60 tokens to context 1 of chroma
+       band 7, all DCT_EOB or all ZERO in turn, so that node 0 of that band
+       updates
      - every frame takes the expected bit and partition count, and every
        frame but the empty one reports differently in the two modes; prints
        ``FIGURE search_cycles`` and ``FIGURE search_lanes`` for frame 6 (bit
        set, end of frame sent after frame 5 left the partition port) and
        fails above 1,056 / L + 64
-   * - ``+test=resilient_every_node``
-     - the every-node frame at update probability 1 with the bit set, a frame
-       without tokens, a generated frame at update probability 255, header
-       stall patterns and 20% ``part_ready`` stalls; then a core reset with
-       the bit set and a frame of the hand-built groups with no mode record
+   * - ``resilient_every_node``
+     - the every-node frame at update probability 1 with the resilient bit
+       set, a frame without tokens, a generated frame at update probability
+       255, header stall patterns and 20% ``part_ready`` stalls; then a core
+       reset with the bit set and a frame of the hand-built groups with no
+       mode record
      - the report of the every-node frame has the model's length, at least
        640 and at most 654 words; the frame after the core reset is searched
        with the bit clear, in one partition
 
-``+test=key_frame`` sends one frame with the bit set, so on ``tenc_pr`` that
-frame is searched in the resilient mode.
+``+test=key_frame`` sends one frame with the resilient bit set, so on
+``tenc_pr`` that frame is searched in the resilient mode.
 
-Results on tenc_pr
-~~~~~~~~~~~~~~~~~~
+In release 1.1, with the resilient bit set, the three resilient tests and
+``+test=key_frame`` failed on the base RTL at the first header word that
+differs, as they should. On a scratch copy of the model held to the base
+decision, all nine base runs passed on the base RTL, and the three resilient
+tests failed only on their ``stimulus:`` lines for the frame modes.
 
-We ran the bench, coverage and mutants of the sign-off command on the copy
-from ``make pr_source``, with a configuration that names its
-``design.json``.
+Results of release 1.2
+----------------------
+
+We ran the bench, coverage and mutants of the sign-off command on each level
+(``signoff run ... --only lock,design,bench,coverage,mutants``), the two ECO
+levels on their copies from ``make m1_source`` and ``make pr_source``. The
+base's RTL and bench are those of release 1.1, so its coverage and mutants
+were not run again.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
+     - tenc
+     - tenc_m1
+     - tenc_pr
    * - bench
-     - 12 runs pass; the every-node frame reports 654 words; ``FIGURE
-       search_cycles 1068`` with the bit set and one lane, bound 1,120
-   * - coverage
-     - lines 99.4% (2,029 of 2,042), branches 98.6% (863 of 875)
+     - 9 of 9 runs pass
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+   * - coverage, lines
+     - not run
+     - 99.45% (1,990 of 2,001)
+     - 99.46% (2,041 of 2,052)
+   * - coverage, branches
+     - not run
+     - 98.68% (823 of 834)
+     - 98.71% (842 of 853)
    * - mutants, all modules
-     - 28 of 30 caught, 3 others proved equivalent, 2 set aside
+     - not run
+     - 28 of 30 caught, 4 others proved equivalent, 2 set aside
+     - 28 of 30 caught, 4 others proved equivalent, 2 set aside
    * - mutants, control logic
+     - not run
+     - 17 of 20 caught
      - 17 of 20 caught
 
-The five survivors of the standard draw are base survivors listed in the
-next section. To reach more of the new lane logic we also ran the draws with
-seeds 2, 3 and 4. Seed 4 left a survivor in ``tenc_search_report`` (the
-second value of a word taken from half 1 with bit 0 stuck at 1), which the
-value groups of ``+test=resilient_groups`` now catch. Two survivors of seed 4
-remain in the search lane:
+The workload's stimulus is unchanged on every level, with 11,217 tokens and
+3.043 bools a cycle, and every level prints ``FIGURE search_cycles 1068``
+with one lane (bound 1,120). In ``no_update_frame`` the token port was held
+1,066 cycles for the no-update frame and for the same frame without the bit,
+on both ECO levels. The drop's resilient every-node frame reports 654 words.
+
+The five survivors of the standard draw are the base survivors listed under
+Mutant survivors, on both ECO levels. None of them is in logic that the
+no-update bit or the resilient mode adds. The one in the ingest
+(``frame_end`` without reset) is base logic that the patches leave as it
+was.
+
+The new tests were not run on a netlist by hand. The sign-off run of each
+level runs the bench on its own netlist.
+
+Extra mutant draws
+~~~~~~~~~~~~~~~~~~
+
+To reach more of the changed lane logic we also ran the mutant draws with
+bench seeds 2, 3 and 4, on the drop in release 1.1 and on ``tenc_m1`` in
+release 1.2.
+
+On the drop, seed 4 left a survivor in ``tenc_search_report`` (the second
+value of a word taken from half 1 with bit 0 stuck at 1), which the value
+groups of ``resilient_groups`` now catch. Two survivors of seed 4 remain in
+the search lane:
 
 - ``decide_valid && !resilient`` stuck at 1 as the enable of the
   per-context flag write. In the resilient mode the joint write rewrites all
   33 flags of a type before its band word goes out, and the lane does not
   return to that type until the next band. We held a copy of the flags as the
   fault writes them against the real ones at every flag write, by an
-  assertion over all 12 runs on a copy of the RTL. They never differed, and
-  the assertion fails when the copy is damaged.
+  assertion over all 12 runs of release 1.1 on a copy of the RTL. They never
+  differed, and the assertion fails when the copy is damaged.
 - ``upper_full`` loaded in every phase. The flag only marks a sum past
   2^24 - 1, which no frame of the bench reaches.
 
-The other survivors of seeds 2, 3 and 4 are in logic that the revision does
-not change (count bypass, frame control, spill queue, reset synchronizers,
-queue link, token fetch, refill port), and are not answered here.
+The other survivors of those draws are in logic that the drop of release
+1.1 did not change (count bypass, frame control, spill queue, reset
+synchronizers, queue link, token fetch, refill port), and are not answered
+here.
 
-With the bit set, the three new runs and ``+test=key_frame`` fail on the base
-RTL at the first header word that differs, as they should. On a scratch copy
-of the model held to the base decision, all nine base runs pass on the base
-RTL, and the three new runs fail only on their ``stimulus:`` lines for the
-frame modes.
+On ``tenc_m1`` the draws left two survivors in the search lane that no test
+covers. ``upper_full`` loaded in every phase needs a count above 2^24, as on
+the drop. ``decide_valid`` stuck at 1 as the condition of the flag write only
+rewrites flags that are stale. Seed 3 also left bit 8 of the lane's
+``update_word`` stuck at 1, and seed 4 the same report survivor as on the
+drop. The margin frames and the node 6 context of ``no_update_frame`` aim at
+these two, but they were added after the three draws, which were not
+repeated. The other survivors are in units that the level does not change.
 
 Checks of our own
 -----------------
@@ -360,7 +562,9 @@ does not measure, and each has a damaged input on which it must fail.
 
 ``make signoff`` runs the command and then these checks on the final
 database. TENC is one flat level, so its flat timing is its own timing, and
-no timing across a hierarchy is left to check.
+no timing across a hierarchy is left to check. The drop's idle and 720p30
+power (``make pr_power_states``) also runs in ``make signoff`` now, on the
+drop's own final netlist.
 
 Mutant survivors
 ----------------
@@ -517,9 +721,10 @@ value, so the check failed. The lockstep run ``+test=fabric_reset`` showed
 the same case (below). The RTL now gives ``spill_tdata`` a gate of its own
 without the reset term, and the module proves.
 
-The top level cannot be decided in the time given. It also cannot prove as
-it stands, because it contains the spill queue and because the lane
-registers of the search load stale bank data, as the lockstep run shows.
+The flat top level cannot be decided in the time given. It also cannot
+prove as it stands, because it contains the spill queue and because the lane
+registers of the search load stale bank data, as the lockstep run shows. The
+comparison with boxed units below keeps the top small.
 
 ``make equiv_pair`` runs the same method on a small pair in
 ``tests/cases/`` (nested gates and a prefetch read that is dropped), and it
@@ -529,6 +734,56 @@ whose data is used, then the 1.1 token fetch with one term of its entry gate
 dropped, and the 1.1 count unit with a bypass test that compares only eight
 address bits, so that it drops a read that is needed. All five fail (8 to
 100 unproven points each), the last one at the write data of the bank.
+
+Top level with boxed units
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv_top`` compares the top level with the 13 changed units of the
+table above as black boxes on both sides. Three of them sit inside others
+(the token fetch and byte packer in the encoder, the report in the search),
+so 17 instances remain at the top, and they become ports:
+
+- Every input of a unit is compared as an output of the top, except
+  ``test_mode``, which every unit proof reads low.
+- Every output of a unit is an input of the top, one value shared by both
+  sides, because the unit proof shows that both versions give the same
+  outputs for the same inputs.
+- An output that ``apart.txt`` qualifies (``search_data`` of the count unit)
+  takes a value of its own on each side while its valid is low.
+- Both sides must list the same instances with the same parameters.
+
+The comparison therefore covers the logic and wiring between the units,
+with the unchanged modules of the top (reset synchronizers, reference pipe,
+frame control, refill port) flattened into it. It does not look inside a
+unit, so it stands for the block only together with the unit proofs, which
+``make equiv_top`` runs as well. The four encoders differ by ``INDEX``, so
+their unit is also proved at INDEX 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - result
+   * - the 13 unit proofs
+     - proved
+   * - tenc_bool_encoder at INDEX 1, 2 and 3
+     - proved, about 220 s each
+   * - tenc with boxed units
+     - failed, 3,621 of 3,877 points proved and 256 unproven, in about 10 s
+   * - the same with the ``fill_pop`` connections of the two refill queues
+       swapped (``make equiv_top_bad``)
+     - failed as it must, at the ``fill_pop`` inputs of both queues (260
+       points unproven)
+
+The 256 unproven points are the 128 bits of ``bank_data`` between the four
+count units and the search, counted once at the top's wire and once at the
+search's input. The count unit's proof compares ``search_data`` only while
+``search_data_valid`` is high, so each side gets its own ``bank_data`` while
+the valid is low. The search's proof, however, takes ``bank_data`` as equal
+in every cycle. Closing the gap needs an assumption on the environment, that
+``bank_data_valid`` follows the search's reads, and an invariant that the
+lane flushes the stale data. Nothing proves either today, so ``make
+equiv_top`` fails and stays a listed miss.
 
 Scan clocks
 ~~~~~~~~~~~
@@ -592,8 +847,8 @@ reset run). The other seven runs were not repeated on that RTL.
 The lane differences fill the pipeline ahead of the first count of a search
 and are flushed before any report word or table write, since every report,
 partition and table that the bench checks is right. We have not proved
-this. It rests on the bench runs alone, because the top-level comparison
-did not finish.
+this. It rests on the bench runs alone, because the flat top-level
+comparison did not finish and the boxed one stops at ``bank_data``.
 
 Mutants on release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -631,8 +886,9 @@ On the drop (``make pr_source``, then the same groups on
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- The top level ``tenc`` has no formal result, and it would fail as it
-  stands on the lane registers.
+- The top level ``tenc`` has no passing formal result. The flat comparison
+  does not finish, and the comparison with boxed units fails on the 128 bits
+  of ``bank_data`` (``make equiv_top``, a listed miss).
 - The formal comparison takes both clocks as one, because the register
   correspondence that it proves does not depend on their phase. The
   crossings themselves are judged by the sign-off command.

@@ -78,6 +78,24 @@ set tie_fanout      8                  ;# the kit's fanout limit
 set tie_macro_fanout 1                 ;# SRAM pins, 0.38 ns slew limit at the fast corner
 set tie_band_um     30.0               ;# height of the bands in which tied loads are grouped
 
+# SPARE CELLS
+# Groups for metal-only changes, about 1.2% of the cell area (derived in the floorplan notes). The
+# control units get groups of their own with a second flop and a second multiplexer, because a
+# change there most often adds mode or state bits.
+set spare_logic {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+                 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1}
+set spare_control_logic {sg13g2_mux2_1 1}
+set spare_flop          sg13g2_sdfrbpq_1
+set spare_grid_flops    1
+set spare_control_flops 2
+set spare_pitch         200.0          ;# um between grid groups
+set spare_group_width   40.0           ;# um of row that a group needs
+set spare_control_units {ingest u_ingest.* frame_control u_frame_ctrl.* search_decision *u_lane.decide*
+                         header_port u_header_port.*}
+set spare_control_groups 3
+set spare_control_offset 40.0          ;# um from the unit's register centroid
+set spare_reach         160.0          ;# um, every cell has a whole group within this distance
+
 # CLOCK TREE
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set cts_cluster_size     8             ;# Liberty fanout limit of 8 holds on the tree too

@@ -1,5 +1,5 @@
 diff --git a/rtl/tenc_search.sv b/rtl/tenc_search.sv
-index a73f1b1..98a4df8 100644
+index 12980e0..8a407a4 100644
 --- a/rtl/tenc_search.sv
 +++ b/rtl/tenc_search.sv
 @@ -10,7 +10,7 @@ module tenc_search
@@ -8,10 +8,10 @@ index a73f1b1..98a4df8 100644
    input  logic [2:0]       search_count,      // carried, no part in the base search
 -  input  logic             search_resilient,  // carried, no part in the base search
 +  input  logic             search_resilient,
+   input  logic             search_no_update,
    output logic             counts_done,
    output logic             report_done,
-   output logic             search_owns_tables,
-@@ -47,6 +47,7 @@ module tenc_search
+@@ -48,6 +48,7 @@ module tenc_search
    // FRAME STATE
    logic begin_search;
    logic abort_mode;
@@ -19,7 +19,7 @@ index a73f1b1..98a4df8 100644
    logic report_start;
  
    assign begin_search = search_start || search_abort;
-@@ -55,10 +56,12 @@ module tenc_search
+@@ -56,10 +57,12 @@ module tenc_search
      if (!rst_n) begin
        search_owns_tables <= 1'b0;
        abort_mode <= 1'b0;
@@ -28,20 +28,20 @@ index a73f1b1..98a4df8 100644
        if (begin_search) begin
          search_owns_tables <= 1'b1;
          abort_mode <= search_abort;
-+        resilient_mode <= search_resilient;
++        resilient_mode <= search_resilient && !search_no_update;  // no update wins
        end else if (report_done) begin
          search_owns_tables <= 1'b0;
        end
-@@ -135,6 +138,7 @@ module tenc_search
+@@ -136,6 +139,7 @@ module tenc_search
        .rst_n           (rst_n),
        .start           (start_delay[LANE_OFFSET * lane]),
        .evaluate        (!abort_mode),
 +      .resilient       (resilient_mode),
+       .no_update       (search_no_update),
        .bank_read       (lane_bank_read[lane]),
        .bank_addr       (lane_bank_addr[lane]),
-       .bank_data       (lane_bank_data[lane]),
 diff --git a/rtl/tenc_search_lane.sv b/rtl/tenc_search_lane.sv
-index 6070c5e..169efb9 100644
+index 5d60af5..5831c20 100644
 --- a/rtl/tenc_search_lane.sv
 +++ b/rtl/tenc_search_lane.sv
 @@ -11,6 +11,7 @@ module tenc_search_lane
@@ -49,10 +49,10 @@ index 6070c5e..169efb9 100644
    input  logic                  start,
    input  logic                  evaluate,
 +  input  logic                  resilient,       // decide the three contexts of a band together
+   input  logic                  no_update,       // every decision of the frame is no update
    output logic [TYPES-1:0]      bank_read,
    output logic [TYPES-1:0][8:0] bank_addr,
-   input  logic [TYPES-1:0][31:0] bank_data,
-@@ -131,8 +132,9 @@ module tenc_search_lane
+@@ -132,8 +133,9 @@ module tenc_search_lane
    // The current count is taken from the bank of the context that the stream reaches next
    // cycle. The last word of a context (DCT_EOB) arrives together with the first word of
    // the next one, so it is kept apart for node 0.
@@ -64,7 +64,7 @@ index 6070c5e..169efb9 100644
    logic [TYPES-1:0] arriving_select;
    logic [31:0]      arriving;
    logic [23:0]      current;
-@@ -144,7 +146,7 @@ module tenc_search_lane
+@@ -145,7 +147,7 @@ module tenc_search_lane
      else if (start_delay[STREAM_DELAY-2])
        arriving_select <= TYPES'(1);
      else if (phase == 4'd9 && !start_delay[STREAM_DELAY-1])
@@ -73,7 +73,7 @@ index 6070c5e..169efb9 100644
    end
  
    always_comb begin
-@@ -597,16 +599,18 @@ module tenc_search_lane
+@@ -598,16 +600,18 @@ module tenc_search_lane
          exit_node <= exit_node - 4'd1;
        end else begin
          exit_node <= 4'd10;
@@ -101,7 +101,7 @@ index 6070c5e..169efb9 100644
          end
        end
      end
-@@ -614,6 +618,8 @@ module tenc_search_lane
+@@ -615,6 +619,8 @@ module tenc_search_lane
  
    // COPY 0 WRITE
    // A half is written in the cycle its last node is decided, with that byte merged in.
@@ -110,7 +110,7 @@ index 6070c5e..169efb9 100644
    logic [2:0]  exit_byte;
    logic        half_end;
    logic [47:0] half_data;
-@@ -638,7 +644,7 @@ module tenc_search_lane
+@@ -639,7 +645,7 @@ module tenc_search_lane
        3'd5: merged_data[47:40] = decide_prob;
        default: ;
      endcase
@@ -119,7 +119,7 @@ index 6070c5e..169efb9 100644
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -660,6 +666,100 @@ module tenc_search_lane
+@@ -661,6 +667,100 @@ module tenc_search_lane
    assign copy_wdata = merged_data;
    assign copy_byte_mask = merged_mask;
  
@@ -220,7 +220,7 @@ index 6070c5e..169efb9 100644
    // UPDATE FLAGS
    // Every flag of a band is rewritten before the band's word goes out, so the flags need no clear.
    logic [TYPES-1:0][32:0] flags;
-@@ -667,12 +767,26 @@ module tenc_search_lane
+@@ -668,12 +768,26 @@ module tenc_search_lane
    logic [TYPES-1:0][2:0]  flags_band;
    logic [1:0]             flags_index;
    logic                   flags_slot;
@@ -248,7 +248,7 @@ index 6070c5e..169efb9 100644
    always_comb begin
      flags_index = '0;
      for (int index = TYPES - 1; index >= 0; index--)
-@@ -691,9 +805,9 @@ module tenc_search_lane
+@@ -692,9 +806,9 @@ module tenc_search_lane
      end else begin
        if (flags_slot)
          flags_pending[flags_index] <= 1'b0;
@@ -261,7 +261,7 @@ index 6070c5e..169efb9 100644
        end
      end
    end
-@@ -713,9 +827,18 @@ module tenc_search_lane
+@@ -714,9 +828,18 @@ module tenc_search_lane
        done <= decided && flags_pending == '0 && !done;
        if (start || done)
          decided <= 1'b0;

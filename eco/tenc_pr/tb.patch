@@ -1,32 +1,33 @@
 diff --git a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -75,7 +75,10 @@
-       "+test=core_reset",
+@@ -76,9 +76,9 @@
        "+test=every_node",
        "+test=malformed",
--      "+test=stalls"
-+      "+test=stalls",
-+      "+test=resilient_groups",
-+      "+test=resilient_modes",
-+      "+test=resilient_every_node"
+       "+test=stalls",
+-      "+test=no_update_frame,no_update_alternate",
+-      "+test=no_update_bad_count,no_update_core_reset",
+-      "+test=no_update_random"
++      "+test=resilient_groups,no_update_resilient,no_update_frame",
++      "+test=resilient_modes,no_update_alternate,no_update_bad_count",
++      "+test=resilient_every_node,no_update_core_reset,no_update_random"
      ],
      "seconds": 40
    },
 diff --git a/tb/tenc_model_pkg.sv b/tb/tenc_model_pkg.sv
 --- a/tb/tenc_model_pkg.sv
 +++ b/tb/tenc_model_pkg.sv
-@@ -54,6 +54,7 @@
+@@ -54,6 +54,7 @@ package tenc_model_pkg;
+   int unit_count [4];
  
    // PER-FRAME RESULTS
-   int frame_parts [MAX_FRAMES];
 +  bit frame_resilient [MAX_FRAMES];
+   int frame_parts [MAX_FRAMES];
+   bit frame_no_update [MAX_FRAMES];
    bit frame_aborted [MAX_FRAMES];
-   int frame_bools [MAX_FRAMES];
-   int frame_tokens_total [MAX_FRAMES];
-@@ -61,6 +62,22 @@
-   logic [7:0] expected_bytes [MAX_FRAMES][4][MAX_BYTES];
-   int expected_length [MAX_FRAMES][4];
+@@ -69,6 +70,22 @@ package tenc_model_pkg;
+   int updated_entries [MAX_FRAMES];
+   int withheld_entries [MAX_FRAMES];
  
 +  // PARTITION-RESILIENT CASES OF EACH FRAME
 +  // The search works out the decisions of both modes. A frame counts the
@@ -47,7 +48,7 @@ diff --git a/tb/tenc_model_pkg.sv b/tb/tenc_model_pkg.sv
    // QUEUES READ BY THE TESTBENCH
    int opened_frames [$];
    int closed_frames [$];
-@@ -170,6 +187,19 @@
+@@ -178,6 +195,19 @@ package tenc_model_pkg;
    endfunction
  
    // TOKEN TO BOOLS
@@ -67,7 +68,7 @@ diff --git a/tb/tenc_model_pkg.sv b/tb/tenc_model_pkg.sv
    function automatic void code_token(logic [31:0] record);
      int block_type;
      int band;
-@@ -184,30 +214,30 @@
+@@ -192,30 +222,30 @@ package tenc_model_pkg;
      base = entry(block_type, band, ctx, 0);
  
      if (!skip_context(block_type, band, ctx))
@@ -109,7 +110,7 @@ diff --git a/tb/tenc_model_pkg.sv b/tb/tenc_model_pkg.sv
          end
        end
      end
-@@ -297,30 +327,90 @@
+@@ -305,31 +335,90 @@ package tenc_model_pkg;
      return int'(q);
    endfunction
  
@@ -149,6 +150,7 @@ diff --git a/tb/tenc_model_pkg.sv b/tb/tenc_model_pkg.sv
 +    longint cost_sum;
      int old;
 -    int fresh;
+-    bit update;
 -    logic [10:0] flags;
 -    logic [15:0] value_words [6];
 -    int value_count;
@@ -210,7 +212,7 @@ diff --git a/tb/tenc_model_pkg.sv b/tb/tenc_model_pkg.sv
      for (int context_index = 0; context_index < 96; context_index++) begin
        block_type = context_index / 24;
        band = (context_index / 3) % 8;
-@@ -330,16 +420,14 @@
+@@ -339,22 +428,19 @@ package tenc_model_pkg;
        value_words = '{default: 16'd0};
        for (int node = 0; node < 11; node++) begin
          e = entry(block_type, band, ctx, node);
@@ -219,11 +221,16 @@ diff --git a/tb/tenc_model_pkg.sv b/tb/tenc_model_pkg.sv
 -        branch_counts(block_type, band, ctx, node, c0, c1);
 -        old = coef_prob[e];
 -        fresh = new_probability(c0, c1, old);
--        if (decide(c0, c1, old, fresh, update_prob[e])) begin
+-        update = decide(c0, c1, old, fresh, update_prob[e]);
 +        update = frame_resilient[slot] ? group_update[e] : single_update[e];
+         if (update && frame_no_update[slot]) begin
+           withheld_entries[slot]++;
+           update = 1'b0;
+         end
 +        restore_mark[e] = !update && fresh_value[e] != coef_prob[e];
 +        update_mark[e] = update && fresh_value[e] != coef_prob[e];
-+        if (update) begin
+         if (update) begin
+           updated_entries[slot]++;
            flags[node] = 1'b1;
 -          value_words[value_count / 2][8 * (value_count % 2) +: 8] = fresh[7:0];
 +          value_words[value_count / 2][8 * (value_count % 2) +: 8] = 8'(fresh_value[e]);
@@ -233,15 +240,15 @@ diff --git a/tb/tenc_model_pkg.sv b/tb/tenc_model_pkg.sv
          end
        end
        words.push_back({5'd0, flags});
-@@ -445,6 +533,7 @@
+@@ -460,6 +546,7 @@ package tenc_model_pkg;
        $fatal(1, "MODEL more than %0d frames in one run", MAX_FRAMES);
      slot = frame_id;
      frame_parts[slot] = mode_count;
 +    frame_resilient[slot] = mode_resilient;
-     frame_aborted[slot] = 1'b0;
-     frame_bools[slot] = 0;
-     frame_tokens_total[slot] = 0;
-@@ -475,7 +564,11 @@
+     frame_no_update[slot] = mode_no_update;
+     updated_entries[slot] = 0;
+     withheld_entries[slot] = 0;
+@@ -493,7 +580,11 @@ package tenc_model_pkg;
        for (int p = 0; p < frame_parts[slot]; p++)
          close_spill(p);
        search_frame(slot);
@@ -253,25 +260,7 @@ diff --git a/tb/tenc_model_pkg.sv b/tb/tenc_model_pkg.sv
          init_bool_encoder();
          for (int i = 0; i < token_count[p]; i++)
            code_token(partition_tokens[p][i]);
-@@ -558,6 +651,8 @@
-   endfunction
- 
-   function automatic void core_reset();
-+    mode_count = 1;
-+    mode_resilient = 1'b0;
-     frame_open = 1'b0;
-     ingest_aborted = 1'b0;
-     clear_counts();
-@@ -584,8 +679,6 @@
- 
-   function automatic void start();
-     build_cost_table();
--    mode_count = 4;
--    mode_resilient = 1'b0;
-     next_frame = 0;
-     dropped_records = 0;
-     for (int p = 0; p < 4; p++) begin
-@@ -661,6 +754,14 @@
+@@ -681,6 +772,14 @@ package tenc_model_pkg;
        $display("BENCH FAIL model decision");
        errors++;
      end
@@ -286,30 +275,12 @@ diff --git a/tb/tenc_model_pkg.sv b/tb/tenc_model_pkg.sv
      return errors;
    endfunction
  
-diff --git a/tb/tenc_stim_pkg.sv b/tb/tenc_stim_pkg.sv
---- a/tb/tenc_stim_pkg.sv
-+++ b/tb/tenc_stim_pkg.sv
-@@ -166,6 +166,14 @@
-     end
-   endfunction
- 
-+  // A run of one token in one context, dealt to the partitions in turn.
-+  function automatic void context_tokens(ref logic [31:0] records [$], input int block_type, input int band,
-+                                         input int ctx, input int token, input int count);
-+    /*verilator no_inline_task*/
-+    for (int i = 0; i < count; i++)
-+      records.push_back(token_record(block_type, band, ctx, token, 0, 1'b0, i % 4));
-+  endfunction
-+
-   // DCT_EOB tokens taken in turn from the 66 contexts that can hold one, so
-   // that neighbouring tokens never share a probability word.
-   function automatic void eob_tokens(ref logic [31:0] records [$], input int count, input int first,
 diff --git a/tb/tenc_tb.sv b/tb/tenc_tb.sv
 --- a/tb/tenc_tb.sv
 +++ b/tb/tenc_tb.sv
-@@ -1200,6 +1200,252 @@
-     wait_done();
-   endtask
+@@ -1574,6 +1574,307 @@ module tenc_tb;
+     return values[$urandom_range(0, 4)];
+   endfunction
  
 +  // PARTITION-RESILIENT RUNS
 +  // At a flat table of 128 a context with n ZERO tokens has q = 1 at node 0
@@ -557,16 +528,72 @@ diff --git a/tb/tenc_tb.sv b/tb/tenc_tb.sv
 +      fail("stimulus: frame after the core reset");
 +  endtask
 +
++  // BOTH BITS
++  // The hand-built groups with both bits set must update nothing, although
++  // they update in either mode without the no-update bit and report
++  // differently in the two. The same groups with the resilient bit alone then
++  // update from the tables as they were. The two end of frame records wait
++  // for an idle block, so that their token port holds can be compared.
++  // Generated frames with the bits in every combination follow back to back.
++  task automatic test_no_update_resilient();
++    logic [31:0] records [$];
++    bit resilient [6] = '{1, 1, 0, 1, 0, 1};
++    bit no_update [6] = '{1, 0, 1, 1, 0, 1};
++    int first;
++    int bound;
++    start_block();
++    load_tables(2, 2);
++    flip_high = 1'b1;
++    first = next_frame;
++    for (int f = 0; f < 2; f++) begin
++      send_record(mode_record(4, 1'b1, f == 0));
++      crafted_groups(records, 30);
++      void'(records.pop_back());
++      queue_records(records);
++      wait_sent();
++      if (f > 0)
++        wait_coded(first);
++      core_cycles(100);
++      send_record(frame_end_record());
++    end
++    for (int f = 0; f < 6; f++) begin
++      send_record(mode_record(4, resilient[f], no_update[f]));
++      flip_frame(2, 6, 70, no_update[f]);
++    end
++    wait_done();
++
++    check_frame_mode(first, 1'b1, 4);
++    check_frame_mode(first + 1, 1'b0, 4);
++    if (!frame_resilient[first] || !frame_resilient[first + 1] || !mode_differs[first] || carried_entries[first] == 0 ||
++        held_entries[first] == 0 || report_words[first].size() != 96)
++      fail("stimulus: the hand-built frame with both bits misses a case");
++    if (updated_entries[first + 1] != withheld_entries[first])
++      fail($sformatf("stimulus: the frame with the resilient bit alone updates %0d entries, the frame with both held back %0d",
++                     updated_entries[first + 1], withheld_entries[first]));
++    bound = 1056 / SEARCH_LANES + 64;
++    $display("both bits: token port held %0d cycles with both and %0d with the resilient bit alone (bound %0d)",
++             search_hold[first], search_hold[first + 1], bound);
++    if (search_hold[first] < 0 || search_hold[first] > bound || search_hold[first] > search_hold[first + 1])
++      fail($sformatf("token port held %0d cycles for the frame with both bits, %0d with the resilient bit alone",
++                     search_hold[first], search_hold[first + 1]));
++    for (int f = 0; f < 6; f++) begin
++      check_frame_mode(first + 2 + f, no_update[f], 4);
++      if (frame_resilient[first + 2 + f] != resilient[f])
++        fail($sformatf("stimulus: frame %0d took resilient %b", first + 2 + f, frame_resilient[first + 2 + f]));
++    end
++  endtask
++
    // WATCHDOG
    initial begin
      #4ms;
-@@ -1246,6 +1492,9 @@
-       "every_node": test_every_node();
-       "malformed": test_malformed();
-       "stalls": test_stalls();
+@@ -1650,6 +1951,10 @@ module tenc_tb;
+       "no_update_bad_count": test_no_update_bad_count();
+       "no_update_core_reset": test_no_update_core_reset();
+       "no_update_random": test_no_update_random();
 +      "resilient_groups": test_resilient_groups();
 +      "resilient_modes": test_resilient_modes();
 +      "resilient_every_node": test_resilient_every_node();
-       default: fail({"unknown test ", test_name});
++      "no_update_resilient": test_no_update_resilient();
+       default: fail({"unknown test ", name});
      endcase
      core_cycles(20);

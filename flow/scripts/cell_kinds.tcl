@@ -31,6 +31,8 @@ proc cell_kind {inst synthesized} {
   }
   if {[$master isBlock]} {
     return macros
+  } elseif {[string match spare_* $name]} {
+    return spares
   } elseif {$master_name in $::filler_cells} {
     return filler
   } elseif {[string match *antenna* $master_name]} {

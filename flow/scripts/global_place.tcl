@@ -14,6 +14,8 @@ if {$timing_driven} {
 }
 global_placement {*}$placer_options
 
+source flow/scripts/spares.tcl
+
 source flow/scripts/scan_chains.tcl
 
 write_db $out/global_place.odb

@@ -11,8 +11,10 @@ foreach corner {slow fast} {
 }
 
 # DESIGN
+source flow/scripts/spare_check.tcl
 if {[info exists checkpoint]} {
-  read_db $out/$checkpoint
+  read_db [file join $out $checkpoint]
+  check_spares
 } else {
   read_lef $tech_lef
   read_lef $stdcell_lef

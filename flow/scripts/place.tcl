@@ -11,12 +11,13 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 # eight of them.
 set block [ord::get_db_block]
 set db [ord::get_db]
+
 set tie_count 0
 set tie_band [expr {round($tie_band_um * [$block getDbUnitsPerMicron])}]
 foreach {tie_master tie_port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set master [$db findMaster $tie_master]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tie_master} continue
+    if {[[$inst getMaster] getName] ne $tie_master || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm $tie_port] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
     set loads {}
@@ -74,6 +75,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+# The spare cells stay where they are from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 write_db $out/placed.odb
 write_def $out/placed.def

@@ -6,7 +6,7 @@ set synthesized [synthesized_cells $::env(BUILD_DIR)/synth.v]
 puts "synthesized cells: [dict size $synthesized]"
 
 # INSTANCES BY KIND
-set kinds {macros logic flops clock_gates tree hold repair tie antenna filler}
+set kinds {macros logic flops clock_gates tree hold repair tie antenna spares filler}
 set count [dict create]
 set area [dict create]
 foreach kind $kinds {

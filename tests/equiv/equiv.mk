@@ -131,6 +131,80 @@ equiv_pair_case:
 equiv_rtl_case:
 	$(call equiv_run,$(EQUIV_DIR)/bad_$(EQUIV_CASE),$(EQUIV_TOP),$(addprefix $(EQUIV_DIR)/base_rtl/,$(EQUIV_BASE_FILES)),$(subst rtl/$(EQUIV_TOP).sv,$(EQUIV_DIR)/bad_$(EQUIV_CASE)/$(EQUIV_TOP).sv,$(RTL_FILES)))
 
+# HIERARCHICAL TOP LEVEL
+# The flat comparison of tenc does not finish. Here every changed unit is a black box on both
+# sides, which tests/equiv/unit_boxes.py turns into ports: its inputs are compared, and its
+# outputs are shared inputs, except that an output that apart.txt qualifies takes a value of its
+# own on each side while its valid is low. So only the logic and wiring between the units is
+# compared, and the result stands for the block only together with the unit proofs, which
+# equiv_top runs as well. The four encoders differ by INDEX, so their unit is also proved at
+# INDEX 1 to 3.
+EQUIV_TOP_DIR     := $(EQUIV_DIR)/top
+EQUIV_TOP_TIMEOUT ?= 600
+EQUIV_TOP_SCRIPTS := tests/equiv/elaborate_boxed.tcl tests/equiv/unit_boxes.py
+EQUIV_BOXES        = $(filter-out tenc,$(EQUIV_MODULES))
+EQUIV_ENCODERS    := 1 2 3
+EQUIV_BASE_RTL     = $(addprefix $(EQUIV_DIR)/base_rtl/,$(EQUIV_BASE_FILES))
+
+.PHONY: equiv_top equiv_top_glue equiv_top_bad equiv_top_case
+
+# One boxed comparison: $(1) folder, $(2) label, $(3) time limit in seconds, $(4) top module,
+# $(5) 1.0 files, $(6) 1.1 files, $(7) boxes, $(8) parameter overrides of the top.
+define equiv_boxed_run
+	mkdir -p $(1)
+	rm -f $(1)/result.txt $(1)/status.txt
+	EQUIV_TOP=$(4) EQUIV_BOXES="$(7)" EQUIV_PARAMETERS="$(8)" EQUIV_FILES="$(EQUIV_MODELS) $(filter-out $(EQUIV_SRAMS),$(5))" \
+	  EQUIV_JSON=$(1)/gold_elaborated.json yosys -q -c tests/equiv/elaborate_boxed.tcl > $(1)/gold_elaborate.log 2>&1 || (tail -20 $(1)/gold_elaborate.log; exit 1)
+	EQUIV_TOP=$(4) EQUIV_BOXES="$(7)" EQUIV_PARAMETERS="$(8)" EQUIV_FILES="$(EQUIV_MODELS) $(filter-out $(EQUIV_SRAMS),$(6))" \
+	  EQUIV_JSON=$(1)/gate_elaborated.json yosys -q -c tests/equiv/elaborate_boxed.tcl > $(1)/gate_elaborate.log 2>&1 || (tail -20 $(1)/gate_elaborate.log; exit 1)
+	EQUIV_BOXES="$(7)" python3 tests/equiv/unit_boxes.py $(1)/gold_elaborated.json $(1)/gold_boxed.json gold tests/equiv/apart.txt $(1)/gold_boxes.txt
+	EQUIV_BOXES="$(7)" python3 tests/equiv/unit_boxes.py $(1)/gate_elaborated.json $(1)/gate_boxed.json gate tests/equiv/apart.txt $(1)/gate_boxes.txt
+	diff $(1)/gold_boxes.txt $(1)/gate_boxes.txt
+	EQUIV_FILES="$(5)" python3 tests/equiv/gate_to_enable.py $(1)/gold_boxed.json $(1)/gold.json gold tests/equiv/apart.txt
+	EQUIV_FILES="$(6)" python3 tests/equiv/gate_to_enable.py $(1)/gate_boxed.json $(1)/gate.json gate tests/equiv/apart.txt
+	@EQUIV_GOLD=$(1)/gold.json EQUIV_GATE=$(1)/gate.json EQUIV_STATUS=$(1)/status.txt \
+	  timeout $(3) yosys -c tests/equiv/compare.tcl > $(1)/compare.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(grep -o "time: [0-9.]*s" $(1)/compare.log | tail -1); \
+	  if [ $$status -eq 0 ]; then echo "$(2) PROVED ($$seconds)" | tee $(1)/result.txt; \
+	  elif [ $$status -eq 124 ]; then echo "$(2) FAILED (undecided after $(3) s)" | tee $(1)/result.txt; \
+	  elif [ -s $(1)/status.txt ]; then \
+	    echo "$(2) FAILED ($$(grep -c 'Unproven' $(1)/status.txt) of $$(sed -n 's/^Found \([0-9]*\) .equiv cells.*/\1/p' $(1)/status.txt) points unproven)" | tee $(1)/result.txt; \
+	    grep Unproven $(1)/status.txt | awk '{ sub(/_gold$$/, "", $$4); print $$4 }' | sort | uniq -c | sort -rn | head -20; \
+	  else echo "$(2) FAILED (no comparison, see compare.log)" | tee $(1)/result.txt; tail -3 $(1)/compare.log; fi; \
+	  exit $$status
+endef
+
+equiv_top: $(EQUIV_SCRIPTS) $(EQUIV_TOP_SCRIPTS) equiv_base_rtl
+	test -z "$(filter %_pkg.sv $(EQUIV_FIXED),$(EQUIV_CHANGED))"
+	@echo "boxes: $(EQUIV_BOXES)"
+	status=0; \
+	$(MAKE) --no-print-directory -k $(addprefix equiv_tenc_,$(EQUIV_BOXES)) $(addprefix equiv_top_encoder_,$(EQUIV_ENCODERS)) \
+	  equiv_top_glue || status=1; \
+	cat $(addsuffix /result.txt,$(addprefix $(EQUIV_DIR)/tenc/,$(EQUIV_BOXES)) \
+	  $(addprefix $(EQUIV_TOP_DIR)/tenc_bool_encoder_,$(EQUIV_ENCODERS)) $(EQUIV_TOP_DIR)/tenc) | tee $(EQUIV_DIR)/top_summary.txt; \
+	exit $$status
+
+equiv_top_encoder_%:
+	$(call equiv_boxed_run,$(EQUIV_TOP_DIR)/tenc_bool_encoder_$*,tenc_bool_encoder INDEX=$*,$(EQUIV_TIMEOUT),tenc_bool_encoder,$(EQUIV_BASE_RTL),$(RTL_FILES),,INDEX=$*)
+
+equiv_top_glue:
+	$(call equiv_boxed_run,$(EQUIV_TOP_DIR)/tenc,tenc with boxed units,$(EQUIV_TOP_TIMEOUT),tenc,$(EQUIV_BASE_RTL),$(RTL_FILES),$(EQUIV_BOXES),)
+
+# The copy of the 1.1 top with the fill_pop connections of the two refill queues swapped must fail,
+# and at both queues' fill_pop inputs, so success here means the comparison caught it.
+equiv_top_bad: $(EQUIV_SCRIPTS) $(EQUIV_TOP_SCRIPTS) tests/cases/equiv_top_fill_pop_swapped.sed equiv_base_rtl
+	mkdir -p $(EQUIV_TOP_DIR)/bad_fill_pop_swapped
+	sed -f tests/cases/equiv_top_fill_pop_swapped.sed rtl/tenc.sv > $(EQUIV_TOP_DIR)/bad_fill_pop_swapped/tenc.sv
+	! cmp -s rtl/tenc.sv $(EQUIV_TOP_DIR)/bad_fill_pop_swapped/tenc.sv
+	! $(MAKE) --no-print-directory equiv_top_case
+	grep -q "FAILED" $(EQUIV_TOP_DIR)/bad_fill_pop_swapped/result.txt
+	grep -m 1 'Unproven .*\\u_refill_even\.fill_pop_gold' $(EQUIV_TOP_DIR)/bad_fill_pop_swapped/status.txt
+	grep -m 1 'Unproven .*\\u_refill_odd\.fill_pop_gold' $(EQUIV_TOP_DIR)/bad_fill_pop_swapped/status.txt
+
+equiv_top_case:
+	$(call equiv_boxed_run,$(EQUIV_TOP_DIR)/bad_fill_pop_swapped,tenc with boxed units and fill_pop swapped,$(EQUIV_TOP_TIMEOUT),tenc,$(EQUIV_BASE_RTL),$(subst rtl/tenc.sv,$(EQUIV_TOP_DIR)/bad_fill_pop_swapped/tenc.sv,$(RTL_FILES)),$(EQUIV_BOXES),)
+
 # GATING TESTS
 # The scan clock test runs tenc with test_mode high and checks that every gated clock follows
 # its clock. The lockstep test runs the locked testbench on release 1.0 and 1.1 side by side and

@@ -4,7 +4,7 @@
 POWER_NETLIST ?= $(BUILD_DIR)/final.v
 POWER_SPEF    ?= $(BUILD_DIR)/eco_after.spef
 POWER_DIR     ?= build/own_checks/power
-.PHONY: power_states power_states_bad
+.PHONY: power_states power_states_bad pr_power_states
 
 power_states: tests/power/power_states.sh tests/power/tenc_power_tb.sv tests/power/power.tcl
 	tests/power/power_states.sh $(POWER_NETLIST) $(POWER_SPEF) $(POWER_DIR)
@@ -25,3 +25,8 @@ power_states_bad: $(POWER_DIR)/idle.vcd tests/cases/power_vcd_partial.sed tests/
 	sed -f tests/cases/power_refill_cut.sed $(POWER_NETLIST) > $(POWER_DIR)/refill_cut/final.v
 	! tests/power/power_states.sh $(POWER_DIR)/refill_cut/final.v $(POWER_SPEF) $(POWER_DIR)/refill_cut traffic
 	grep "^FAIL frame 0 was not" $(POWER_DIR)/refill_cut/traffic.sim.log
+
+# The drop's states on its own final netlist and typical parasitics, in a folder of its own.
+pr_power_states: $(PR_DIR)/final.gds
+	+$(PR_MAKE) POWER_NETLIST=$(PR_DIR)/final.v POWER_SPEF=$(PR_DIR)/eco_after.spef \
+	  POWER_DIR=build/own_checks/tenc_pr/power power_states

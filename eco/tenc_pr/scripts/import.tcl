@@ -115,7 +115,7 @@ proc connections {inst} {
 # BASE PLACEMENT
 array set placed {}
 foreach inst [$placed_block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
   set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
 }
 
@@ -274,6 +274,50 @@ foreach inst [$drop_block getInsts] {
     [$copy findITerm [[$iterm getMTerm] getName]] connect [$block findNet [[$iterm getNet] getName]]
   }
 }
+
+# SPARE CELLS
+# The base's spare groups come along in their places with their tie cells, and the flops on the
+# core_clk port's net, so that the drop's tree clocks them and its chains take them in again.
+set clock_net [[$block findBTerm core_clk] getNet]
+set spare_count 0
+foreach inst [$placed_block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set copy [odb::dbInst_create $block [$db findMaster [[$inst getMaster] getName]] [$inst getName]]
+  $copy setOrient [$inst getOrient]
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus FIRM
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "CLK"} {
+      [$copy findITerm CLK] connect $clock_net
+    } elseif {[string match spare_* [$net getName]]} {
+      set tie_net [$block findNet [$net getName]]
+      if {$tie_net eq "NULL"} {
+        set tie_net [odb::dbNet_create $block [$net getName]]
+      }
+      [$copy findITerm $pin] connect $tie_net
+    }
+  }
+  incr spare_count
+}
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+set property [odb::dbIntProperty_find $placed_block spare_cells]
+if {$property eq "NULL" || [$property getValue] != $spare_count} {
+  error "$spare_count spare cells copied from the base's placement"
+}
+odb::dbIntProperty_create $block spare_cells $spare_count
 global_connect
 
 # REPORT
@@ -297,7 +341,8 @@ foreach line [list \
   [format "%-52s %7d" "kept in place, by structure" $by_structure] \
   [format "%-52s %7d" "added, to be placed" $added] \
   [format "%-52s %7d" "removed" $removed] \
-  [format "%-52s %7d" "base placement cells, made again by placement" $placement_cells]] {
+  [format "%-52s %7d" "base placement cells, made again by placement" $placement_cells] \
+  [format "%-52s %7d" "spare cells kept in place" $spare_count]] {
   puts $line
   puts $report $line
 }
