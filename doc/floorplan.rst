@@ -237,8 +237,10 @@ are weighted to the control logic: three groups surround the centroid of
 the registers of each of the ingest, the frame control, the search
 decision (the lane's decide registers) and the header port, 40 um from it.
 The script finds the rows and the registers by query. The placement stage
-legalizes the spares with the other cells and then makes them FIRM, so no
-later stage moves them.
+legalizes the spares with the other cells and then makes the gates and
+tie cells FIRM, so no later stage moves them. The flops stay placed,
+because repair may size one up, and a fixed flop would then overlap its
+neighbour. They move only as far as legalization needs.
 
 Ties, clock, reset and scan. Every logic input and every flop's data input
 is tied low, and every flop's reset is tied high, by tie cells of the group

@@ -23,8 +23,9 @@ specification's.
 Views
 -----
 
-``make views`` builds the views of both revisions from their final
-databases, into ``build/tenc/views`` and ``build/tenc_pr/views``.
+``make views`` builds the views of the three levels from their final
+databases, into ``build/tenc/views``, ``build/tenc_m1/views`` and
+``build/tenc_pr/views``.
 
 .. list-table::
    :header-rows: 1
@@ -529,25 +530,33 @@ review P1). In
 functional use both pins are held low. The timing models are of the
 functional mode only, and they carry no shift timing for the scan pins.
 
-Revisions
----------
+Levels
+------
 
-Two revisions ship, and the chip takes either in the same place:
+Three levels ship from release 1.2, and the chip takes any of them in the
+same place:
 
-- ``tenc``, the base, which tapes out first
+- ``tenc``, the base, which tapes out first with spare cells
+- ``tenc_m1``, the base with the no-update bit, made from the base's spare
+  cells by new metal masks alone
 - ``tenc_pr``, the final drop, which adds the partition-resilient update
-  mode
+  mode to the no-update bit and is placed again
 
-Both have the same ports, pins, outline, macro placement and power grid, and
-the drop's sign-off holds its ports, pins and outline to the base database.
-The mode is selected per frame by bit 3 of a mode record (a control record
+All three have the same ports, pins, outline, macro placement and power
+grid, and the sign-off of ``tenc_m1`` and of the drop holds their ports,
+pins and outline to the base database. The mode record (a control record
 with bit 31 set and opcode 0 in bits 30:28, the partition count in bits
-2:0). The base decodes the bit, carries it with the frame and ignores it, so
-the same software runs on both. With the bit set, the drop decides each
-block type, band and node once for the three contexts, and only the content
-of the header reports changes (interface notes, Revision tenc_pr). The two
-differ in their timing models, netlists and GDS, and the small views of each
-go under ``views/tenc`` and ``views/tenc_pr``.
+2:0) selects per frame the resilient mode by bit 3 and no update by bit 4
+(interface notes, Levels). The base decodes neither bit's effect, so the
+same software runs on all three. Only the content of the header reports
+changes.
+
+``tenc_m1`` keeps every cell of the base in its place, filler included, and
+every wire and via from Via4 up. Its masks for Metal1 to Metal4 and Via1 to
+Via3 are made again, and every other mask, the front end included, is the
+base's (``make masks``). Its abstract is the base's. The levels differ in
+their timing models, netlists and GDS, and the small views of each go under
+``views/tenc``, ``views/tenc_m1`` and ``views/tenc_pr``.
 
 Not covered
 -----------

@@ -51,6 +51,27 @@ foreach first $macros {
   }
 }
 
+# DRIVERS
+# A scan chain that ends on a flop without an output net hangs it on the tied scan_out net, which
+# then has two drivers.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
+  if {$drivers > 1} {
+    lappend failures "net [$net getName] has $drivers drivers"
+  }
+}
+
 # SUPPLY PINS
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -76,9 +76,10 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
-# The spare cells stay where they are from here on.
+# The spare gates stay where they are from here on. The spare flops stay placed, because repair
+# can size one up, and a fixed one would then overlap its neighbour.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
     $inst setPlacementStatus FIRM
   }
 }

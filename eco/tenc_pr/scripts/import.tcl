@@ -277,7 +277,8 @@ foreach inst [$drop_block getInsts] {
 
 # SPARE CELLS
 # The base's spare groups come along in their places with their tie cells, and the flops on the
-# core_clk port's net, so that the drop's tree clocks them and its chains take them in again.
+# core_clk port's net, so that the drop's tree clocks them and its chains take them in again. The
+# gates are fixed, and the flops are held like the kept cells, because repair may size them up.
 set clock_net [[$block findBTerm core_clk] getNet]
 set spare_count 0
 foreach inst [$placed_block getInsts] {
@@ -285,20 +286,25 @@ foreach inst [$placed_block getInsts] {
   set copy [odb::dbInst_create $block [$db findMaster [[$inst getMaster] getName]] [$inst getName]]
   $copy setOrient [$inst getOrient]
   $copy setLocation {*}[$inst getLocation]
-  $copy setPlacementStatus FIRM
+  $copy setPlacementStatus [expr {[[$inst getMaster] isSequential] ? "LOCKED" : "FIRM"}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "CLK"} {
       [$copy findITerm CLK] connect $clock_net
-    } elseif {[string match spare_* [$net getName]]} {
+    } elseif {[string match spare_*_tie_* [$net getName]]} {
       set tie_net [$block findNet [$net getName]]
       if {$tie_net eq "NULL"} {
         set tie_net [odb::dbNet_create $block [$net getName]]
       }
       [$copy findITerm $pin] connect $tie_net
     }
+  }
+  # A flop whose output has no net of its own would join the tied scan_out net if a chain ended
+  # on it, and drive that net against the tie cell.
+  if {[[$inst getMaster] isSequential]} {
+    [$copy findITerm Q] connect [odb::dbNet_create $block [$inst getName]_q]
   }
   incr spare_count
 }
@@ -309,7 +315,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[string match spare_* [$net getName]]} {
+  if {[string match spare_*_tie_* [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
