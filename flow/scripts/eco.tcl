@@ -135,6 +135,53 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
 }
 set antenna_left [check_antennas -report_file $out/eco_antennas.rpt]
 
+# Where no diode lands beside the gate (a spare group took the row in route-16), a buffer whose
+# input breaks the rule takes the largest buffer, whose input area brings the ratio under it.
+if {$antenna_left} {
+  set stream [open $out/eco_antennas.rpt]
+  set report [read $stream]
+  close $stream
+  set gates {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)/\S+} $line -> name]} {
+      set gate $name
+    } elseif {[string match *VIOLATED* $line]} {
+      dict set gates $gate 1
+    }
+  }
+  global_route -start_incremental
+  set resized {}
+  foreach name [dict keys $gates] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+    puts "antenna: $name from [[$inst getMaster] getName] to sg13g2_buf_8"
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    lappend resized $inst
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/eco_congestion_antenna.rpt
+  detailed_route {*}$route_options
+  set antenna_left [check_antennas -report_file $out/eco_antennas.rpt]
+}
+
 # ROUTING CHECK
 # The nets of a marker that the router's own count missed are routed again from a new global route.
 for {set round 1} {1} {incr round} {
