@@ -451,8 +451,10 @@ written.
      - An antenna violation on a rerouted net stops the step, though layer
        jumps up to Metal4 are allowed.
      - low
-     - Left as a stop: no diode can be added, and the change reached no
-       violation.
+     - The global routes of the changed nets take jumpers before detailed
+       routing, and a violation left after them still stops the step. A
+       trial build met one (``search_no_update``, Metal3 ratio 697 against
+       200), and the jumpers cleared it.
      - ``make m1`` (antenna check after routing)
    * - N4
      - The size table and the drop's utilization leave out the spares.

@@ -65,8 +65,14 @@ Routing. Inside one session, global routing is started incrementally, the
 spares are connected, the wires of every net whose pins changed are
 removed (the new nets, the nets that gained or lost a load, the tie nets
 that lost one), and only those nets are routed again, on Metal2 to Metal4.
-No cell is added, moved, resized or removed, filler included, and no
-antenna diode can be added, so an antenna violation stops the step.
+No cell is added, moved, resized or removed, filler included. The
+filler is taken out for the routing and put back name for name. No antenna
+diode can be added, so a changed net that breaks the rule takes the inputs
+of the four nearest free spare inverters, whose gate area lowers the ratio,
+and is routed again. A violation left after that stops the step. The
+router may still rip up kept wires where it repairs the changed nets, and
+in m1-01 it moved some on Via4 to TopMetal1 (run record of route-16), so
+the held masks are not yet met.
 
 Masks. The change may make Metal1 to Metal4 and Via1 to Via3 again.
 ``make masks`` compares the base's and the level's GDS layer by layer

@@ -345,3 +345,7 @@ Records
   checkout of 7c4ee6c, equal to route-14 and pr-08 in every view and
   recorded figure, with the cause of the doubled hold cells and of the
   workload's moved stimulus.
+- ``route-16.rst``: release 1.2 built in steps, the base with spare cells
+  (route-16) and the drop (pr-10) signed off, the faults met on the way,
+  and ``tenc_m1`` (m1-01) at GDS with its mask comparison failing above
+  Metal4.

@@ -373,8 +373,20 @@ proc synth_q_name {name} {
   return [string map {[ \\[ ] \\]} $net]
 }
 
+# FILLER
+# The router finds no access point on some pins beside filler (DRT-1231 on an untouched scan
+# input in m1-01), so the filler is taken out for routing and put back as it was, name for name.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $filler_cells [[$inst getMaster] getName]] < 0} continue
+  lappend fill [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  odb::dbInst_destroy $inst
+}
+puts "filler cells taken out: [llength $fill]"
+
 # CONNECTIONS
 set eco_top_layer Metal4
+set eco_antenna_loads 4
 set_routing_layers -signal $min_route_layer-$eco_top_layer -clock $min_route_layer-$max_route_layer
 if {![grt::have_routes]} {
   error "the base's final database holds no global route guides"
@@ -486,12 +498,66 @@ dict for {id net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+
 write_db $out/mapped.odb
+
+# The detailed router takes the whole range again, because it stops at the other nets' guides
+# above Metal4 otherwise (DRT-0155). The changed nets follow their guides, which end at Metal4.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
 set route_options [list -output_drc $out/eco_violations.rpt -output_maze $out/eco_maze.log \
                      -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
 set antennas [check_antennas -report_file $out/eco_antennas.rpt]
+
+# ANTENNAS
+# No diode can be added, so a changed net that breaks the rule takes the inputs of free spare
+# inverters beside the failing gate, whose gate area brings the ratio down, and is routed again.
+# Their outputs stay open.
+if {$antennas} {
+  set stream [open $out/eco_antennas.rpt]
+  set text [read $stream]
+  close $stream
+  set victims {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set victim $name
+    } elseif {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst pin]} {
+      set gate [list $inst $pin]
+    } elseif {[string match *VIOLATED* $line]} {
+      dict set victims $victim $gate
+    }
+  }
+  global_route -start_incremental
+  dict for {name gate} $victims {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![dict exists $touched [$net getId]]} {
+      error "net $name breaks the antenna rule and was not changed by the patch"
+    }
+    set point [location_of [[$block findInst [lindex $gate 0]] findITerm [lindex $gate 1]]]
+    for {set count 0} {$count < $eco_antenna_loads} {incr count} {
+      set inverter [nearest_spare sg13g2_inv_1 [list $point]]
+      dict set free sg13g2_inv_1 [lsearch -all -inline -not -exact [dict get $free sg13g2_inv_1] $inverter]
+      connect_pin [$inverter findITerm A] $net
+      lappend report "antenna load on $name: [$inverter getName]/A"
+      puts "antenna load on $name: [$inverter getName]/A"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file $out/eco_congestion_antenna.rpt
+  detailed_route {*}$route_options
+  set antennas [check_antennas -report_file $out/eco_antennas.rpt]
+}
+
+foreach cell $fill {
+  lassign $cell name master orient x y status
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+global_connect
+puts "filler cells put back: [llength $fill]"
 lassign [routing_marker_nets $out/eco_check.rpt eco_check] markers nets
 write_db $out/routed.odb
 set stream [open $out/eco_nets.txt w]

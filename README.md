@@ -22,6 +22,44 @@ On the bench's workload the base draws 41.5 mW instead of 52.6 mW (21% less),
 and at the 720p30 token rate of the power notes 19.3 mW instead of 30.3 mW.
 The analysis, the goal and the figures are in `doc/power.rst`.
 
+## Release 1.2 (in progress)
+
+Release 1.2 puts 79 spare groups (1,300 cells, 16,264 um2, 1.54% of the
+standard-cell area) into the base, so that a fix can reach its silicon by
+new metal masks alone, and adds a third level, `tenc_m1`, that makes the
+no-update bit (bit 4 of the mode record, see the specification) from those
+spares. The drop now carries the no-update bit too and keeps the base's
+spares. The spares are in the floorplan notes (Spare cells), the
+metal-only flow in the ECO notes (Level tenc_m1), and the build in
+`runs/route-16.rst`.
+
+State at the scripts of this commit, built in steps in one build folder
+(not a clean checkout):
+
+- The base (route-16) and the drop (pr-10) gave SIGNOFF PASS:
+
+      SIGNOFF PASS tenc: 30 passed; not applicable: frozen, levels, faults, record
+      SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
+
+- `tenc_m1` (m1-01) reached GDS from the base's final database with 15
+  spares and no cell added, moved, resized or removed, and every front-end
+  mask equal to the base's. It is **not signed off**: `make masks` fails,
+  because the router moved some kept wires on Via4, Metal5, TopVia1 and
+  TopMetal1, and its sign-off run did not finish in this session.
+- Open, and listed in `signoff/pending`: the spare reach (worst 274.6 um
+  against the stated 160 um, which a 200 um grid cannot hold), the masks
+  of `tenc_m1`, and its sign-off.
+- Not run for 1.2: one whole `make signoff` from a clean checkout,
+  `make release`, the slot check against release 1.0, and most own checks
+  of `make signoff` (the run record lists what ran).
+- The hierarchical top-level gating equivalence (`make equiv_top`) fails
+  on the 128 `bank_data` bits between the count units and the search,
+  because the two unit proofs assume different things about them
+  (`doc/verification.rst`). The 13 unit proofs pass.
+
+The committed views of `tenc` and `tenc_pr` are those of route-16 and
+pr-10, and `views/tenc_m1` those of m1-01, which is not signed off.
+
 ## Release 1.1
 
 Release 1.1 is commit 7c4ee6c. A clean clone of it, on a new machine with an
@@ -114,6 +152,21 @@ and views.
 Timing figures are from the sign-off command on the extracted final
 database, at the slow corner for setup and both corners for hold. Power is
 at the typical corner on the bench's workload.
+
+Release 1.2 figures, from the sign-off runs of route-16 and pr-10 (scripts of this commit):
+
+| target | specification | 1.2 base (route-16) | 1.2 drop (pr-10) | 1.2 tenc_m1 (m1-01) | state |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | not finished | open (tenc_m1) |
+| power on the workload | goal 43.5 mW (base, tenc_m1), 45.5 mW (drop) | 42.51 mW | 45.35 mW | not measured | closed (base, drop) |
+| core clock setup / hold | 115 MHz, 50 ps hold uncertainty | +0.349 / +0.094 ns | +0.304 / +0.095 ns | not measured | closed (base, drop) |
+| register skew, insertion (sign-off figures) | at most 0.40 ns, 4.0 ns | 0.354, 3.332 ns | 0.332, 3.358 ns | not measured | own check not run in 1.2 |
+| static IR drop | 3% per rail | 0.17% | 0.12% | | closed (base, drop) |
+| utilization | 51% at RTL freeze, drop near 55% (goal 57%) | 52.26% (51.46% without spares) | 56.17% | base's | closed |
+| spare cells | 1 to 2% of the cell area, a whole group within a stated distance | 1.54%, worst reach 274.6 um against 160 um | kept, 1,300 | 15 used | open (reach) |
+| metal-only change | base layers unchanged | | | front end equal, Via4 to TopMetal1 changed | open |
+
+Release 1.1 figures:
 
 | target | specification | 1.1 base (route-14) | 1.1 drop (pr-08) | 1.0 base (route-11) | 1.0 drop (pr-05) | state |
 |---|---|---|---|---|---|---|
