@@ -164,9 +164,26 @@ changed nets. The closing notes name the fix, which was not tried here:
 route the changed nets in a scratch session in which every kept net is
 special, and splice their wires back.
 
-The sign-off run of tenc_m1 had started when this record was written and
-did not finish in this session. Its ``[frozen]`` table holds Via4 to
-TopMetal2, so it must fail on those layers. Not run for tenc_m1: its own
+The sign-off run of tenc_m1 ran most of its checks before this record was
+written (it had not ended). Timing (slack, corners, electrical), power,
+bench on the RTL, coverage, mutants, antenna, routing, IR and LVS passed.
+It fails on:
+
+.. code-block:: text
+
+   FAIL  frozen   6 of 10 items passed   (Via4 7, Metal5 8, TopVia1 2, TopMetal1 2 changes)
+   FAIL  equiv    5 of 8952 registers' next states differ from the synthesised netlist:
+                  frame_no_update, u_frame_ctrl.entry_no_update[0], u_frame_ctrl.entry_no_update[1],
+                  u_ingest.pending_no_update, u_ingest.started_no_update
+   FAIL  gatesim  18 of 24 items: test=key_frame, frame 1: header word 3 is 0000, expected 0013
+   FAIL  rtl      4 of 6 items
+
+The mapped netlist is therefore functionally wrong: five of the six copied
+registers do not follow the patched RTL, and on the netlist a frame's
+updates are cleared where they must not be. The copies of the sibling
+multiplexer chains are the suspects (``map.tcl``), which the sign-off
+equivalence was meant to catch, and did. The cause was not found in this
+session. Not run for tenc_m1: its own
 checks (``M1_OWN_CHECKS``), ``make masks_bad``, and the worst paths before
 and after the change. The abstract of tenc_m1 equals the base's but for
 its header line.
