@@ -43,9 +43,14 @@ State at the scripts of this commit, built in steps in one build folder
 
 - `tenc_m1` (m1-01) reached GDS from the base's final database with 15
   spares and no cell added, moved, resized or removed, and every front-end
-  mask equal to the base's. It is **not signed off**: `make masks` fails,
-  because the router moved some kept wires on Via4, Metal5, TopVia1 and
-  TopMetal1, and its sign-off run did not finish in this session.
+  mask equal to the base's. It is **not signed off**. `make masks` and
+  the sign-off's frozen check fail, because the router moved some kept
+  wires on Via4, Metal5, TopVia1 and TopMetal1. Worse, the sign-off
+  equivalence finds five of the six new registers' next states different
+  from the patched RTL, and the testbench on the netlist fails `key_frame`
+  (a header word cleared), so the mapping is functionally wrong, and its
+  cause is not yet found. Timing, power, antenna, routing, IR and LVS of
+  `tenc_m1` passed.
 - Open, and listed in `signoff/pending`: the spare reach (worst 274.6 um
   against the stated 160 um, which a 200 um grid cannot hold), the masks
   of `tenc_m1`, and its sign-off.
@@ -157,7 +162,7 @@ Release 1.2 figures, from the sign-off runs of route-16 and pr-10 (scripts of th
 
 | target | specification | 1.2 base (route-16) | 1.2 drop (pr-10) | 1.2 tenc_m1 (m1-01) | state |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | not finished | open (tenc_m1) |
+| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | FAIL: frozen, equiv, rtl, gatesim | open (tenc_m1) |
 | power on the workload | goal 43.5 mW (base, tenc_m1), 45.5 mW (drop) | 42.51 mW | 45.35 mW | not measured | closed (base, drop) |
 | core clock setup / hold | 115 MHz, 50 ps hold uncertainty | +0.349 / +0.094 ns | +0.304 / +0.095 ns | not measured | closed (base, drop) |
 | register skew, insertion (sign-off figures) | at most 0.40 ns, 4.0 ns | 0.354, 3.332 ns | 0.332, 3.358 ns | not measured | own check not run in 1.2 |
