@@ -300,6 +300,28 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - +0.092 / +0.096 (sign-off)
      - 0 (global route)
      - 0; LVS passed
+   * - route-16 and pr-10
+     - clone of 9083aa0 brought to the scripts of 55bb562 in steps, stages redone where inputs changed (not a clean checkout); sign-off at e99a98b
+     - release 1.2 in progress: SIGNOFF PASS on both; own checks mostly not run, spare reach failed (see ``route-16.rst``)
+     - 54,835 / 57,375 (final)
+     - 1,054,077 / not read
+     - 52.3% / 56.2% (final)
+     - +0.349 / +0.304 (sign-off, worst of both clocks)
+     - included in the worst
+     - +0.094 / +0.095 (sign-off)
+     - not read
+     - 0; LVS passed
+   * - m1-01
+     - the same build folder, map.tcl of e99a98b on route-16's final database
+     - tenc_m1 GDS, whole sign-off: FAIL on frozen (Via4 to TopMetal1 changed), equiv, rtl and gatesim (five copied registers wrong); timing, power, LVS passed
+     - route-16's cells, 15 spares used
+     - as route-16
+     - as route-16
+     - passed (sign-off slack check)
+     - passed
+     - passed
+     - not run (ECO)
+     - 0; LVS passed
 
 Records
 -------
@@ -345,7 +367,8 @@ Records
   checkout of 7c4ee6c, equal to route-14 and pr-08 in every view and
   recorded figure, with the cause of the doubled hold cells and of the
   workload's moved stimulus.
-- ``route-16.rst``: release 1.2 built in steps, the base with spare cells
+- ``route-16.rst`` (picture, tenc_m1's spare map, mask comparison and sign-off
+  lines in ``route-16/``): release 1.2 built in steps, the base with spare cells
   (route-16) and the drop (pr-10) signed off, the faults met on the way,
   and ``tenc_m1`` (m1-01) at GDS with its mask comparison failing above
   Metal4.

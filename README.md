@@ -8,7 +8,7 @@ update, reports the decisions to the header writer, and codes the returned
 tokens with four boolean encoders. It is one flat block in IHP SG13G2 with ten
 SRAM macros, at 115 MHz on the core clock and 100 MHz on the fabric clock.
 
-![TENC after routing, signal wires on Metal2 to Metal4, run route-14](runs/route-14/final_routed.png)
+![TENC after routing, signal wires on Metal2 to Metal4, run route-16](runs/route-16/final_routed.png)
 
 The block has two revisions. The base (`tenc`) tapes out first. The drop
 (`tenc_pr`) adds the partition-resilient update mode, selected by bit 3 of
@@ -158,7 +158,7 @@ Timing figures are from the sign-off command on the extracted final
 database, at the slow corner for setup and both corners for hold. Power is
 at the typical corner on the bench's workload.
 
-Release 1.2 figures, from the sign-off runs of route-16 and pr-10 (scripts of this commit):
+Release 1.2 figures, from the sign-off runs of route-16 and pr-10 (stage inputs of 55bb562) and m1-01 (stage inputs of e99a98b), recorded at e99a98b and f8f4c95:
 
 | target | specification | 1.2 base (route-16) | 1.2 drop (pr-10) | 1.2 tenc_m1 (m1-01) | state |
 |---|---|---|---|---|---|
