@@ -102,15 +102,6 @@ proc new_cell {master inputs {role ""}} {
   return $name
 }
 
-proc spare_master {master} {
-  global spare_logic spare_control_logic
-  regsub {_[0-9]+$} $master {_1} base
-  if {[dict exists $spare_logic $base] || [dict exists $spare_control_logic $base]} {
-    return $base
-  }
-  error "no spare master for $master"
-}
-
 # A bit slice is a chain of multiplexers from the data to the register. The chain is copied
 # where its data inputs lead to a substituted net, and every select stays shared, because the
 # same nets (the mode record's bits among them) also feed the enables.
