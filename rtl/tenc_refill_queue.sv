@@ -104,7 +104,12 @@ module tenc_refill_queue (
 
   // DROP MODE AFTER A CORE RESET
   // Beats are taken and dropped until the abort beats have gone out and
-  // every partition that was open here has reached its last beat.
+  // every partition that was open here has reached its last beat. The room
+  // flags, the input beat register and the reserve pointers follow this
+  // cycle's decision (drop_mode_n), not its registered copy: the beat right
+  // after the last beat that closes the open partitions then waits in the
+  // refill port until the queue runs, and a beat in the cycle that enters
+  // drop mode is dropped, not written.
   assign accept = beat_offer & beat_space[beat_region];
 
   always_comb begin
@@ -137,7 +142,7 @@ module tenc_refill_queue (
       if (input_second)
         input_valid_n = 1'b0;
     end
-    if (accept & ~drop_mode & fabric_run) begin
+    if (accept & ~drop_mode_n & fabric_run) begin
       input_valid_n  = 1'b1;
       input_second_n = 1'b0;
     end
@@ -149,7 +154,7 @@ module tenc_refill_queue (
     for (int r = 0; r < 2; r++) begin
       if (!fabric_run)
         reserve_pointer_n[r] = 9'd0;
-      else if (accept & ~drop_mode & (beat_region == r[0]))
+      else if (accept & ~drop_mode_n & (beat_region == r[0]))
         reserve_pointer_n[r] = reserve_pointer[r] + 9'd2;
       else
         reserve_pointer_n[r] = reserve_pointer[r];
@@ -186,11 +191,12 @@ module tenc_refill_queue (
   end
 
   // ROOM FOR A BEAT
-  // Only registered state is used, so that the port's ready never waits on
-  // the pointer arithmetic of a beat taken in the same cycle.
+  // Only registered state and the drop decision, which is made from
+  // registered state alone, are used, so that the port's ready never waits
+  // on the pointer arithmetic of a beat taken in the same cycle.
   always_comb begin
     for (int r = 0; r < 2; r++)
-      beat_space[r] = drop_mode
+      beat_space[r] = drop_mode_n
                     | (fabric_run & (~input_valid | input_second)
                        & (reserve_pointer[r] - read_pointer_fabric[r] <= 9'd254));
   end
