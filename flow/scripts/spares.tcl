@@ -71,7 +71,12 @@ foreach {unit pattern} $spare_control_units {
   set center_x [expr {$sum_x / $count}]
   set center_y [expr {$sum_y / $count}]
   foreach {dx dy} [lrange {-1 0 1 0 0 1 0 -1} 0 [expr {2 * $spare_control_groups - 1}]] {
-    set point [spare_nearest_row_point [expr {$center_x + $dx * $offset}] [expr {$center_y + $dy * $offset}] [expr {$pitch / 2}] $margin]
+    # A centroid can fall over a macro, so the search widens up to two pitches.
+    set point ""
+    foreach reach [list [expr {$pitch / 2}] $pitch [expr {2 * $pitch}]] {
+      set point [spare_nearest_row_point [expr {$center_x + $dx * $offset}] [expr {$center_y + $dy * $offset}] $reach $margin]
+      if {$point ne ""} break
+    }
     if {$point eq ""} {
       error "spare control unit $unit: no row near [expr {$center_x / $dbu}] [expr {$center_y / $dbu}]"
     }
