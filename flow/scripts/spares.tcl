@@ -131,6 +131,11 @@ foreach point $points {
         default { lappend low_pins $iterm }
       }
     }
+    # A flop whose output has no net of its own would join the tied scan_out net if a chain ended
+    # on it, and drive that net against the tie cell.
+    if {[$master isSequential]} {
+      [$inst findITerm Q] connect [odb::dbNet_create $block [$inst getName]_q]
+    }
     $inst setLocation $cell_x $y
     $inst setPlacementStatus PLACED
     incr cell_x [$master getWidth]
