@@ -116,10 +116,13 @@ verification notes) and of the flow.
      - After a core reset alone, the controller goes on refilling the stored
        partitions of the old frame, which are then coded as the next frame.
      - serious
-     - Every core reset sends at least one abort end beat; on it the
-       controller discards every stored frame and finishes only a started
-       refill partition, whose rest the block drops.
-     - bench run ``core_reset``
+     - A core reset that is not merged with an overlapping or earlier reset
+       sends at least one abort end beat. On it the controller discards every
+       stored frame and finishes every refill partition that it has started,
+       whose rest the block drops. The next frame's first beat may follow the
+       last of those beats at once.
+     - bench run ``core_reset``; the refill queue's unit bench for the beat
+       right after the last open partition's TLAST
    * - S2
      - A fabric reset between a frame's end of frame and its coding loses its
        last beats; the frame never finishes and the next search waits for

@@ -454,11 +454,13 @@ Resets
 asserted at once in its own domain and released through a two-flop
 synchronizer there, two cycles of its clock after the pin rises. The other
 domain learns of a reset only through its own synchronizers, so each reset
-must stay low for at least four cycles of the slower of the two clocks, 40 ns
-at the functional clocks, and both clocks must run meanwhile. Neither reset
-has a timing relation to the chip's clocks. The SDC bounds each from its pin
-to its synchronizer with ``set_max_delay 8.0 -ignore_clock_latency`` and
-drops hold. The models still give each reset a setup arc against its own
+must stay low for at least four cycles of the slower clock, and a fabric
+reset also for at least six core cycles. At the functional clocks that is
+40 ns for a core reset and 52.2 ns for a fabric reset. Both clocks must run
+meanwhile, each at or below its rated frequency. Neither reset has a timing
+relation to the chip's clocks. The SDC bounds each from its pin to its
+synchronizer with ``set_max_delay 8.0 -ignore_clock_latency`` and drops
+hold. The models still give each reset a setup arc against its own
 clock, which comes from that bound, and the chip top should constrain its
 reset paths as asynchronous, as our SDC does.
 
@@ -475,7 +477,10 @@ Either reset can be used alone, in the middle of traffic:
   partition is taken and dropped up to its TLAST. The count banks are then
   cleared in 512 cycles with ``tok_ready`` low, and the probability tables
   must be loaded again.
-- Both together reset the whole block, and no abort end beat is sent.
+- Both together reset the whole block. No abort end beat is sent unless the
+  core reset was asserted more than four ``fabric_clk`` cycles before the
+  fabric reset, and such a beat is harmless, because the controller is reset
+  just after.
 
 Every port holds off while the logic behind it is in reset, and takes a
 transfer in the first cycle after it is ready. The specification (Resets)

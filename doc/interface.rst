@@ -128,28 +128,48 @@ Token port
 ``tok_ready`` is low while the core is in reset, during the 512-cycle count
 sweep after a core reset, from an accepted end-of-frame record until the
 search has read and cleared every count, while a probability record waits for
-the frames in flight to reach zero, and while the packer or the spill queue is
-full. ``tok_ready`` is a register, so a probability record that must wait is
-accepted, held in the ingest, and ``tok_ready`` is low from the next cycle
-until it has been written. A record accepted in a cycle
-takes effect in the order of acceptance.
+the frames in flight to reach zero (see Partition port), and while the packer
+or the spill queue is full. After a core reset the spill queue takes nothing
+until the abort end beats have been accepted, so a held ``spill_tready``
+stops the port after a few records. ``tok_ready`` is a register, so a
+probability record that must wait is accepted, held in the ingest, and
+``tok_ready`` is low from the next cycle until it has been written. A
+malformed probability record taken while a frame is in flight also lowers
+``tok_ready`` for one cycle, although it is dropped at once. A record
+accepted in a cycle takes effect in the order of acceptance.
+
+After a core reset the first record can be taken at the 516th rising edge of
+``core_clk`` after the last edge at which ``core_rst_n`` is low.
 
 Partition port
 ~~~~~~~~~~~~~~
 
-Words of the four partitions interleave, one word a transfer, round robin
-among the encoders that have a word. Within a partition the words are in
-order. Every partition of a coded frame ends with one word with
-``part_last``. A partition of a frame that was aborted ends with one word with
-``part_last`` and ``part_abort``, which carries no valid byte.
+Words of the four partitions interleave, one word a transfer. Within a
+partition the words are in order. The port register and one spare hold up to
+two granted words. The round robin grants among the encoders that have a word
+when the register or the spare takes one, so after a long stall the first two
+words out are the ones granted when it began.
+
+A frame counts as coded once its encoders have handed their last words to the
+port, and up to two of its words may then still wait for ``part_ready``. A
+table load held for the frames in flight is written, and the next frame is
+searched and reported, while they wait.
+
+Every partition of a coded frame ends with one word with ``part_last``. A
+partition of a frame that was aborted ends with one word with ``part_last``
+and ``part_abort``, which carries no valid byte.
 
 Header port
 ~~~~~~~~~~~
 
 Each searched frame gives one report, 96 to 672 words, ending with
 ``hdr_last``. An aborted frame's report is one word, 0x8000, with
-``hdr_last``. Reports come in frame order. A frame's coding does not start
-until its report has been sent, so a stalled ``hdr_ready`` stalls coding.
+``hdr_last``. Reports come in frame order. Coding of a frame starts when its
+report pass has handed its last word to the header port, which holds two
+words. With ``hdr_ready`` low, a frame is therefore coded in full while at
+most two words of its report wait, and not at all while more wait. The same
+holds for an aborted frame searched in abort mode, whose ``part_abort`` words
+can come before its 0x8000 word is taken.
 
 Spill stream
 ~~~~~~~~~~~~
@@ -169,28 +189,30 @@ these rules.
 - It is told each frame's partition count by the software that sends TENC
   its mode records, and takes a frame as spilled when every partition below
   that count has ended with TLAST.
-- It returns each partition's beats in the order spilled.
+- It returns each partition's beats in the order spilled. It may return a
+  beat as soon as it is stored, before the frame is spilled.
 - It may start the refill of frame N before the spill of frame N+1 ends.
 - It sends no refill beat of frame N+1 before the TLAST of every partition of
   frame N.
 - While both an even and an odd partition of the frame have beats to return,
-  it alternates single beats between them. A beat for a full region waits
-  at the head of the refill input buffer, one more beat is accepted behind
-  it, and ``refill_tready`` then stays low until the region has room. Within
-  an even or an odd pair it may interleave the two partitions in runs of at
-  most 128 beats, the size of one region.
+  it alternates single beats between them. Within an even or an odd pair it
+  may interleave the two partitions in runs of at most 128 beats, the beats
+  that a region holds in its queue.
 - On a fabric reset it discards every frame it holds.
-- On a spill beat whose end unit has the abort flag, it finishes a refill
-  partition it has already started (a beat offered counts as started), up to
-  its TLAST, and then discards every frame it holds and every partition of the
-  frame being spilled. The abort end beat closes the open spill partition on
-  its TDEST.
+- On a spill beat whose end unit has the abort flag, it finishes every refill
+  partition that it has already started (a beat offered counts as started),
+  up to its TLAST, and then discards every frame it holds and every partition
+  of the frame being spilled. The abort end beat closes the open spill
+  partition on its TDEST.
 
-A refill region holds 256 words, 128 beats. Accepted beats pass in order
-through a two-beat input buffer, each leaving when its region has room.
+A region holds 128 beats in the queue and up to one more beat read ahead
+for its encoder (the region's head and skid words). Accepted beats pass in
+order through a two-beat input buffer, each leaving when its region has room.
 ``refill_tready`` is a register, high while the second buffer entry is free,
 so beats that alternate between even and odd partitions are taken every
-cycle.
+cycle. With one partition and no encoder reading, 131 beats are taken before
+``refill_tready`` stays low: 128 in the queue, one read ahead and two in the
+input buffer.
 
 Where requests meet
 -------------------
@@ -218,13 +240,14 @@ Where requests meet
      - in ``tenc_m1`` and ``tenc_pr`` the frame is a no-update frame
        (specification, No-update frames)
    * - the report pass against the encoders
-     - cannot meet: coding of frame N starts after its report, and the search
-       of frame N+1 starts after N is coded
+     - cannot meet: coding of frame N starts when its report pass ends, and
+       the search of frame N+1 starts after N is coded
    * - full spill queue
      - tok_ready falls until there is space; no record is lost
    * - full refill region
-     - its beat waits at the head of the refill input buffer, and one more
-       beat is accepted behind it
+     - its beat waits at the head of the refill input buffer, one more beat
+       is accepted behind it, and ``refill_tready`` then stays low until the
+       region has room
    * - empty refill region
      - its encoder waits
    * - part_ready or hdr_ready low

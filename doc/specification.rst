@@ -92,6 +92,8 @@ record (1).
      - sign (1 for negative)
    * - 7:6
      - partition field (macroblock row mod 4)
+   * - 5:0
+     - unused, ignored
 
 .. list-table:: Control record
    :header-rows: 1
@@ -163,6 +165,9 @@ counted, spilled or coded, and it changes no state. These records are dropped:
   dropped with it);
 - a probability record with context 3, a node above 10, or a value of 0;
 - a control record with opcode 4 to 7.
+
+A malformed record is dropped at once and never waits, not even for the
+frames in flight.
 
 Counting
 --------
@@ -341,11 +346,11 @@ with byte masks, and the flags of a band are written to the update table when
 its three contexts are done.
 
 Search time. A lane walks 96 / L contexts of 11 cycles, so it reads for
-1,056 / L cycles. Once the previous frame has finished coding, the token port
-is held from the end-of-frame record for that time plus a fill of at most 64
-cycles. The fill covers the drain of the count pipelines, the start of the
-search, the return and clear of the last words and, with two lanes, the
-second lane's start offset. Measured figures:
+1,056 / L cycles. The token port is held for that time plus a fill of at most
+64 cycles, counted from the later of the end-of-frame record and the end of
+the previous frame's coding. The fill covers the drain of the count
+pipelines, the start of the search, the return and clear of the last words
+and, with two lanes, the second lane's start offset. Measured figures:
 
 - search unit bench, base RTL: 1,061 cycles from the search start to the
   clear of the last word with one lane, and 535 with two (fill 5 and 7);
@@ -471,8 +476,10 @@ order.
 Search time. A lane still reads, clears and streams one context every 11
 cycles, only in the order given below, so the token port is held for the
 same time as in the base, at most 1,056 / L + 64 cycles, with the bit set or
-clear. The decisions of each group end two cycles after the decision of its
-last node, which starts the report pass two cycles later than in the base.
+clear. The first report word comes in the same cycle as in the base. With
+one lane and the previous frame already coded, it comes 1,109 cycles after
+the end-of-frame record at every level, with bits 3 and 4 in any
+combination.
 
 Implementation. In ``tenc_pr`` a lane walks its types in pairs, with the bit
 set or clear, and finishes both types of a pair in a band before it moves on:
@@ -497,10 +504,11 @@ and 3; both copies hold the same table during coding. Refill queue A holds
 partitions 0 and 2, refill queue B partitions 1 and 3, in two regions of 256
 words each.
 
-Coding of frame N starts when its report pass has ended. Each encoder reads
-its region, fetches the probability words of each token's context (round
-robin between the two encoders of a copy, one-word cache), and expands each
-token into (bit, probability) pairs:
+Coding of a frame starts when its report pass has handed its last word to
+the header port, so up to two words of its report may still wait for
+``hdr_ready``. Each encoder reads its region, fetches the probability words
+of each token's context (round robin between the two encoders of a copy,
+one-word cache), and expands each token into (bit, probability) pairs:
 
 - the tree nodes on the token's path, starting at node 1 when the context
   skips the end-of-block branch;
@@ -530,18 +538,23 @@ pending 0xFF bytes at 25 bits.
 The bytes go out on the partition port in 32-bit words, the first byte in
 bits 7:0. ``part_bytes`` is the number of valid bytes minus one and is 3 on
 every word but the last of a partition. ``part_last`` marks the last word.
-The four encoders share the port round robin, one word at a time.
+The four encoders share the port round robin, one word at a time (see the
+interface notes, Partition port).
 
-A partition is finished when its last word has been accepted. A frame is coded
-when all its partitions are finished, and it then leaves the frames-in-flight
-count.
+A partition is finished when its encoder has handed its last word to the
+partition port, where up to two words may still wait for ``part_ready``. A
+frame is coded when all its partitions are finished, and it then leaves the
+frames-in-flight count.
 
-Sustained rate. The stated token mix for the bool rate is the workload's:
-an inter frame of the testbench's generator, four partitions, about 1.6
-bools a token. The workload reports ``FIGURE bools_per_cycle`` as the bools
-of the frame (counted by the reference model) over the core cycles from the
-acceptance of the frame's last header word to the acceptance of its last
-partition word.
+Sustained rate. The target is one bool a cycle for each encoder, which is
+four a cycle for a frame of four partitions. The stated token mix for the
+bool rate is the workload's: an inter frame of the testbench's generator,
+four partitions, about 1.6 bools a token. The workload reports ``FIGURE
+bools_per_cycle`` as the bools of the frame (counted by the reference model)
+over the core cycles from the acceptance of the frame's last header word to
+the acceptance of its last partition word. The run is held to no figure.
+The testbench prints the figure without judging it, and the sign-off limits
+set no goal for it.
 
 Resets
 ------
@@ -551,30 +564,47 @@ through a two-stage reset synchronizer in their own domain. Each domain learns
 of the other's reset only through a synchronizer. The through bus takes no
 reset.
 
-Each reset must stay asserted for at least four cycles of the slower of the
-two clocks, so that the other domain sees it through its synchronizer.
+Each reset must stay asserted for at least four cycles of the slower clock,
+so that the other domain sees it through its synchronizer. A fabric reset
+must also stay asserted for at least six core cycles. The spill queue's core
+side clears its Gray write pointer two core cycles after it raises its idle
+flag, and the fabric side restarts from that flag, so a shorter fabric reset
+under a slow core clock can send a beat spilled before the reset once more.
+At the functional clocks the minimum is 40 ns for a core reset and 52.2 ns
+for a fabric reset.
 
 Every port holds off while the logic behind it is in reset (``tok_ready``,
 ``part_valid``, ``hdr_valid``, ``spill_tvalid`` and ``refill_tready`` low) and
 accepts a transfer in the first cycle after it is ready.
 
-Both resets together reset the whole block; the controller is reset with the
-fabric domain.
+Both resets together reset the whole block, and the controller is reset with
+the fabric domain. When they overlap, no abort end beat is sent unless the
+core reset was asserted more than four ``fabric_clk`` cycles before the fabric
+reset. Such a beat is harmless, because the controller is reset just after.
 
 Fabric reset alone.
 
 - The three queues are emptied and the outside controller discards every frame
   it holds.
 - Every frame past its end-of-frame record and not yet coded is aborted. An
-  encoder with a partition in flight closes it at once with a word that has
-  ``part_last`` and ``part_abort`` set and no valid byte. An aborted frame
-  whose search has not started is searched in abort mode. An aborted frame
-  whose coding has not started closes each of its partitions with such a word
-  as soon as its search or report pass ends. Each aborted frame counts as
-  coded.
-- A frame is aborted when any of its records is handled while the core side
-  sees the fabric domain in reset. The encoders' ``fabric_abort`` pulses once
+  encoder with a partition in flight closes it with a word that has
+  ``part_last`` and ``part_abort`` set and no valid byte, after the data words
+  that it has already offered to the partition port. An aborted frame whose
+  search has not started is searched in abort mode. An aborted frame whose
+  coding has not started closes each of its partitions with such a word where
+  its coding would start (see Coding). Each aborted frame counts as coded.
+- A frame is aborted when one of its token or end-of-frame records is handled
+  while the core side sees the fabric domain in reset. Mode and probability
+  records take effect as usual. The encoders' ``fabric_abort`` pulses once
   for each fabric reset.
+- Records taken at the token port within two core cycles after
+  ``fabric_rst_n`` falls, or within seven ``fabric_clk`` cycles and six core
+  cycles after it rises (at most 15 core cycles at the functional clocks),
+  may be judged either way. A frame whose end-of-frame record is taken in the first
+  margin is searched in abort mode or as usual, and closes its partitions
+  with abort words in both cases. A frame whose first token is taken in the
+  second margin may be aborted or kept. A record that waits in the ingest is
+  judged when it leaves.
 - The frame being ingested has lost tokens. The packer drops the rest of it,
   including its end units, so nothing more of that frame is spilled,
   and at its end of frame it is aborted in the same way: its counts are
@@ -590,16 +620,20 @@ Core reset alone.
 - The fabric side is not reset. A spill beat already offered stays valid until
   it is accepted. Then an abort end beat (end unit with the abort flag, three
   pads, TLAST) is sent on every TDEST whose partition is open, or on TDEST 0
-  when none is open, so that the controller always learns of the reset.
+  when none is open, so that the controller learns of the reset.
   Beats still in the queue are dropped.
+- A core reset asserted within six cycles of the slower clock after the
+  release of an earlier reset of either domain, or before the abort end beats
+  of an earlier core reset have all been accepted, may be merged with that
+  reset. Whether it sends abort end beats of its own is then free.
 - The refill side accepts and drops beats until the abort end beats have been
-  accepted and every refill partition that was open has reached its TLAST. The
-  controller, on an abort end beat, finishes only a refill partition already
-  started and discards every other frame it holds.
+  accepted and every refill partition that was open has reached its TLAST.
+  The beat after that waits in the refill port until the queue runs again, and
+  is kept. The controller, on an abort end beat, finishes every refill
+  partition that it has already started and discards every other frame it
+  holds.
 - The count banks are cleared by the 512-cycle sweep with ``tok_ready`` low.
   The probability tables must be loaded again before the next frame.
-- When a core reset and a fabric reset overlap, the whole block is reset and
-  no abort end beat is sent; the controller is reset with the fabric domain.
 
 Clocks and crossings
 --------------------
@@ -619,6 +653,8 @@ Clocks and crossings
    * - both, scan shift
      - 20.0 ns (50 MHz)
      - mode ``shift``
+
+Either clock may run at or below the frequency in the table.
 
 Queue pointers cross as Gray codes through two-flop synchronizers. Resets
 cross through synchronizers. The SDC bounds each crossing with
