@@ -9,10 +9,10 @@ BENCHES := count_unit_tb packer_tb queue_tb front_tb
 
 count_unit_tb_SOURCES := ../models/sg13g2_slgcp_1.sv $(RTL)/tenc_clock_gate.sv $(RTL)/tenc_sram_2p_512x32.sv \
                          $(RTL)/tenc_count_unit.sv $(MACRO)
-packer_tb_SOURCES     := $(RTL)/tenc_packer.sv
-queue_tb_SOURCES      := $(RTL)/tenc_sync.sv $(RTL)/tenc_reset_sync.sv $(RTL)/tenc_queue_link.sv \
-                         $(RTL)/tenc_spill_queue.sv $(RTL)/tenc_refill_queue.sv $(RTL)/tenc_refill_port.sv \
-                         $(RTL)/tenc_sram_2p_512x32.sv $(MACRO)
+packer_tb_SOURCES     := ../models/sg13g2_slgcp_1.sv $(RTL)/tenc_clock_gate.sv $(RTL)/tenc_packer.sv
+queue_tb_SOURCES      := ../models/sg13g2_slgcp_1.sv $(RTL)/tenc_clock_gate.sv $(RTL)/tenc_sync.sv \
+                         $(RTL)/tenc_reset_sync.sv $(RTL)/tenc_queue_link.sv $(RTL)/tenc_spill_queue.sv \
+                         $(RTL)/tenc_refill_queue.sv $(RTL)/tenc_refill_port.sv $(RTL)/tenc_sram_2p_512x32.sv $(MACRO)
 front_tb_SOURCES      := ../models/sg13g2_slgcp_1.sv $(RTL)/tenc_ingest.sv $(RTL)/tenc_frame_ctrl.sv \
                          $(RTL)/tenc_count_unit.sv $(RTL)/tenc_clock_gate.sv $(RTL)/tenc_packer.sv \
                          $(RTL)/tenc_sync.sv $(RTL)/tenc_queue_link.sv $(RTL)/tenc_spill_queue.sv \

@@ -71,6 +71,22 @@ module queue_tb
   int               burst_beats = 0;
   int               burst_stalls = 0;
 
+  // DIRECTED REFILL BEATS
+  typedef struct packed {
+    logic [63:0] data;
+    logic [1:0]  dest;
+    logic        last;
+    logic        kept;   // reaches the encoders
+    logic [3:0]  idle;   // idle bus cycles after the previous transfer
+  } refill_step;
+  refill_step       directed_beats [$];
+  logic             offered_directed = 1'b0;
+  logic             offered_kept = 1'b0;
+  int               directed_wait = 0;
+  int               directed_taken = 0;
+  int               directed_cycles [$];
+  int               fabric_cycle = 0;
+
   always #4.3475 core_clk = ~core_clk;
   always #5 fabric_clk = ~fabric_clk;
 
@@ -102,7 +118,8 @@ module queue_tb
     .spill_tdata    (spill_tdata),
     .spill_tlast    (spill_tlast),
     .spill_tdest    (spill_tdest),
-    .fabric_cleanup (fabric_cleanup)
+    .fabric_cleanup (fabric_cleanup),
+    .test_mode      (1'b0)
   );
 
   tenc_refill_queue u_refill_even (
@@ -117,6 +134,7 @@ module queue_tb
     .fabric_cleanup (fabric_cleanup),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .test_mode      (1'b0),
     .fill_valid     (fill_valid_even),
     .fill_word      (fill_word_even),
     .fill_pop       (fill_pop_even)
@@ -134,6 +152,7 @@ module queue_tb
     .fabric_cleanup (fabric_cleanup),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .test_mode      (1'b0),
     .fill_valid     (fill_valid_odd),
     .fill_word      (fill_word_odd),
     .fill_pop       (fill_pop_odd)
@@ -163,6 +182,20 @@ module queue_tb
   assign fill_pop_odd  = {fill_pop[3], fill_pop[1]};
 
   // FRAME GENERATOR
+  function automatic logic [63:0] unit_beat(input int p, input logic last);
+    logic [63:0] beat;
+    for (int u = 0; u < 4; u++)
+      beat[16*u +: 16] = {1'b0, 13'($urandom), 2'(p)};
+    if (last) begin
+      int end_slot;
+      end_slot = $urandom_range(0, 3);
+      beat[16*end_slot +: 16] = {UNIT_END, 11'd0, 2'(p)};
+      for (int u = end_slot + 1; u < 4; u++)
+        beat[16*u +: 16] = {UNIT_PAD, 11'd0, 2'(p)};
+    end
+    return beat;
+  endfunction
+
   // Every partition gets one to six beats, the last with an end unit.
   task automatic make_frame();
     int          left [4];
@@ -173,15 +206,7 @@ module queue_tb
       int p;
       do p = $urandom_range(0, 3); while (left[p] == 0);
       left[p]--;
-      for (int u = 0; u < 4; u++)
-        beat[16*u +: 16] = {1'b0, 13'($urandom), 2'(p)};
-      if (left[p] == 0) begin
-        int end_slot;
-        end_slot = $urandom_range(0, 3);
-        beat[16*end_slot +: 16] = {UNIT_END, 11'd0, 2'(p)};
-        for (int u = end_slot + 1; u < 4; u++)
-          beat[16*u +: 16] = {UNIT_PAD, 11'd0, 2'(p)};
-      end
+      beat = unit_beat(p, left[p] == 0);
       write_words.push_back(beat[31:0]);
       write_words.push_back(beat[63:32]);
       spill_expected.push_back(beat);
@@ -244,7 +269,9 @@ module queue_tb
   // Alternates even and odd partitions and holds a beat until it is taken.
   // In a burst the next beat is offered in the cycle after every transfer,
   // and a beat that waits while both parities still have beats is counted.
+  // Directed beats go first and keep their own idle cycles.
   always @(posedge fabric_clk) begin
+    fabric_cycle++;
     if (refill_tvalid && !refill_tready && burst
         && refill_beats[0].size() + refill_beats[2].size() != 0
         && refill_beats[1].size() + refill_beats[3].size() != 0)
@@ -252,7 +279,7 @@ module queue_tb
     if (refill_tvalid && refill_tready) begin
       if (refill_beats[refill_tdest].size() != 0 && refill_beats[refill_tdest][0] == refill_tdata)
         void'(refill_beats[refill_tdest].pop_front());
-      if (driving) begin
+      if (driving && (offered_kept || !offered_directed)) begin
         fill_expected[refill_tdest].push_back(refill_tdata[31:0]);
         fill_expected[refill_tdest].push_back(refill_tdata[63:32]);
       end else begin
@@ -262,8 +289,25 @@ module queue_tb
       refill_tvalid <= 1'b0;
       if (burst)
         burst_beats++;
+      if (offered_directed) begin
+        directed_taken++;
+        directed_cycles.push_back(fabric_cycle);
+        directed_wait = (directed_beats.size() != 0) ? int'(directed_beats[0].idle) : 0;
+      end
+    end else if (directed_wait != 0) begin
+      directed_wait--;
     end
-    if ((!refill_tvalid || refill_tready) && fabric_rst_n && !refill_hold
+    if ((!refill_tvalid || refill_tready) && directed_beats.size() != 0) begin
+      if (directed_wait == 0) begin
+        refill_tvalid    <= 1'b1;
+        refill_tdata     <= directed_beats[0].data;
+        refill_tlast     <= directed_beats[0].last;
+        refill_tdest     <= directed_beats[0].dest;
+        offered_directed <= 1'b1;
+        offered_kept     <= directed_beats[0].kept;
+        void'(directed_beats.pop_front());
+      end
+    end else if ((!refill_tvalid || refill_tready) && fabric_rst_n && !refill_hold
         && (burst || $urandom_range(0, 3) != 0)) begin
       int choice;
       int side;
@@ -279,11 +323,12 @@ module queue_tb
           choice = p;
       end
       if (choice >= 0) begin
-        refill_tvalid <= 1'b1;
-        refill_tdata  <= refill_beats[choice][0];
-        refill_tlast  <= has_end(refill_beats[choice][0]);
-        refill_tdest  <= 2'(choice);
-        last_odd      <= choice[0];
+        refill_tvalid    <= 1'b1;
+        refill_tdata     <= refill_beats[choice][0];
+        refill_tlast     <= has_end(refill_beats[choice][0]);
+        refill_tdest     <= 2'(choice);
+        last_odd         <= choice[0];
+        offered_directed <= 1'b0;
       end
     end
   end
@@ -311,6 +356,195 @@ module queue_tb
     for (int p = 0; p < 4; p++)
       fill_pop[p] <= (burst || $urandom_range(0, 2) != 0) && !(stall_first && p == 0);
   end
+
+  // REFILL RESTART AFTER A CORE RESET
+  // The open partitions are returned at full rate across the cycles where the
+  // fabric side first sees the reset, and every one of those beats must be
+  // dropped. After the restart the rest of them is sent, and the next frame
+  // starts idle_cycles after the TLAST of final_partition, which closes last.
+  // An even and an odd partition must be open, and final_partition is even.
+  function automatic refill_step make_step(input int p, input logic last, input logic kept);
+    return '{data: unit_beat(p, last), dest: 2'(p), last: last, kept: kept, idle: 4'd0};
+  endfunction
+
+  task automatic queue_alternating(ref refill_step steps [$], ref refill_step even_steps [$],
+                                   ref refill_step odd_steps [$]);
+    logic odd_turn;
+    odd_turn = 1'b0;
+    while (even_steps.size() + odd_steps.size() != 0) begin
+      if ((odd_turn && odd_steps.size() != 0) || even_steps.size() == 0)
+        steps.push_back(odd_steps.pop_front());
+      else
+        steps.push_back(even_steps.pop_front());
+      odd_turn = ~odd_turn;
+    end
+  endtask
+
+  task automatic refill_restart(input logic [3:0] open, input int final_partition, input int idle_cycles);
+    refill_step steps [$];
+    refill_step even_steps [$];
+    refill_step odd_steps [$];
+    refill_step next_steps [4][$];
+    int         start_errors;
+    int         start_words;
+    int         start_dropped;
+    int         start_taken;
+    int         taken_at_reset;
+    int         frame_words;
+    int         close_beats;
+    int         cycles;
+
+    start_errors  = errors;
+    start_dropped = dropped_beats;
+    start_taken   = directed_taken;
+    refill_hold   = 1'b1;
+    traffic       = 1'b0;
+
+    // OPEN PARTITIONS AT FULL RATE
+    for (int k = 0; k < 12; k++) begin
+      int p;
+      do p = 2 * $urandom_range(0, 1) + (k % 2); while (!open[p]);
+      steps.push_back(make_step(p, 1'b0, 1'b1));
+    end
+    @(negedge fabric_clk);
+    directed_beats = steps;
+    steps.delete();
+    cycles = 0;
+    while (cycles < 100 && directed_taken - start_taken < 4) begin
+      @(negedge fabric_clk);
+      cycles++;
+    end
+    if (cycles == 100) begin
+      $display("ERROR refill port took %0d beats before the core reset", directed_taken - start_taken);
+      errors++;
+    end
+
+    // CORE RESET WITH BEATS IN FLIGHT
+    for (int p = 0; p < 4; p++)
+      if (spill_open[p] || (spill_open == 4'd0 && p == 0))
+        abort_expected.push_back({{3{UNIT_PAD, 11'd0, 2'(p)}}, UNIT_END, 10'd0, 1'b1, 2'(p)});
+    @(posedge fabric_clk);
+    #3;
+    core_rst_raw   = 1'b0;
+    driving        = 1'b0;
+    taken_at_reset = directed_taken;
+    for (int p = 0; p < 4; p++)
+      fill_expected[p].delete();
+    repeat (6) @(posedge fabric_clk);
+    #1;
+    if (directed_taken - taken_at_reset != 6) begin
+      $display("ERROR refill port took %0d beats in the 6 cycles after the core reset was asserted",
+               directed_taken - taken_at_reset);
+      errors++;
+    end
+    repeat (2) @(negedge fabric_clk);
+    core_rst_raw = 1'b1;
+
+    cycles = 0;
+    while (cycles < 400 && (directed_beats.size() != 0 || refill_tvalid || abort_expected.size() != 0
+           || !core_rst_n)) begin
+      @(negedge fabric_clk);
+      cycles++;
+    end
+    if (cycles == 400) begin
+      $display("ERROR core reset not closed: %0d refill beats, %0d abort beats left", directed_beats.size(),
+               abort_expected.size());
+      errors++;
+    end
+    repeat (20) @(negedge core_clk);
+    if (!refill_tready) begin
+      $display("ERROR refill_tready low with partitions %b still open after the core reset", refill_open);
+      errors++;
+    end
+
+    // REST OF THE OPEN PARTITIONS, THEN THE NEXT FRAME
+    for (int p = 0; p < 4; p++)
+      if (open[p] && p != final_partition) begin
+        if (p % 2 == 0) begin
+          even_steps.push_back(make_step(p, 1'b0, 1'b0));
+          even_steps.push_back(make_step(p, 1'b1, 1'b0));
+        end else begin
+          odd_steps.push_back(make_step(p, 1'b1, 1'b0));
+        end
+      end
+    // The final partition ends with a run of four beats, because the port
+    // stalls while the odd queue restarts and the next frame's first beat
+    // must be taken right after the last TLAST.
+    for (int k = 0; k < 3; k++)
+      even_steps.push_back(make_step(final_partition, 1'b0, 1'b0));
+    even_steps.push_back(make_step(final_partition, 1'b1, 1'b0));
+    queue_alternating(steps, even_steps, odd_steps);
+    close_beats = steps.size();
+
+    frame_words = 0;
+    for (int p = 0; p < 4; p++) begin
+      int count;
+      count = $urandom_range(1, 3);
+      for (int k = 0; k < count; k++)
+        next_steps[p].push_back(make_step(p, k == count - 1, 1'b1));
+      frame_words += 2 * count;
+    end
+    while (next_steps[0].size() + next_steps[2].size() != 0) begin
+      for (int p = 0; p < 4; p += 2)
+        if (next_steps[p].size() != 0)
+          even_steps.push_back(next_steps[p].pop_front());
+    end
+    while (next_steps[1].size() + next_steps[3].size() != 0) begin
+      for (int p = 1; p < 4; p += 2)
+        if (next_steps[p].size() != 0)
+          odd_steps.push_back(next_steps[p].pop_front());
+    end
+    even_steps[0].idle = 4'(idle_cycles);
+    queue_alternating(steps, even_steps, odd_steps);
+
+    @(negedge fabric_clk);
+    start_words    = refill_words;
+    driving        = 1'b1;
+    directed_cycles.delete();
+    directed_beats = steps;
+
+    // EVERY WORD OF THE NEXT FRAME, IN ORDER
+    cycles = 0;
+    while (cycles < 2000 && (directed_beats.size() != 0 || refill_tvalid
+           || fill_expected[0].size() + fill_expected[1].size() + fill_expected[2].size() + fill_expected[3].size() != 0)) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    repeat (20) @(negedge core_clk);
+    if (cycles == 2000) begin
+      $display("ERROR next frame not delivered: %0d beats not taken, %0d %0d %0d %0d words missing",
+               directed_beats.size(), fill_expected[0].size(), fill_expected[1].size(), fill_expected[2].size(),
+               fill_expected[3].size());
+      errors++;
+    end
+    if (refill_words - start_words != frame_words) begin
+      $display("ERROR %0d words reached the encoders after the restart, the next frame has %0d",
+               refill_words - start_words, frame_words);
+      errors++;
+    end
+    if (refill_open != 4'd0) begin
+      $display("ERROR refill partitions %b open after the next frame", refill_open);
+      errors++;
+    end
+    if (directed_cycles.size() <= close_beats) begin
+      $display("ERROR first beat of the next frame never taken");
+      errors++;
+    end else if (directed_cycles[close_beats] - directed_cycles[close_beats - 1] != idle_cycles + 1) begin
+      $display("ERROR first beat of the next frame taken in cycle %0d after the last TLAST, not in cycle %0d",
+               directed_cycles[close_beats] - directed_cycles[close_beats - 1], idle_cycles + 1);
+      errors++;
+    end
+    for (int p = 0; p < 4; p++)
+      fill_expected[p].delete();
+    directed_beats.delete();
+
+    if (errors == start_errors)
+      $display("refill restart, open %b, %0d idle after TLAST %0d: %0d beats dropped, %0d words of the next frame",
+               open, idle_cycles, final_partition, dropped_beats - start_dropped, frame_words);
+    else
+      $display("FAIL refill restart, open %b, %0d idle after TLAST %0d: %0d errors",
+               open, idle_cycles, final_partition, errors - start_errors);
+  endtask
 
   task automatic wait_drained(input int limit);
     int cycles;
@@ -477,6 +711,11 @@ module queue_tb
     for (int f = 0; f < 20; f++)
       make_frame();
     wait_drained(20000);
+
+    // REFILL RESTART AFTER A CORE RESET
+    refill_restart(4'b0111, 0, 0);
+    refill_restart(4'b1111, 2, 0);
+    refill_restart(4'b0011, 0, 1);
 
     if (errors == 0)
       $display("PASS queues, %0d spill beats, %0d refill words", spill_beats, refill_words);

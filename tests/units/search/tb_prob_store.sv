@@ -22,6 +22,7 @@ module tb_prob_store;
   logic [3:0]       prob_grant;
   logic [3:0][47:0] prob_data;
   logic [3:0]       prob_data_valid;
+  logic             test_mode = 1'b0;
 
   tenc_prob_store dut (.*);
 
