@@ -145,35 +145,29 @@ early: $(BUILD_DIR)/placed.odb
 OWN_FINAL_CHECKS := check_floorplan check_floorplan_bad check_final check_final_bad \
                     scan_shift_final scan_shift_bad four_state four_state_bad \
                     check_liberty_tenc check_liberty_bad views_bad check_slot check_slot_bad \
-                    power_states power_states_bad gate_paths spare_report spare_report_bad
-# All three levels: the drop starts from the base's placed database and tenc_m1 from its final
-# one, so the flows run side by side, and so do the three sign-off runs, each with its log in
-# build/; each starts ten minutes after the one before, so that their records are not written at
-# the same moment. The hand-off views are built first, because sign-off compares them with the
-# committed ones. Each database is checked to be the one that sign-off read, since the own checks
-# read the parasitics that sign-off extracted.
+                    power_states power_states_bad gate_paths spare_report spare_report_bad units units_bad
+# Both revisions: the drop starts from the base's placed database, so the two flows run side by
+# side, and so do the two sign-off runs, each with its log in build/. The drop's run starts ten
+# minutes after the base's, so that their records are not written at the same moment. The
+# hand-off views are built first, because sign-off compares them with the committed ones. Each
+# database is checked to be the one that sign-off read, since the own checks read the parasitics
+# that sign-off extracted.
 PR_OWN_CHECKS := check_frozen check_frozen_bad pr_check_final check_liberty_tenc_pr pr_scan_shift_final pr_four_state \
                  pr_gate_paths pr_power_states
-M1_OWN_CHECKS := masks masks_bad m1_check_final check_liberty_tenc_m1 m1_scan_shift_final m1_four_state m1_gate_paths
-SIGNOFF_DIRS   = $(BUILD_DIR) $(M1_DIR) $(PR_DIR)
+SIGNOFF_DIRS   = $(BUILD_DIR) $(PR_DIR)
 signoff:
-	$(MAKE) --no-print-directory -j 2 $(BUILD_DIR)/final.gds pr m1
+	$(MAKE) --no-print-directory -j 2 $(BUILD_DIR)/final.gds pr
 	$(MAKE) --no-print-directory views_tenc
-	$(MAKE) --no-print-directory views_tenc_m1
 	$(MAKE) --no-print-directory views_tenc_pr
 	status=0; \
 	for dir in $(SIGNOFF_DIRS); do sha256sum $$dir/final.odb $$dir/final.gds > $$dir/signoff_inputs.sum; done; \
 	signoff run signoff/tenc.toml -j 5 --record > build/signoff_tenc.log 2>&1 & base=$$!; \
 	sleep 600; \
-	signoff run signoff/tenc_m1.toml -j 5 --record > build/signoff_tenc_m1.log 2>&1 & metal=$$!; \
-	sleep 600; \
 	signoff run signoff/tenc_pr.toml -j 5 --record > build/signoff_tenc_pr.log 2>&1 & drop=$$!; \
 	wait $$base || status=1; \
-	wait $$metal || status=1; \
 	wait $$drop || status=1; \
-	cat build/signoff_tenc.log build/signoff_tenc_m1.log build/signoff_tenc_pr.log; \
+	cat build/signoff_tenc.log build/signoff_tenc_pr.log; \
 	$(MAKE) --no-print-directory -k $(OWN_FINAL_CHECKS) size_report port_figures_tenc || status=1; \
-	$(MAKE) --no-print-directory -k $(M1_OWN_CHECKS) port_figures_tenc_m1 || status=1; \
 	$(MAKE) --no-print-directory -k $(PR_OWN_CHECKS) port_figures_tenc_pr || status=1; \
 	for dir in $(SIGNOFF_DIRS); do \
 	  sha256sum --quiet -c $$dir/signoff_inputs.sum || { echo "final database in $$dir changed after sign-off"; status=1; }; \
@@ -186,13 +180,10 @@ release:
 	status=0; \
 	signoff run signoff/tenc.toml -j 5 --release --out build/signoff/tenc.release > build/release_tenc.log 2>&1 & base=$$!; \
 	sleep 600; \
-	signoff run signoff/tenc_m1.toml -j 5 --release --out build/signoff/tenc_m1.release > build/release_tenc_m1.log 2>&1 & metal=$$!; \
-	sleep 600; \
 	signoff run signoff/tenc_pr.toml -j 5 --release --out build/signoff/tenc_pr.release > build/release_tenc_pr.log 2>&1 & drop=$$!; \
 	wait $$base || status=1; \
-	wait $$metal || status=1; \
 	wait $$drop || status=1; \
-	tail -n 3 build/release_tenc.log build/release_tenc_m1.log build/release_tenc_pr.log; \
+	tail -n 3 build/release_tenc.log build/release_tenc_pr.log; \
 	exit $$status
 
 # The drop alone, once the base is built in the same build folder.
@@ -208,7 +199,10 @@ signoff_pr:
 bench:
 	signoff run signoff/tenc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/tenc.bench
 
-ci: bench report flow_checks early check_floorplan check_floorplan_bad four_state four_state_bad scan_shift scan_shift_bad
+# The search unit bench takes about 13 minutes to build, so CI runs the other unit benches and
+# make signoff runs them all.
+ci: bench report flow_checks early check_floorplan check_floorplan_bad four_state four_state_bad scan_shift scan_shift_bad \
+    unit_count_unit_tb unit_packer_tb unit_queue_tb unit_front_tb unit_coder units_bad
 
 # FOUR-STATE CHECK
 # Icarus runs the RTL as Yosys elaborates it (see tests/four_state/convert.tcl).
@@ -315,11 +309,13 @@ check_slot_bad: $(BUILD_DIR)/final.gds $(SLOT_BASE)/final.gds
 	grep "^FAIL grid TopMetal1" $(BUILD_DIR)/check_slot_bad.log
 
 # REVISION tenc_pr AND HAND-OFF VIEWS
+# The drop's sources take the no-update bit's patches from eco/tenc_m1. That level's metal-only
+# flow (eco/tenc_m1/flow.mk) is not part of the build.
 -include eco/tenc_m1/source.mk
 -include eco/tenc_pr/source.mk
 -include eco/tenc_pr/flow.mk
--include eco/tenc_m1/flow.mk
 -include flow/views.mk
+include tests/units/units.mk
 
 # SIZE
 $(BUILD_DIR)/size.txt: flow/scripts/size.tcl $(BUILD_DIR)/final.gds

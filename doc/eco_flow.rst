@@ -11,6 +11,13 @@ release 1.2 carries the no-update bit as well.
 Level tenc_m1: metal-only change
 --------------------------------
 
+The level's metal-only flow is not part of the build. Its last run,
+m1-01, mapped the change onto the spares of route-16 at commit 3ae3d36
+(``make m1`` there) and failed sign-off (run record of route-16). The
+base has been laid out again since, with the refill queue mended, and the
+level was not run on that layout. Its scripts stay in ``eco/tenc_m1``, and
+its patches still make the drop's sources.
+
 The change sets every update flag of a frame to zero when bit 4 of its mode
 record is set (see the specification). In the RTL, the bit rides with the
 resilient bit through the ingest's pending, started and frame registers and

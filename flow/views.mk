@@ -1,7 +1,6 @@
 # HAND-OFF VIEWS
-# The views of a level are made from its own final database, build/tenc for the base,
-# build/tenc_m1 for the metal-only change and build/tenc_pr for the final drop, into a views folder
-# beside it. VIEW_REV picks the level.
+# The views of a revision are made from its own final database, build/tenc for the base and
+# build/tenc_pr for the drop, into a views folder beside it. VIEW_REV picks the revision.
 VIEW_ROOT    ?= build
 VIEW_REV     ?= tenc
 VIEW_THREADS ?= 1
@@ -14,13 +13,13 @@ VIEW_SMALL   := $(VIEW_OUT)/tenc.lef $(VIEW_LIBS) $(VIEW_OUT)/tenc.sdc
 VIEW_FILES   := $(VIEW_OUT)/tenc.gds $(VIEW_OUT)/tenc.v $(VIEW_OUT)/tenc_pwr.v $(VIEW_SPEFS) $(VIEW_SMALL)
 VIEW_ENV      = VIEW_DB=$(VIEW_DB) VIEW_OUT=$(VIEW_OUT) VIEW_THREADS=$(VIEW_THREADS)
 
-.PHONY: views views_tenc views_tenc_m1 views_tenc_pr view_files views_commit views_bad \
-        check_liberty check_liberty_tenc check_liberty_tenc_m1 check_liberty_tenc_pr liberty_checks check_liberty_bad \
-        port_figures_tenc port_figures_tenc_m1 port_figures_tenc_pr view_port_figures
+.PHONY: views views_tenc views_tenc_pr view_files views_commit views_bad \
+        check_liberty check_liberty_tenc check_liberty_tenc_pr liberty_checks check_liberty_bad \
+        port_figures_tenc port_figures_tenc_pr view_port_figures
 
-views: views_tenc views_tenc_m1 views_tenc_pr
+views: views_tenc views_tenc_pr
 
-views_tenc views_tenc_m1 views_tenc_pr: views_%:
+views_tenc views_tenc_pr: views_%:
 	$(MAKE) --no-print-directory VIEW_REV=$* view_files
 
 view_files: $(VIEW_FILES)
@@ -80,18 +79,18 @@ views_commit: $(VIEW_SMALL)
 
 # MODEL CHECK
 # Each model is held to the flat block's own timing at its ports, at its corner.
-check_liberty: check_liberty_tenc check_liberty_tenc_m1 check_liberty_tenc_pr
+check_liberty: check_liberty_tenc check_liberty_tenc_pr
 
 # PORT FIGURES
 # The worst port figures of the flat block by interface, for the integration notes.
-port_figures_tenc port_figures_tenc_m1 port_figures_tenc_pr: port_figures_%:
+port_figures_tenc port_figures_tenc_pr: port_figures_%:
 	$(MAKE) --no-print-directory VIEW_REV=$* view_port_figures
 
 view_port_figures: $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/check/flat_$(corner).txt)
 	python3 tests/port_figures.py $(VIEW_OUT) > $(VIEW_OUT)/port_figures.txt
 	cat $(VIEW_OUT)/port_figures.txt
 
-check_liberty_tenc check_liberty_tenc_m1 check_liberty_tenc_pr: check_liberty_%: views_%
+check_liberty_tenc check_liberty_tenc_pr: check_liberty_%: views_%
 	$(MAKE) --no-print-directory VIEW_REV=$* liberty_checks
 
 $(VIEW_OUT)/check/flat_%.txt: tests/check_liberty.tcl flow/scripts/views_libraries.tcl $(VIEW_OUT)/tenc_%.spef $(VIEW_OUT)/tenc.sdc
