@@ -23,9 +23,8 @@ specification's.
 Views
 -----
 
-``make views`` builds the views of the three levels from their final
-databases, into ``build/tenc/views``, ``build/tenc_m1/views`` and
-``build/tenc_pr/views``.
+``make views`` builds the views of both revisions from their final
+databases, into ``build/tenc/views`` and ``build/tenc_pr/views``.
 
 .. list-table::
    :header-rows: 1
@@ -538,30 +537,26 @@ functional mode only, and they carry no shift timing for the scan pins.
 Levels
 ------
 
-Three levels ship from release 1.2, and the chip takes any of them in the
-same place:
+Two revisions ship, and the chip takes either of them in the same place:
 
 - ``tenc``, the base, which tapes out first with spare cells
-- ``tenc_m1``, the base with the no-update bit, made from the base's spare
-  cells by new metal masks alone
 - ``tenc_pr``, the final drop, which adds the partition-resilient update
-  mode to the no-update bit and is placed again
+  mode and the no-update bit and is placed again
 
-All three have the same ports, pins, outline, macro placement and power
-grid, and the sign-off of ``tenc_m1`` and of the drop holds their ports,
-pins and outline to the base database. The mode record (a control record
-with bit 31 set and opcode 0 in bits 30:28, the partition count in bits
-2:0) selects per frame the resilient mode by bit 3 and no update by bit 4
-(interface notes, Levels). The base decodes neither bit's effect, so the
-same software runs on all three. Only the content of the header reports
-changes.
+Both have the same ports, pins, outline, macro placement and power grid,
+and the sign-off of the drop holds its ports, pins and outline to the base
+database. The mode record (a control record with bit 31 set and opcode 0 in
+bits 30:28, the partition count in bits 2:0) selects per frame the
+resilient mode by bit 3 and no update by bit 4 (interface notes, Levels).
+The base decodes neither bit's effect, so the same software runs on both.
+Only the content of the header reports changes. The revisions differ in
+their timing models, netlists and GDS, and the small views of each go
+under ``views/tenc`` and ``views/tenc_pr``.
 
-``tenc_m1`` keeps every cell of the base in its place, filler included, and
-every wire and via from Via4 up. Its masks for Metal1 to Metal4 and Via1 to
-Via3 are made again, and every other mask, the front end included, is the
-base's (``make masks``). Its abstract is the base's. The levels differ in
-their timing models, netlists and GDS, and the small views of each go under
-``views/tenc``, ``views/tenc_m1`` and ``views/tenc_pr``.
+The base's spare cells let a later fix reach its silicon by new metal masks
+alone (ECO notes). The level ``tenc_m1``, which made the no-update bit from
+them, is not delivered: its last run failed sign-off, and it was not run on
+the current base.
 
 Not covered
 -----------
