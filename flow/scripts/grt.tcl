@@ -12,6 +12,18 @@ set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
 set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
 set_global_routing_layer_adjustment Metal4-$max_route_layer $route_adjust_upper
 
+# SRAM AREAS
+# The SRAMs' Metal4 obstructions leave narrow gaps between their supply pins. Global routing
+# counts them as tracks, and detailed routing could not use them for nets that cross a macro, so
+# Metal4 over every macro is taken out and such nets climb to TopMetal1.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set_global_routing_region_adjustment [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                                          [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] \
+    -layer Metal4 -adjustment 1.0
+}
+
 # GLOBAL ROUTE
 # Congestion is allowed so that the database is written and can be judged. The stage still
 # fails on any overflow, because detailed routing must never start from one.
