@@ -14,14 +14,15 @@ set_global_routing_layer_adjustment Metal4-$max_route_layer $route_adjust_upper
 
 # SRAM AREAS
 # The SRAMs' Metal4 obstructions leave narrow gaps between their supply pins. Global routing
-# counts them as tracks, and detailed routing could not use them for nets that cross a macro, so
-# Metal4 over every macro is taken out and such nets climb to TopMetal1.
+# counts them as tracks and drops a net that crosses a macro on TopMetal1 to Metal4 inside the
+# macro's edge, where detailed routing cannot finish it. Metal4 over every macro is therefore
+# blocked for this stage's routing, and the blockages are removed before the database is written.
+set sram_blockages {}
+set metal4 [[$block getTech] findLayer Metal4]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set_global_routing_region_adjustment [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-                                          [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] \
-    -layer Metal4 -adjustment 1.0
+  lappend sram_blockages [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # GLOBAL ROUTE
@@ -133,6 +134,9 @@ foreach report [glob -nocomplain $out/grt_congestion*.rpt] {
     incr overflow
     puts "overflow markers in [file tail $report]"
   }
+}
+foreach blockage $sram_blockages {
+  odb::dbObstruction_destroy $blockage
 }
 write_db $out/grt.odb
 write_guides $out/route.guide
