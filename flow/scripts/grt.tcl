@@ -13,16 +13,19 @@ set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
 set_global_routing_layer_adjustment Metal4-$max_route_layer $route_adjust_upper
 
 # SRAM AREAS
-# The SRAMs' Metal4 obstructions leave narrow gaps between their supply pins. Global routing
-# counts them as tracks and drops a net that crosses a macro on TopMetal1 to Metal4 inside the
-# macro's edge, where detailed routing cannot finish it. Metal4 over every macro is therefore
-# blocked for this stage's routing, and the blockages are removed before the database is written.
+# The SRAMs' Metal4 obstructions leave narrow gaps between their supply pins, and global routing
+# moves a net that crosses a macro on TopMetal1 down to Metal4 in the gcell row that holds the
+# macro's edge, inside the macro, where detailed routing cannot finish it. Metal4 is therefore
+# blocked over every macro and one gcell (7.2 um) beyond its edges for this stage's routing, so
+# that the via stack lands outside, and the blockages are removed before the database is written.
 set sram_blockages {}
 set metal4 [[$block getTech] findLayer Metal4]
+set bloat [expr {round(8.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lappend sram_blockages [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend sram_blockages [odb::dbObstruction_create $block $metal4 [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+                            [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
 }
 
 # GLOBAL ROUTE
