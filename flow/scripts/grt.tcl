@@ -13,19 +13,31 @@ set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
 set_global_routing_layer_adjustment Metal4-$max_route_layer $route_adjust_upper
 
 # SRAM AREAS
-# The SRAMs' Metal4 obstructions leave narrow gaps between their supply pins, and global routing
-# moves a net that crosses a macro on TopMetal1 down to Metal4 in the gcell row that holds the
-# macro's edge, inside the macro, where detailed routing cannot finish it. Metal4 is therefore
-# blocked over every macro and one gcell (7.2 um) beyond its edges for this stage's routing, so
-# that the via stack lands outside, and the blockages are removed before the database is written.
+# The SRAMs' obstructions on Metal2 to Metal4 leave gaps between their pins and supply straps.
+# Global routing counts them as tracks and drops a net that crosses a macro on TopMetal1 or Metal5
+# to the lower layers in a gcell inside the macro's edge, where detailed routing cannot finish it
+# (copy 1's top edge lies 0.02 um below a gcell boundary). Metal2 to Metal4 are therefore blocked
+# over every macro for this stage's routing, one gcell (7.2 um) beyond its three edges without
+# pins and one gcell short of its pin edge, so that pin access stays open. The blockages are
+# removed before the database is written.
 set sram_blockages {}
-set metal4 [[$block getTech] findLayer Metal4]
 set bloat [expr {round(8.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lappend sram_blockages [odb::dbObstruction_create $block $metal4 [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
-                            [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
+  set pin_y {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      lappend pin_y [[$iterm getBBox] yMin]
+    }
+  }
+  set pins_low [expr {[tcl::mathfunc::min {*}$pin_y] - [$box yMin] < [$box yMax] - [tcl::mathfunc::max {*}$pin_y]}]
+  set y_shift [expr {$pins_low ? $bloat : -$bloat}]
+  foreach layer {Metal2 Metal3 Metal4} {
+    lappend sram_blockages [odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+                              [expr {[$box xMin] - $bloat}] [expr {[$box yMin] + $y_shift}] \
+                              [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $y_shift}]]
+  }
 }
 
 # GLOBAL ROUTE
