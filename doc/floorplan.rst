@@ -461,6 +461,14 @@ platform's tracks miss the pin grid and slow the router.
      - 15%
      - power straps over the SRAMs
 
+Global routing also takes Metal2 to Metal4 away over every SRAM, one gcell
+(7.2 um) beyond its three edges without pins and one gcell short of its pin
+edge. The SRAMs' obstructions on those layers leave gaps that global routing
+counts as tracks, and a net that crossed a macro on TopMetal1 was dropped
+to them in a gcell lying inside the macro's edge, where detailed routing
+could not finish it (run record of route-17). The blockages exist only in
+that stage.
+
 We judge the global route before detailed routing starts: it must show no
 overflow, and setup must be within 5% of the period. Repair on the
 global-route parasitics keeps 30% of margin on slew and capacitance, because

@@ -560,8 +560,21 @@ does not measure, and each has a damaged input on which it must fail.
      - ``check_final_bad``: fill cells swapped for decap cells and eight
        delay cells ahead of one register's clock pin
 
+   * - unit benches
+     - ``units``
+     - each unit bench under ``tests/units`` (count unit, packer, queues,
+       front end, coder, search, probability store) ends with its pass
+       line; the queue bench's case ``refill_restart`` sends the next
+       frame's first refill beat 0 or 1 fabric cycles after the TLAST that
+       closes the last refill partition left open by a core reset, and
+       every word of that frame must reach its region
+     - ``units_bad``: the refill queue with its room flags, input beat
+       register and reserve pointers on the registered drop decision; the
+       two runs without an idle cycle must fail
+
 ``make signoff`` runs the command and then these checks on the final
-database. TENC is one flat level, so its flat timing is its own timing, and
+database. CI runs the unit benches but the search bench, whose two builds
+take about 13 minutes. TENC is one flat level, so its flat timing is its own timing, and
 no timing across a hierarchy is left to check. The drop's idle and 720p30
 power (``make pr_power_states``) also runs in ``make signoff`` now, on the
 drop's own final netlist.
@@ -660,7 +673,11 @@ Equivalence with release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make equiv`` compares every RTL module whose file differs from release
-1.0 (commit 47c640e) with its 1.0 RTL, each flattened below it. Both sides
+1.0 (commit 47c640e) with its 1.0 RTL, each flattened below it. The table
+below is that of release 1.1. The refill queue has since been mended (a
+beat right after the last open refill partition's TLAST after a core
+reset), so it now differs from 1.0 by more than its gates, and ``make
+equiv`` must fail on it. It was not run again. Both sides
 are elaborated by ``read_slang`` with ``tenc_clock_gate`` as a black box.
 ``tests/equiv/gate_to_enable.py`` then turns every flop clocked by a gate's
 ``gated_clk`` into a flop on the gate's ``clk`` with the gate's enable as
