@@ -322,6 +322,50 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - passed
      - not run (ECO)
      - 0; LVS passed
+   * - route-17
+     - clone of 7921b13 (after two stops at 18f9660 and f4a5c4b, see ``route-17.rst``)
+     - detailed routing: did not converge over probability table copy 1, stopped at iteration 18 (532 violations)
+     - not read
+     - not read
+     - not read
+     - +0.020 (global route, after repair)
+     - included in the worst
+     - -0.024 (global route, before the ECO)
+     - 0 (global route)
+     - 532 (detailed routing, iteration 17)
+   * - pr-11
+     - the same folder, scripts of 7921b13, from route-17's placed database
+     - drop GDS and views; not signed off (no base final database)
+     - not read
+     - not read
+     - not read
+     - +0.109 (flow extraction after the ECO)
+     - included in the worst
+     - +0.059 fast (flow extraction after the ECO)
+     - 0 (global route)
+     - 0 (detailed routing and antenna)
+   * - route-18
+     - clone of 92e4db0 and 012ac7b with route-17's databases up to the tree
+     - global route trials of a Metal4 region adjustment and a Metal4 obstruction over the macros; guides unchanged over copy 1, stopped
+     - as route-17
+     - as route-17
+     - as route-17
+     - +0.020 (global route, after repair, region adjustment)
+     - included in the worst
+     - -0.024
+     - 0 (global route)
+     - not run
+   * - route-19
+     - the same folder at 0322600, route-17's databases up to the tree, Metal2 to Metal4 blocked over the macros at global route
+     - detailed routing converged (0 at iteration 13); antenna rounds, ECO, GDS and sign-off not yet run
+     - as route-17
+     - as route-17
+     - as route-17
+     - -0.023 (global route, after repair)
+     - included in the worst
+     - +0.079 fast (global route, after repair)
+     - 0 (global route)
+     - 0 (detailed routing, iteration 13)
 
 Records
 -------
@@ -372,3 +416,8 @@ Records
   (route-16) and the drop (pr-10) signed off, the faults met on the way,
   and ``tenc_m1`` (m1-01) at GDS with its mask comparison failing above
   Metal4.
+- ``route-17.rst``: the mended refill queue laid out again. Two spare-cell
+  faults at global placement and global route, detailed routing that did
+  not converge over probability table copy 1, the global-route blockage over
+  the macros that it led to (route-18 and route-19), and the drop (pr-11)
+  at GDS without sign-off.

@@ -22,7 +22,46 @@ On the bench's workload the base draws 41.5 mW instead of 52.6 mW (21% less),
 and at the 720p30 token rate of the power notes 19.3 mW instead of 30.3 mW.
 The analysis, the goal and the figures are in `doc/power.rst`.
 
-## Release 1.2 (in progress)
+## Refill queue mend (layout open)
+
+After a core reset alone, the refill queue took and threw away the beat
+offered in the fabric cycle right after the TLAST that closed the last
+refill partition left open by the reset, so the next frame's first partition
+was coded without its first tokens, unflagged. The queue's room flags, input
+beat register and reserve pointers now follow this cycle's drop decision
+instead of its registered copy (commit 18f9660). All levels share the
+queue, so the mend is in the base's RTL and reaches the drop's sources
+unchanged.
+
+- The refill queue's unit bench has the case `refill_restart`: the next
+  frame's first beat 0 or 1 fabric cycles after the last TLAST, three
+  times. It passes on the mended queue, and `make units_bad` shows the two
+  runs without an idle cycle failing on the registered form. `make units`
+  runs every unit bench (all pass), and CI runs all but the search bench.
+- The specification, interface notes and integration notes were corrected
+  where they did not match the RTL, and their gaps closed (commit 51c61fb).
+- **The layout of the mended RTL is not closed.** The base was laid out
+  again from the RTL (route-17), and the drop by its ECO flow from it
+  (pr-11). Two spare-cell faults stopped the base early and were mended.
+  Its detailed routing then did not converge: every violation lay over
+  copy 1 of the probability table, where nets of encoder 3 that cross the
+  macro on TopMetal1 were dropped to Metal4 in a gcell inside its edge.
+  Global routing now blocks Metal2 to Metal4 over the macros (floorplan
+  notes, Routing), and route-19 routes the base with that from route-17's
+  tree database: its detailed routing converged (0 violations at iteration 13, against 449 at iteration 3 in route-17), and the antenna rounds, the post-route ECO, GDS and sign-off had not run when this state was committed. pr-11 reached GDS with clean routing and
+  the flow's own extraction gave setup +0.109 ns and hold +0.059 ns, but it
+  was not signed off, because its frozen check needs the base's final
+  database. The run record is `runs/route-17.rst`. Neither revision has
+  been signed off with the mended queue.
+- The committed views, `runs/signoff.csv` and every sign-off figure below
+  are still those of route-16 and pr-10, whose RTL has the fault.
+- `tenc_m1` is no longer built. Its metal-only flow and sign-off
+  configuration stay in `eco/tenc_m1` and `signoff/tenc_m1.toml` and run at
+  commit 3ae3d36 on route-16, where m1-01 failed sign-off. Its RTL and
+  bench patches still make the drop's sources. Its views were removed from
+  `views/` and remain at 3ae3d36.
+
+## Release 1.2 layout (route-16, pr-10, m1-01)
 
 Release 1.2 puts 79 spare groups (1,300 cells, 16,264 um2, 1.54% of the
 standard-cell area) into the base, so that a fix can reach its silicon by
@@ -33,8 +72,9 @@ spares. The spares are in the floorplan notes (Spare cells), the
 metal-only flow in the ECO notes (Level tenc_m1), and the build in
 `runs/route-16.rst`.
 
-State at the scripts of this commit, built in steps in one build folder
-(not a clean checkout):
+State of that layout, built in steps in one build folder from the scripts of
+55bb562 (not a clean checkout), with the refill queue as it was before the
+mend below:
 
 - The base (route-16) and the drop (pr-10) gave SIGNOFF PASS:
 
@@ -63,7 +103,7 @@ State at the scripts of this commit, built in steps in one build folder
   (`doc/verification.rst`). The 13 unit proofs pass.
 
 The committed views of `tenc` and `tenc_pr` are those of route-16 and
-pr-10, and `views/tenc_m1` those of m1-01, which is not signed off.
+pr-10. Those of m1-01 are at 3ae3d36.
 
 ## Release 1.1
 
@@ -157,6 +197,16 @@ and views.
 Timing figures are from the sign-off command on the extracted final
 database, at the slow corner for setup and both corners for hold. Power is
 at the typical corner on the bench's workload.
+
+Figures of the mended refill queue (runs route-19 and pr-11, stage inputs
+of 0322600 and 7921b13, `runs/route-17.rst`), none of them from sign-off:
+
+| target | specification | base (route-19) | drop (pr-11) | state |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | not run | not run (needs the base's final database) | open |
+| core clock setup / hold | 115 MHz, 50 ps hold uncertainty | -0.023 / +0.079 ns at global route after repair | +0.109 / +0.059 ns, flow extraction after the post-route ECO | open |
+| detailed routing | no violation | 0 at iteration 13; antenna rounds, ECO and GDS not run | 0, GDS reached | open (base) |
+| refill restart after a core reset | the beat after the last open partition's TLAST is kept | unit bench case `refill_restart` passes, `make units_bad` fails as it must | same RTL | closed in RTL |
 
 Release 1.2 figures, from the sign-off runs of route-16 and pr-10 (stage inputs of 55bb562) and m1-01 (stage inputs of e99a98b), recorded at e99a98b and f8f4c95:
 
@@ -266,13 +316,14 @@ sign-off command), `yosys` with `read_slang`, `openroad`, `verilator`,
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | bench, coverage and mutants through `signoff`, the flow to placement with its stop-on-fault checks, `signoff run --early` on the placed database, the floorplan check, the four-state and scan shift checks, and the damaged case of each own check |
+| `make ci` | bench, coverage and mutants through `signoff`, the flow to placement with its stop-on-fault checks, `signoff run --early` on the placed database, the floorplan check, the four-state and scan shift checks, the unit benches but the search bench, and the damaged case of each own check |
+| `make units` | every unit bench under `tests/units` (`units_bad` shows the queue bench failing on a refill queue that follows the registered drop decision) |
 | `make report picture` | the flow to placement, with timing reports and the layout picture in `build/tenc/` |
 | `make global_route` | global route of the placed database, congestion and timing |
 | `make four_state` | Icarus four-state run of the RTL: no unknown control output after reset (`four_state_bad` shows it failing on a copy without a reset) |
 | `make scan_shift` | shifts a pattern through every scan chain of the placed netlist (`scan_shift_bad` shows it failing on a cut chain) |
 | `make cts grt route eco finish` | clock trees, global and detailed routing, the post-route ECO, fillers and GDS |
-| `make signoff` | builds the base and the drop to GDS side by side, builds their views, runs both whole `signoff run`s with `--record`, then our own checks on both final databases (floorplan, utilization and clock arrivals, scan shift through the final netlists, four-state, the Liberty models, the frozen-layout and slot comparisons, power states, gate enable paths, port figures) and their damaged cases |
+| `make signoff` | builds the base and the drop to GDS side by side, builds their views, runs both whole `signoff run`s with `--record`, then our own checks on both final databases (floorplan, utilization and clock arrivals, scan shift through the final netlists, four-state, the Liberty models, the frozen-layout and slot comparisons, power states, gate enable paths, port figures, spare report, unit benches) and their damaged cases |
 | `make release` | both whole `signoff run`s with the release bars, against the committed record |
 | `make pr` | the drop's ECO flow from the base's databases to GDS in `build/tenc_pr` (`pr_source` makes the patched copy of the RTL and testbench) |
 | `make views` | the hand-off views of both revisions: GDS, LEF abstract, Liberty at three corners, netlists with and without supplies, SPEF, standalone SDC |
