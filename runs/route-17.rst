@@ -121,4 +121,7 @@ Not run
   1.0's base was rebuilt in this folder, to GDS).
 
 ``make units`` and ``make units_bad`` ran on the RTL of this change: every
-unit bench passes, and the damaged queue fails as it must.
+unit bench passes, and the damaged queue fails as it must. ``make
+flow_checks`` passed on route-17's placed database, which route-19 shares,
+and ``make scan_shift`` shifted a pattern through all eight chains of its
+netlist in exactly their lengths, chain 0 now ending on a spare flop.
