@@ -124,4 +124,4 @@ Not run
 unit bench passes, and the damaged queue fails as it must. ``make
 flow_checks`` passed on route-17's placed database, which route-19 shares,
 and ``make scan_shift`` shifted a pattern through all eight chains of its
-netlist in exactly their lengths, chain 0 now ending on a spare flop.
+netlist in exactly their lengths.
