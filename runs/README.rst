@@ -357,7 +357,7 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - not run
    * - route-19
      - the same folder at 0322600, route-17's databases up to the tree, Metal2 to Metal4 blocked over the macros at global route
-     - detailed routing converged (0 at iteration 13); antenna rounds, ECO, GDS and sign-off not yet run
+     - detailed routing converged (0 at iteration 13), antenna repair in its second round (1 net left); ECO, GDS and sign-off not yet run
      - as route-17
      - as route-17
      - as route-17

@@ -95,7 +95,7 @@ tree database (``cts.odb``), before detailed routing was started again:
      - Metal2 to Metal4 obstructions over each macro, one gcell beyond its
        three edges without pins and one gcell short of its pin edge
      - none at the first global route (Metal5 only), no overflow
-     - detailed routing converged: 15,781 violations after the first pass, 66 at iteration 3 and 0 at iteration 13 (route-17: 2,853 at iteration 1, 449 at iteration 3, not converged); antenna rounds, the post-route ECO, GDS and sign-off had not run when this record was written
+     - detailed routing converged: 15,781 violations after the first pass, 66 at iteration 3 and 0 at iteration 13 (route-17: 2,853 at iteration 1, 449 at iteration 3, not converged); antenna repair then left 16 nets and, after one round, 1, and the next round, the post-route ECO, GDS and sign-off had not run when this record was written
 
 The obstructions exist only inside the global-route stage and are removed
 before ``grt.odb`` is written, so the later stages and the layout carry

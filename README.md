@@ -48,7 +48,7 @@ unchanged.
   macro on TopMetal1 were dropped to Metal4 in a gcell inside its edge.
   Global routing now blocks Metal2 to Metal4 over the macros (floorplan
   notes, Routing), and route-19 routes the base with that from route-17's
-  tree database: its detailed routing converged (0 violations at iteration 13, against 449 at iteration 3 in route-17), and the antenna rounds, the post-route ECO, GDS and sign-off had not run when this state was committed. pr-11 reached GDS with clean routing and
+  tree database: its detailed routing converged (0 violations at iteration 13, against 449 at iteration 3 in route-17), and antenna repair was in its second round (1 net left) when this state was committed, ahead of the post-route ECO, GDS and sign-off. pr-11 reached GDS with clean routing and
   the flow's own extraction gave setup +0.109 ns and hold +0.059 ns, but it
   was not signed off, because its frozen check needs the base's final
   database. The run record is `runs/route-17.rst`. Neither revision has
