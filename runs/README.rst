@@ -420,4 +420,5 @@ Records
   faults at global placement and global route, detailed routing that did
   not converge over probability table copy 1, the global-route blockage over
   the macros that it led to (route-18 and route-19), and the drop (pr-11)
-  at GDS without sign-off.
+  at GDS without sign-off. ``route-17/`` holds the violation counts per
+  pass and the congestion reports with and without the blockage.
