@@ -40,8 +40,9 @@ cells meeting a netlist that had moved.
        inside the stages, so the tree stage went on.
      - Every spare flop gets an output net of its own at global placement,
        as the drop's import already gave them.
-   * - detailed route, 2,853 violations after the first pass, then 449,
-       401 ... 281 at iteration 15 and 532 at iteration 17 (stopped)
+   * - detailed route, 15,661 violations after the first pass, 2,853 at
+       iteration 1, 449 at iteration 3, 281 at iteration 15, 532 at
+       iteration 17 and 254 at iteration 18 (stopped)
      - Every violation lay over copy 1 of the probability table (macro at
        1976-2573 by 529-648 um, flush with the core's right edge). Encoder
        3's packer was placed on both sides of it, so about thirty of its
