@@ -677,7 +677,12 @@ Equivalence with release 1.0
 below is that of release 1.1. The refill queue has since been mended (a
 beat right after the last open refill partition's TLAST after a core
 reset), so it now differs from 1.0 by more than its gates, and ``make
-equiv`` must fail on it. It was not run again. Both sides
+equiv`` must fail on it. Only that module's comparison was run again
+(``make equiv_tenc_tenc_refill_queue`` at e13da7f): it failed with 20
+unproven points, all on ``beat_space``, ``input_valid_n``,
+``input_second_n`` and ``reserve_pointer_n``, the room flag, input beat
+register and reserve pointers that the mend changed. The other modules and
+the flat top level were not run again. Both sides
 are elaborated by ``read_slang`` with ``tenc_clock_gate`` as a black box.
 ``tests/equiv/gate_to_enable.py`` then turns every flop clocked by a gate's
 ``gated_clk`` into a flop on the gate's ``clk`` with the gate's enable as
