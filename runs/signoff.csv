@@ -3,36 +3,36 @@ tenc,bench_bools_per_cycle,3.043
 tenc,bench_bools_per_cycle_two_partitions,1.807
 tenc,bench_search_cycles,1068
 tenc,bench_search_lanes,1
-tenc,cell_area_um2,1.05408e+06
+tenc,cell_area_um2,1.05912e+06
 tenc,core_area_um2,3.28392e+06
 tenc,die_area_um2,3.36833e+06
-tenc,excepted_endpoints,428
+tenc,excepted_endpoints,434
 tenc,exceptions,8
-tenc,hold_slack_ns,0.094078
+tenc,hold_slack_ns,0.090859
 tenc,max_delays_ns,8
 tenc,period_ns,8.695
-tenc,power_mw,42.5116
+tenc,power_mw,43.4217
 tenc,search_fill_cycles,12
-tenc,setup_slack_ns,0.349251
-tenc,synth_cells,40068
-tenc,timed_endpoints,41534
-tenc,wire_length_um,3.87947e+06
+tenc,setup_slack_ns,0.29545
+tenc,synth_cells,40103
+tenc,timed_endpoints,41537
+tenc,wire_length_um,3.91837e+06
 tenc_pr,bench_bools_per_cycle,3.043
 tenc_pr,bench_bools_per_cycle_two_partitions,1.807
 tenc_pr,bench_search_cycles,1068
 tenc_pr,bench_search_lanes,1
-tenc_pr,cell_area_um2,1.13286e+06
+tenc_pr,cell_area_um2,1.13582e+06
 tenc_pr,core_area_um2,3.28392e+06
 tenc_pr,die_area_um2,3.36833e+06
-tenc_pr,excepted_endpoints,444
+tenc_pr,excepted_endpoints,432
 tenc_pr,exceptions,8
-tenc_pr,hold_slack_ns,0.095399
+tenc_pr,hold_slack_ns,0.093762
 tenc_pr,max_delays_ns,8
 tenc_pr,period_ns,8.695
-tenc_pr,power_mw,45.352
+tenc_pr,power_mw,45.4583
 tenc_pr,search_fill_cycles,12
-tenc_pr,setup_slack_ns,0.303693
-tenc_pr,synth_cells,42081
-tenc_pr,timed_endpoints,45656
-tenc_pr,utilization_outside_macros_pct,56.1705
-tenc_pr,wire_length_um,4.13974e+06
+tenc_pr,setup_slack_ns,0.299245
+tenc_pr,synth_cells,42044
+tenc_pr,timed_endpoints,45650
+tenc_pr,utilization_outside_macros_pct,56.3175
+tenc_pr,wire_length_um,4.16053e+06
