@@ -333,10 +333,10 @@ spare_report: $(BUILD_DIR)/final.gds
 	$(OPENROAD) flow/scripts/spare_report.tcl > $(BUILD_DIR)/spare_report.log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL)|^spare|^utilization|^reach" $(BUILD_DIR)/spare_report.log; exit $$status
 
-# The copy without spare group 30 must fail on the count.
+# The copy without the gates and ties of spare group 30 must fail on the count.
 spare_report_bad: $(BUILD_DIR)/final.gds tests/cases/spare_removed.tcl
 	! SPARE_CASE=tests/cases/spare_removed.tcl $(OPENROAD) flow/scripts/spare_report.tcl > $(BUILD_DIR)/spare_report_bad.log 2>&1
-	grep "^FAIL spare cells: 1284 found, 1300 placed" $(BUILD_DIR)/spare_report_bad.log
+	grep "^FAIL spare cells: 1285 found, 1300 placed" $(BUILD_DIR)/spare_report_bad.log
 .PHONY: spare_report spare_report_bad
 
 # HOLD CELLS
