@@ -356,16 +356,27 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - 0 (global route)
      - not run
    * - route-19
-     - the same folder at 0322600, route-17's databases up to the tree, Metal2 to Metal4 blocked over the macros at global route
-     - detailed routing converged (0 at iteration 13), antenna repair in its second round (1 net left); ECO, GDS and sign-off not yet run
-     - as route-17
-     - as route-17
-     - as route-17
-     - -0.023 (global route, after repair)
+     - the same folder at 0322600, route-17's databases up to the tree, Metal2 to Metal4 blocked over the macros at global route; ``make signoff`` at 6c1317a
+     - GDS, views, SIGNOFF PASS (30 checks)
+     - 55,179 placed
+     - 1,059,122
+     - 52.5%
+     - +0.295 (all clocks)
      - included in the worst
-     - +0.079 fast (global route, after repair)
+     - +0.091 fast
      - 0 (global route)
-     - 0 (detailed routing, iteration 13)
+     - 0
+   * - pr-12
+     - the same folder, pr-11's databases up to the tree, from route-17's placed database; ``make signoff`` at 6c1317a
+     - drop GDS, views, SIGNOFF PASS (31 checks); own check of the core_clk register skew failed (0.433 ns)
+     - 57,648 placed
+     - 1,135,823
+     - 56.3%
+     - +0.299 (all clocks)
+     - included in the worst
+     - +0.094 fast
+     - 0 (global route)
+     - 0
 
 Records
 -------
@@ -419,6 +430,6 @@ Records
 - ``route-17.rst``: the mended refill queue laid out again. Two spare-cell
   faults at global placement and global route, detailed routing that did
   not converge over probability table copy 1, the global-route blockage over
-  the macros that it led to (route-18 and route-19), and the drop (pr-11)
-  at GDS without sign-off. ``route-17/`` holds the violation counts per
+  the macros that it led to (route-18 and route-19), the drop (pr-11, then
+  pr-12), and the sign-off of route-19 and pr-12. ``route-17/`` holds the violation counts per
   pass and the congestion reports with and without the blockage.

@@ -1,5 +1,5 @@
-route-17 to route-19 and pr-11: the mended refill queue laid out again
-======================================================================
+route-17 to route-19, pr-11 and pr-12: the mended refill queue laid out again
+==============================================================================
 
 After a core reset alone, the refill queue took and threw away the beat
 offered in the fabric cycle right after the TLAST that closed the last open
@@ -96,11 +96,40 @@ tree database (``cts.odb``), before detailed routing was started again:
      - Metal2 to Metal4 obstructions over each macro, one gcell beyond its
        three edges without pins and one gcell short of its pin edge
      - none at the first global route (Metal5 only), no overflow
-     - detailed routing converged: 15,781 violations after the first pass, 66 at iteration 3 and 0 at iteration 13 (route-17: 2,853 at iteration 1, 449 at iteration 3, not converged); antenna repair then left 16 nets and, after one round, 1, and the next round, the post-route ECO, GDS and sign-off had not run when this record was written
+     - detailed routing converged: 15,781 violations after the first pass, 66 at iteration 3 and 0 at iteration 13 (route-17: 2,853 at iteration 1, 449 at iteration 3, not converged); SIGNOFF PASS (below)
 
 The obstructions exist only inside the global-route stage and are removed
 before ``grt.odb`` is written, so the later stages and the layout carry
 none.
+
+Route-19 to sign-off
+--------------------
+
+Route-19 was first run up to the antenna rounds, and that run ended with the
+session. It was started again from its global-route database in the same
+folder, with stage inputs equal in content, and repeated the first run's
+counts (0 violations at iteration 13). Antenna repair then found 1 net, and
+the routing after it ended with 0 violations. The post-route ECO, from the
+flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - route-19, before the ECO
+     - -0.077
+     - +0.033
+   * - route-19, after the ECO
+     - +0.050
+     - +0.055
+   * - pr-12, before the ECO
+     - -0.104
+     - +0.015
+   * - pr-12, after the ECO
+     - +0.084
+     - +0.080
 
 The drop (pr-11)
 ----------------
@@ -114,12 +143,91 @@ because its frozen check needs the base's final database. Its global route
 used the scripts before the macro blockage, so a build at the current
 scripts redoes it from that stage.
 
+The drop (pr-12)
+----------------
+
+pr-12 is pr-11 built again from its tree database with the global-route
+blockage, in route-19's folder. Global routing had no overflow and +0.001
+ns after repair, and detailed routing converged with 0 violations. Antenna
+repair found 10 nets and then 1, and the routing after each ended with 0.
+
+Sign-off
+--------
+
+``make signoff`` ran in that folder at 6c1317a, where the views of both
+runs were committed. The flows found every stage up to date, and both
+sign-off runs passed::
+
+    SIGNOFF PASS tenc: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-16 (before the mend)
+     - route-19
+     - pr-10 (before the mend)
+     - pr-12
+   * - setup, slow (ns)
+     - +0.349
+     - +0.295
+     - +0.304
+     - +0.299
+   * - hold, fast (ns)
+     - +0.094
+     - +0.091
+     - +0.095
+     - +0.094
+   * - power on the workload (mW)
+     - 42.51
+     - 43.42
+     - 45.35
+     - 45.46
+   * - cell area (um2)
+     - 1,054,080
+     - 1,059,122
+     - 1,132,860
+     - 1,135,823
+   * - synthesized cells
+     - 40,068
+     - 40,103
+     - 42,081
+     - 42,044
+
+The own checks that followed passed but for three, and ``make signoff``
+ended with status 2:
+
+- ``pr_check_final``: the drop's core_clk register skew is 0.433 ns
+  against 0.40 ns::
+
+      core_clk arrival min 3.414 mean 3.649 max 3.847 ns, earliest g_encoder[0].u_bool_encoder.in_flight$_DFFE_PN0P_/CLK, latest g_encoder[1].u_bool_encoder.u_fetch.cache_data[39]$_DFFE_PP_/CLK
+      FAIL core_clk skew 0.433 ns at most 0.40 ns
+
+  The base has 0.348 ns. The sign-off figure of the drop's skew is 0.411
+  ns. The drop's tree is pr-11's, built on its own placement, and it was
+  not built again. The cause was not analysed.
+- ``spare_report``: worst reach 286.1 um against 160 um (route-16: 274.6
+  um), open as before.
+- ``spare_report_bad``: the damaged case stopped in the database before the
+  count (``ODB-0372`` on a dont_touch tie net, then ``ODB-0505`` on a spare
+  flop that sits in a scan chain). The case now removes the gates and ties
+  of group 30 only, and ``make spare_report_bad`` at 8333e6f on route-19
+  fails on the count as it must (1,285 found, 1,300 placed).
+
+The idle and 720p30 figures of ``make power_states`` are 18.73 and 21.12
+mW in the base and 18.75 and 21.63 mW in the drop, against 16.97 and
+19.33 mW in route-15. The 91 spare flops, which no gate holds, draw 0.455
+mW of it in the idle state. The rest was not analysed.
+
 Not run
 -------
 
-- The sign-off of either revision, the views of the base, every own check
-  that reads a final database, ``make release`` and the slot check (release
-  1.0's base was rebuilt in this folder, to GDS).
+- A whole ``make signoff`` from a clean checkout. Route-19 and pr-12 took
+  route-17's and pr-11's databases up to the tree.
+- ``make equiv`` but for the refill queue's comparison with 1.0, which
+  failed as it must (verification notes).
+- ``make release``.
 
 ``make units`` and ``make units_bad`` ran on the RTL of this change: every
 unit bench passes, and the damaged queue fails as it must. ``make

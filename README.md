@@ -8,7 +8,7 @@ update, reports the decisions to the header writer, and codes the returned
 tokens with four boolean encoders. It is one flat block in IHP SG13G2 with ten
 SRAM macros, at 115 MHz on the core clock and 100 MHz on the fabric clock.
 
-![TENC after routing, signal wires on Metal2 to Metal4, run route-16](runs/route-16/final_routed.png)
+![TENC after routing, signal wires on Metal2 to Metal4, run route-19](runs/route-19/final_routed.png)
 
 The block has two revisions. The base (`tenc`) tapes out first. The drop
 (`tenc_pr`) adds the partition-resilient update mode, selected by bit 3 of
@@ -22,7 +22,7 @@ On the bench's workload the base draws 41.5 mW instead of 52.6 mW (21% less),
 and at the 720p30 token rate of the power notes 19.3 mW instead of 30.3 mW.
 The analysis, the goal and the figures are in `doc/power.rst`.
 
-## Refill queue mend (layout open)
+## Release 1.2 with the mended refill queue (route-19, pr-12)
 
 After a core reset alone, the refill queue took and threw away the beat
 offered in the fabric cycle right after the TLAST that closed the last
@@ -37,24 +37,48 @@ unchanged.
   frame's first beat 0 or 1 fabric cycles after the last TLAST, three
   times. It passes on the mended queue, and `make units_bad` shows the two
   runs without an idle cycle failing on the registered form. `make units`
-  runs every unit bench (all pass), and CI runs all but the search bench.
+  runs every unit bench, and CI runs all but the search bench.
 - The specification, interface notes and integration notes were corrected
   where they did not match the RTL, and their gaps closed (commit 51c61fb).
-- **The layout of the mended RTL is not closed.** The base was laid out
-  again from the RTL (route-17), and the drop by its ECO flow from it
-  (pr-11). Two spare-cell faults stopped the base early and were mended.
-  Its detailed routing then did not converge: every violation lay over
-  copy 1 of the probability table, where nets of encoder 3 that cross the
-  macro on TopMetal1 were dropped to Metal4 in a gcell inside its edge.
-  Global routing now blocks Metal2 to Metal4 over the macros (floorplan
-  notes, Routing), and route-19 routes the base with that from route-17's
-  tree database: its detailed routing converged (0 violations at iteration 13, against 449 at iteration 3 in route-17), and antenna repair was in its second round (1 net left) when this state was committed, ahead of the post-route ECO, GDS and sign-off. pr-11 reached GDS with clean routing and
-  the flow's own extraction gave setup +0.109 ns and hold +0.059 ns, but it
-  was not signed off, because its frozen check needs the base's final
-  database. The run record is `runs/route-17.rst`. Neither revision has
-  been signed off with the mended queue.
-- The committed views, `runs/signoff.csv` and every sign-off figure below
-  are still those of route-16 and pr-10, whose RTL has the fault.
+- The base was laid out again from the RTL. Its first build (route-17)
+  did not converge in detailed routing over copy 1 of the probability
+  table, where nets of encoder 3 that cross the macro on TopMetal1 were
+  dropped to Metal4 in a gcell inside its edge. Global routing now blocks
+  Metal2 to Metal4 over the macros (floorplan notes, Routing). Route-19
+  carries that fix from route-17's tree database, and its detailed routing
+  converged at iteration 13. The drop (pr-12) was built by its ECO flow from
+  the same placed database. The run record is `runs/route-17.rst`.
+- Both were built in steps in one build folder, not from a clean checkout:
+  route-19 took route-17's databases up to the clock tree and pr-12 took
+  pr-11's, whose stage inputs are equal in content to those of 0322600, so
+  only global routing onward was run again. `make signoff` then ran at
+  6c1317a, with the views committed there, and gave
+
+      SIGNOFF PASS tenc: 30 passed; not applicable: frozen, levels, faults, record
+      SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
+
+- The own checks of `make signoff` ran on both final databases after the
+  two sign-off runs. They passed but for three, so `make signoff` ended
+  with status 2:
+  - **The drop's core_clk register skew is 0.433 ns against the 0.40 ns
+    target** (`make pr_check_final`, pr-12). The earliest flop is in
+    encoder 0 and the latest in encoder 1's token fetch. The base has
+    0.348 ns. The drop's tree was not built again, so this is open.
+  - The spare reach is 286.1 um against 160 um (`make spare_report`), open
+    as in release 1.2 (`signoff/pending`).
+  - The damaged case of the spare report stopped in the database before
+    it reached the count, because the spare ties are dont_touch and the
+    spare flops sit in scan chains. The case now removes only the gates
+    and ties of one group, and `make spare_report_bad` was run again on
+    route-19 at 8333e6f, failing on the count as it must.
+  - Passed: the floorplan, final utilization and clock arrival checks of
+    the base, scan shift through both final netlists, four-state, the
+    Liberty models of both revisions (2,012 figures of each corner agree
+    with the flat block), the damaged abstract and SDC, the slot check
+    against release 1.0's base, the frozen-layout check of the drop, the
+    idle and 720p30 power states of both, the gate enable paths of both,
+    every unit bench, and each damaged case.
+
 - `tenc_m1` is no longer built. Its metal-only flow and sign-off
   configuration stay in `eco/tenc_m1` and `signoff/tenc_m1.toml` and run at
   commit 3ae3d36 on route-16, where m1-01 failed sign-off. Its RTL and
@@ -72,9 +96,10 @@ spares. The spares are in the floorplan notes (Spare cells), the
 metal-only flow in the ECO notes (Level tenc_m1), and the build in
 `runs/route-16.rst`.
 
-State of that layout, built in steps in one build folder from the scripts of
-55bb562 (not a clean checkout), with the refill queue as it was before the
-mend below:
+Release 1.2 was first laid out in steps in one build folder from the scripts
+of 55bb562 (not a clean checkout), with the refill queue as it was before
+the mend above. Route-19 and pr-12 replace route-16 and pr-10 for the base
+and the drop. The state of that first layout:
 
 - The base (route-16) and the drop (pr-10) gave SIGNOFF PASS:
 
@@ -94,16 +119,17 @@ mend below:
 - Open, and listed in `signoff/pending`: the spare reach (worst 274.6 um
   against the stated 160 um, which a 200 um grid cannot hold), the masks
   of `tenc_m1`, and its sign-off.
-- Not run for 1.2: one whole `make signoff` from a clean checkout,
-  `make release`, the slot check against release 1.0, and most own checks
-  of `make signoff` (the run record lists what ran).
+- Not run on route-16 and pr-10: one whole `make signoff`, `make
+  release`, the slot check against release 1.0, and most own checks of
+  `make signoff` (the run record lists what ran).
 - The hierarchical top-level gating equivalence (`make equiv_top`) fails
   on the 128 `bank_data` bits between the count units and the search,
   because the two unit proofs assume different things about them
   (`doc/verification.rst`). The 13 unit proofs pass.
 
-The committed views of `tenc` and `tenc_pr` are those of route-16 and
-pr-10. Those of m1-01 are at 3ae3d36.
+The committed views of `tenc` and `tenc_pr` are those of route-19 and
+pr-12 (6c1317a). Those of route-16 and pr-10 are at e13da7f, and those of
+m1-01 at 3ae3d36.
 
 ## Release 1.1
 
@@ -198,17 +224,35 @@ Timing figures are from the sign-off command on the extracted final
 database, at the slow corner for setup and both corners for hold. Power is
 at the typical corner on the bench's workload.
 
-Figures of the mended refill queue (runs route-19 and pr-11, stage inputs
-of 0322600 and 7921b13, `runs/route-17.rst`), none of them from sign-off:
+Release 1.2 figures with the mended refill queue, from the sign-off runs of
+route-19 and pr-12 (stage inputs of 0322600, `make signoff` at 6c1317a,
+record committed at 8def473) and the own checks of that `make signoff`:
 
-| target | specification | base (route-19) | drop (pr-11) | state |
+| target | specification | base (route-19) | drop (pr-12) | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | not run | not run (needs the base's final database) | open |
-| core clock setup / hold | 115 MHz, 50 ps hold uncertainty | -0.023 / +0.079 ns at global route after repair | +0.109 / +0.059 ns, flow extraction after the post-route ECO | open |
-| detailed routing | no violation | 0 at iteration 13; antenna rounds, ECO and GDS not run | 0, GDS reached | open (base) |
-| refill restart after a core reset | the beat after the last open partition's TLAST is kept | unit bench case `refill_restart` passes, `make units_bad` fails as it must | same RTL | closed in RTL |
+| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | closed |
+| refill restart after a core reset | the beat after the last open partition's TLAST is kept | unit bench case `refill_restart` passes, `make units_bad` fails as it must | same RTL | closed |
+| power on the workload | goal 43.5 mW (base), 45.5 mW (drop) | 43.42 mW | 45.46 mW | closed, with 0.08 and 0.04 mW to spare |
+| core clock setup / hold | 115 MHz, 50 ps hold uncertainty | +0.295 / +0.091 ns | +0.299 / +0.094 ns | closed |
+| register skew (own check) | at most 0.40 ns | core 0.348, fabric 0.239 ns | **core 0.433**, fabric 0.198 ns | open (drop, core_clk) |
+| insertion delay (own check) | at most 4.0 ns | core 3.786, fabric 2.025 ns | core 3.847, fabric 2.236 ns | closed |
+| clock gate enables (own report) | setup at the slow corner | worst +0.941 ns (spill_tready), 44 gates | worst +0.943 ns (core reset to search lane 0), 44 gates | closed |
+| static IR drop | 3% per rail | 0.12% | 0.17% | closed |
+| utilization | 51% at RTL freeze, the drop near 55% | 52.51% (51.71% without spares) | 56.32% | closed |
+| spare cells | 1 to 2% of the cell area, a whole group within a stated distance | 1.54%, worst reach 286.1 um against 160 um | kept, 1,300 | open (reach) |
+| same slot | the base keeps 1.0's outline, pins, macros and grid; the drop keeps the base's | equal to 1.0's base (`make check_slot`) | equal to the base (sign-off frozen check, `make check_frozen`) | closed |
+| size | about 30,000 (base), 32,500 (drop) | 40,103 synthesized, 55,179 placed | 42,044 synthesized, 57,648 placed | estimate corrected by measurement |
+| hold cells | | 1,138 | | |
+| own power figures (`make power_states`) | | idle 18.73 mW, 720p30 21.12 mW | idle 18.75 mW, 720p30 21.63 mW | |
+| scan shift, four-state, Liberty models, unit benches (own checks) | every chain shifts; no unknown output after reset; models match the flat block | passed | passed (the unit benches are of the base's RTL) | closed |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed from route-19 (6c1317a), `rebuilt` passed | committed from pr-12 (6c1317a), `rebuilt` passed | closed |
+| release runs | `signoff run --release` | not run | not run | open |
 
-Release 1.2 figures, from the sign-off runs of route-16 and pr-10 (stage inputs of 55bb562) and m1-01 (stage inputs of e99a98b), recorded at e99a98b and f8f4c95:
+The idle and 720p30 figures are above release 1.1's (16.97 and 19.33 mW
+in route-15). The cause was not analysed. Part of it is the spare flops,
+which no gate holds (91 flops, about 0.45 mW in the idle state).
+
+Release 1.2 figures before the refill queue mend, from the sign-off runs of route-16 and pr-10 (stage inputs of 55bb562) and m1-01 (stage inputs of e99a98b), recorded at e99a98b and f8f4c95:
 
 | target | specification | 1.2 base (route-16) | 1.2 drop (pr-10) | 1.2 tenc_m1 (m1-01) | state |
 |---|---|---|---|---|---|
@@ -253,8 +297,8 @@ of them in one `make signoff` from a clean checkout of 7c4ee6c. The drop's
 gate enable figure was first reported in pr-09. All 1.0 figures come from
 route-11 and pr-05 (stage inputs of 2731b2e, signed off at 248a9f6).
 
-`runs/signoff.csv` holds the figures of the last recorded runs (route-15 and
-pr-09, equal to those of route-14 and pr-08).
+`runs/signoff.csv` holds the figures of the last recorded runs (route-19 and
+pr-12).
 
 The project needs the machine's `signoff` command: it is the project's
 sign-off, and only its SIGNOFF PASS counts as signed off.
