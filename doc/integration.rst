@@ -9,16 +9,14 @@ each other. These notes are for the
 engineer who places it in the chip top. What the ports carry and the rules
 of each handshake are in the interface notes.
 
-The committed views are those of release 1.1, runs route-14 (base) and
-pr-08 (drop). Runs route-15 and pr-09 built them again in one ``make
-signoff`` from a clean checkout of 7c4ee6c, with the same stage inputs, and
-all ten views came out byte for byte equal, as did every figure of the
-sign-off record. Release 1.1 keeps the outline, pins, macro places and
-power grid of release 1.0, so every pin, strap and supply figure below holds
-for both releases. Figures that name a run were measured by us on its final
-database with the sign-off extraction rules, and figures of route-11 and
-pr-05 are release 1.0's, kept for comparison. All other figures are the
-specification's.
+The committed views are those of release 1.2, from runs route-19 (base) and
+pr-12 (drop). They were committed at 6c1317a, and both runs were built from
+the stage inputs of 0322600. Release 1.2 keeps the outline, pins, macro
+places and power grid of release 1.0, so every pin, strap and supply figure
+below holds for every release. Figures that name a run were measured by us
+on its final database with the sign-off extraction rules, and figures of
+route-11 and pr-05 are release 1.0's, kept for comparison. All other figures
+are the specification's.
 
 Views
 -----
@@ -58,9 +56,9 @@ databases, into ``build/tenc/views`` and ``build/tenc_pr/views``.
 The abstract, the models and the SDC are also committed under ``views/``,
 and sign-off compares them with every rebuild. ``make check_liberty`` holds
 each model to the flat block's own timing at its ports, at its corner
-(route-15 and pr-09: all 2,012 figures of each of the three corners agree,
+(route-19 and pr-12: all 2,012 figures of each of the three corners agree,
 setup and hold to within 0.1 ps, the latest clock-to-output delays to within
-2.6 ps and the earliest to within 62 ps).
+4.7 ps and the earliest to within 67 ps).
 
 Pins
 ----
@@ -110,25 +108,24 @@ floorplan. Positions count from the lower left corner of the block.
 
 Pins are at least 0.96 um apart. Every port connects to one cell of its own
 inside the block, a buffer, and some of them also to an antenna diode
-(``make port_cells`` and ``pr_port_cells``). In release 1.0, hold repair
-had put a delay cell there on 71 inputs (route-11) and 75 (pr-05). Release
-1.1 keeps hold cells off the input port nets, so in route-15 and pr-09 every
-input starts at a buffer.
+(``make port_cells`` and ``pr_port_cells``). Hold repair works past the
+input buffers, so in route-19 and pr-12 every input starts at a buffer. In
+release 1.0 a delay cell sat there on 71 inputs (route-11) and 75 (pr-05).
 
 Each signal pin of the abstract carries the LEF antenna areas of the cells
-behind it, given on the pin's own layer as the kit gives them for its
-cells. An input has ``ANTENNAGATEAREA``, the sum of the gate areas of every
-cell input on its net, and also ``ANTENNADIFFAREA`` where antenna diodes
-sit on that net. An output has ``ANTENNADIFFAREA``, the diffusion of its
-driver. SRAM pins on a port net would count with the areas of their own
-LEFs, but no port net of route-15 or pr-09 reaches an SRAM. The metal of our own
-wire from the pin to those cells is not included. The chip top's antenna
-check must read these areas, because a wire into one of our inputs is
-judged against these gates and diodes alone. In the abstract of route-14,
+behind it, given on the pin's own layer as the kit gives them for its cells.
+An input has ``ANTENNAGATEAREA``, the sum of the gate areas of every cell
+input on its net, and also ``ANTENNADIFFAREA`` where antenna diodes sit on
+that net. An output has ``ANTENNADIFFAREA``, the diffusion of its driver.
+SRAM pins on a port net would count with the areas of their own LEFs, but no
+port net of route-19 or pr-12 reaches an SRAM. The metal of our own wire
+from the pin to those cells is not included. The chip top's antenna check
+must read these areas, because a wire into one of our inputs is judged
+against these gates and diodes alone. In the abstract of route-19,
 ``core_clk`` has 1.4508 um2 of gate, ``hdr_data[0]`` 0.7086 um2 of
-diffusion, and ``refill_tdata[15]`` 0.1807 um2 of gate with 2.0154 um2 of
-diffusion from its diodes. Diodes sit on 26 inputs of route-14 and 13 of
-pr-08 (31 in route-11), so the chip top must read the abstract of the
+diffusion, and ``refill_tdata[15]`` 0.1807 um2 of gate with 4.0308 um2 of
+diffusion from its diodes. Diodes sit on 50 inputs of route-19 and 61 of
+pr-12 (31 in route-11), so the chip top must read the abstract of the
 revision that it places.
 
 Power
@@ -153,12 +150,13 @@ along the whole length of its TopMetal1 straps. Everything between the
 chip's bumps and our TopMetal1 straps, including the drop along a
 TopMetal1 strap between two TopMetal2 crossings, belongs to the chip, so the
 chip's own grid gets its total static budget less those 3% on each rail.
-The sign-off run of route-14 measured a static drop of 0.17% of the supply,
-and that of pr-08 0.19% (route-11 and pr-05: 0.19% and 0.13%). On the
-bench's workload the base draws 41.5 mW (route-14) and the drop 43.6 mW
-(pr-08), at the typical corner. With the clocks running and no traffic the
-base draws 17.0 mW, and at the 720p30 token rate 19.3 mW (our own figures,
-see the power notes).
+The sign-off run of route-19 measured a static drop of 0.12% of the supply,
+and that of pr-12 0.17% (route-11 and pr-05: 0.19% and 0.13%). On the
+bench's workload the base draws 43.4 mW (route-19) and the drop 45.5 mW
+(pr-12), at the typical corner. With the clocks running and no traffic the
+base draws 18.7 mW, and at the 720p30 token rate 21.1 mW. The drop draws
+18.7 and 21.6 mW. These two states are our own figures (``make
+power_states``, power notes, Idle and 720p30).
 
 Clocks
 ------
@@ -168,7 +166,7 @@ both on Metal2 at the north edge. Each drives its own tree. The SRAM clock
 pins are taken from the tree ahead of the flops on purpose, so that their
 address and data inputs need less hold padding.
 
-.. list-table:: Clock arrival at the registers, from the clock pin (route-14, ns)
+.. list-table:: Clock arrival at the registers, from the clock pin (route-19, ns)
    :header-rows: 1
 
    * - clock
@@ -180,52 +178,52 @@ address and data inputs need less hold padding.
      - tree path arcs, min / max (rise)
    * - core_clk
      - slow
-     - 3.272 to 3.609
-     - 3.466
-     - 2.700 to 3.107
-     - 43.6
-     - 2.54 / 3.44
+     - 3.337 to 3.685
+     - 3.496
+     - 2.707 to 3.048
+     - 41.0
+     - 2.54 / 3.51
    * - core_clk
      - typical
-     - 2.059 to 2.268
-     - 2.183
-     - 1.696 to 1.966
-     - 42.0
-     - 1.59 / 2.16
+     - 2.100 to 2.327
+     - 2.204
+     - 1.717 to 1.932
+     - 39.7
+     - 1.61 / 2.22
    * - core_clk
      - fast
-     - 1.392 to 1.553
-     - 1.475
-     - 1.151 to 1.333
-     - 40.7
-     - 1.08 / 1.48
+     - 1.424 to 1.576
+     - 1.490
+     - 1.172 to 1.315
+     - 38.7
+     - 1.09 / 1.50
    * - fabric_clk
      - slow
-     - 1.776 to 1.992
-     - 1.884
-     - 1.098 to 1.200
-     - 58.1
-     - 1.03 / 1.90
+     - 1.657 to 1.896
+     - 1.776
+     - 1.037 to 1.154
+     - 53.1
+     - 0.97 / 1.81
    * - fabric_clk
      - typical
-     - 1.124 to 1.267
-     - 1.198
-     - 0.705 to 0.764
-     - 54.9
-     - 0.66 / 1.21
+     - 1.058 to 1.212
+     - 1.137
+     - 0.674 to 0.744
+     - 50.6
+     - 0.63 / 1.15
    * - fabric_clk
      - fast
-     - 0.764 to 0.863
-     - 0.815
-     - 0.483 to 0.521
-     - 52.1
-     - 0.45 / 0.82
+     - 0.724 to 0.828
+     - 0.778
+     - 0.470 to 0.515
+     - 48.4
+     - 0.44 / 0.79
 
-The drop has its own clock trees, built on its own placement with 8,983
-flops on ``core_clk`` against 7,967 in the base, so its arrivals and clock
+The drop has its own clock trees, built on its own placement with 9,082
+flops on ``core_clk`` against 8,060 in the base, so its arrivals and clock
 pin loads differ.
 
-.. list-table:: Clock arrival at the registers, from the clock pin (pr-08, ns)
+.. list-table:: Clock arrival at the registers, from the clock pin (pr-12, ns)
    :header-rows: 1
 
    * - clock
@@ -237,53 +235,53 @@ pin loads differ.
      - tree path arcs, min / max (rise)
    * - core_clk
      - slow
-     - 3.204 to 3.564
-     - 3.405
-     - 2.594 to 3.019
-     - 48.5
-     - 2.44 / 3.39
+     - 3.277 to 3.710
+     - 3.512
+     - 2.776 to 3.050
+     - 59.1
+     - 2.61 / 3.53
    * - core_clk
      - typical
-     - 2.011 to 2.229
-     - 2.132
-     - 1.623 to 1.892
-     - 46.4
-     - 1.52 / 2.12
+     - 2.064 to 2.355
+     - 2.210
+     - 1.758 to 1.933
+     - 55.9
+     - 1.65 / 2.24
    * - core_clk
      - fast
-     - 1.357 to 1.510
-     - 1.429
-     - 1.097 to 1.270
-     - 44.6
-     - 1.02 / 1.44
+     - 1.395 to 1.591
+     - 1.487
+     - 1.203 to 1.319
+     - 53.0
+     - 1.12 / 1.52
    * - fabric_clk
      - slow
-     - 1.788 to 2.002
-     - 1.899
-     - 1.078 to 1.168
-     - 57.8
-     - 1.01 / 1.91
+     - 1.918 to 2.116
+     - 1.999
+     - 1.221 to 1.409
+     - 49.6
+     - 1.15 / 2.02
    * - fabric_clk
      - typical
-     - 1.134 to 1.281
-     - 1.211
-     - 0.693 to 0.754
-     - 54.7
-     - 0.65 / 1.22
+     - 1.224 to 1.347
+     - 1.274
+     - 0.785 to 0.905
+     - 47.3
+     - 0.73 / 1.28
    * - fabric_clk
      - fast
-     - 0.772 to 0.870
-     - 0.825
-     - 0.476 to 0.522
-     - 51.9
-     - 0.44 / 0.83
+     - 0.832 to 0.916
+     - 0.863
+     - 0.538 to 0.620
+     - 45.4
+     - 0.50 / 0.87
 
 The port budgets count from the mean arrival at our flops, so the chip's
 tree must reach our clock pins earlier than the chip's own flops that talk
 to TENC by about the mean insertion delay above. A chip flop clocked at the
-same time as our clock pin would have to hold its data for up to 2.52 ns
-after the edge at the slow corner and 1.07 ns at the fast corner in
-route-15, and 2.36 and 1.02 ns in pr-09 (``make port_figures_tenc``; 2.23
+same time as our clock pin would have to hold its data for up to 2.445 ns
+after the edge at the slow corner and 1.076 ns at the fast corner in
+route-19, and 2.491 and 1.096 ns in pr-12 (``make port_figures_tenc``; 2.23
 and 1.00 ns in route-11).
 
 Each timing model carries the insertion delay as clock tree path arcs on
@@ -351,7 +349,7 @@ signed off at the slow and fast corners with 5% OCV. The table below gives
 the block's own side from the timing models, measured at our clock pin, as
 the chip top sees it through the models with propagated clocks.
 
-.. list-table:: Worst figures at the clock pin (route-15, ns)
+.. list-table:: Worst figures at the clock pin (route-19, ns)
    :header-rows: 1
 
    * - interface
@@ -360,37 +358,37 @@ the chip top sees it through the models with propagated clocks.
      - clock to output, slow
      - clock to output, earliest, fast
    * - token input
-     - -0.802
-     - 1.046
-     - 4.002
-     - 1.649
+     - -0.669
+     - 1.076
+     - 3.938
+     - 1.636
    * - through bus
-     - -1.397
-     - 1.067
-     - 4.992
-     - 1.592
+     - -1.569
+     - 1.047
+     - 5.117
+     - 1.595
    * - partition output
-     - -0.607
-     - 1.001
-     - 4.541
-     - 1.615
+     - -1.220
+     - 1.006
+     - 4.328
+     - 1.614
    * - header report
-     - -0.647
-     - 1.021
-     - 4.325
-     - 1.600
+     - -0.943
+     - 0.993
+     - 4.356
+     - 1.640
    * - spill
-     - 2.736
-     - 0.377
-     - 3.213
-     - 1.017
+     - 2.694
+     - 0.385
+     - 3.369
+     - 1.005
    * - refill
-     - 0.217
-     - 0.559
-     - 2.869
-     - 1.126
+     - 0.041
+     - 0.499
+     - 2.399
+     - 0.970
 
-.. list-table:: Worst figures at the clock pin (pr-09, ns)
+.. list-table:: Worst figures at the clock pin (pr-12, ns)
    :header-rows: 1
 
    * - interface
@@ -399,43 +397,43 @@ the chip top sees it through the models with propagated clocks.
      - clock to output, slow
      - clock to output, earliest, fast
    * - token input
-     - -0.711
-     - 0.986
-     - 3.977
-     - 1.629
+     - -0.870
+     - 1.056
+     - 3.991
+     - 1.648
    * - through bus
-     - -1.025
-     - 1.020
-     - 5.063
-     - 1.575
+     - -1.241
+     - 1.096
+     - 5.127
+     - 1.603
    * - partition output
-     - -0.393
-     - 0.913
-     - 4.443
-     - 1.589
+     - -1.143
+     - 1.093
+     - 4.159
+     - 1.622
    * - header report
-     - -0.277
-     - 0.969
-     - 4.270
-     - 1.552
+     - -0.980
+     - 1.002
+     - 4.695
+     - 1.639
    * - spill
-     - 2.601
-     - 0.379
-     - 3.484
-     - 1.017
+     - 2.386
+     - 0.525
+     - 3.587
+     - 1.052
    * - refill
-     - 0.063
-     - 0.567
-     - 2.649
-     - 1.065
+     - 0.003
+     - 0.584
+     - 2.872
+     - 1.133
 
 ``make port_figures_tenc`` and ``port_figures_tenc_pr`` print these from
 the flat block's timing at each corner, which the models match.
 
 A model holds one clock-to-output delay for each output, the latest, and
-the chip top uses it for hold too. In route-15 the earliest flat arrival lay
-up to 61 ps (slow) and 39 ps (fast) before it, and in pr-09 up to 62 and
-39 ps. The chip top must therefore
+the chip top uses it for hold too. In route-19 the earliest flat arrival lay
+up to 64 ps (slow) and 39 ps (fast) before it, and in pr-12 up to 67 and
+41 ps. The chip top must therefore
 keep 0.1 ns of hold margin on its paths from our outputs, on top of its own
 uncertainty, and ``make check_liberty`` fails a model whose outputs need
 more.
@@ -519,20 +517,22 @@ model. In short:
 Test
 ----
 
-The block has full scan in eight chains. Chains 0 to 6 shift on
-``core_clk`` and chain 7 on ``fabric_clk``, with no chain across domains.
-The chain lengths in route-14 are 1,135 flops for chain 0, 1,139 for chains
-1 to 6 and 973 for chain 7. In shift mode ``test_mode`` and ``scan_en`` are
-high and both clocks run at 50 MHz, with 8 ns of each period for the
+The block has full scan in eight chains. Chains 0 to 6 shift on ``core_clk``
+and chain 7 on ``fabric_clk``, with no chain across domains. The chain
+lengths in route-19 are 1,148 flops for chain 0, 1,152 for chains 1 to 6 and
+973 for chain 7, and in pr-12 1,294, 1,298 and 973. The ``core_clk`` chains
+include the 91 spare flops that the base carries and the drop keeps
+(floorplan notes, Spare cells). In shift mode ``test_mode`` and ``scan_en``
+are high and both clocks run at 50 MHz, with 8 ns of each period for the
 tester on each side of a scan pin. ``test_mode`` drives the test enable of
-every one of the 44 clock gates of release 1.1 (9 in release 1.0), so every
-gated flop is clocked in shift and at capture, and it bypasses the reset
-synchronizers, so the reset pins reach the flops of their domain directly and
-must stay high while the chains shift. Because the gates are held open by
-``test_mode``, scan capture does not observe the gates' enable logic (design
-review P1). In
-functional use both pins are held low. The timing models are of the
-functional mode only, and they carry no shift timing for the scan pins.
+every one of the 44 clock gates of route-19 and pr-12 (9 in route-11), so
+every gated flop is clocked in shift and at capture, and it bypasses the
+reset synchronizers, so the reset pins reach the flops of their domain
+directly and must stay high while the chains shift. Because the gates are
+held open by ``test_mode``, scan capture does not observe the gates' enable
+logic (design review P1). In functional use both pins are held low. The
+timing models are of the functional mode only, and they carry no shift
+timing for the scan pins.
 
 Levels
 ------
