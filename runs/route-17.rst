@@ -205,8 +205,22 @@ ended with status 2:
       FAIL core_clk skew 0.433 ns at most 0.40 ns
 
   The base has 0.348 ns. The sign-off figure of the drop's skew is 0.411
-  ns. The drop's tree is pr-11's, built on its own placement, and it was
-  not built again. The cause was not analysed.
+  ns. The latest flop hangs under ``clock_split_5``, the buffer that
+  global routing inserted to split a slow clock net of encoder 1's gated
+  tree (0.378 ns before the split). Its driver,
+  ``clkbuf_4_15__f_g_encoder[1].u_bool_encoder.gated_clk_regs`` (buf_8),
+  sits at (2,384.6, 514.1) um below copy 1 of the probability table, and
+  the split buffer at (2,268.0, 710.6) um above it, beside its four leaves,
+  so one wire of 0.222 pF crosses the macro. The two stages take 0.557 ns
+  at the slow corner against about 0.35 ns on the other branches::
+
+      1    0.222    0.178    0.199    2.964 ^ clkbuf_4_15__f_g_encoder[1].u_bool_encoder.gated_clk_regs/X (sg13g2_buf_8)
+      4    0.044    0.062    0.300    3.264 ^ clock_split_5/X (sg13g2_buf_8)
+
+  The drop's tree is pr-11's, built on its own placement, and was not
+  built again. A split buffer placed halfway along the net, or a larger
+  driver for it, is the likely fix, and it would change the base's
+  global-route or ECO stage too, so it was not tried in this round.
 - ``spare_report``: worst reach 286.1 um against 160 um (route-16: 274.6
   um), open as before.
 - ``spare_report_bad``: the damaged case stopped in the database before the

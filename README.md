@@ -62,8 +62,10 @@ unchanged.
   with status 2:
   - **The drop's core_clk register skew is 0.433 ns against the 0.40 ns
     target** (`make pr_check_final`, pr-12). The earliest flop is in
-    encoder 0 and the latest in encoder 1's token fetch. The base has
-    0.348 ns. The drop's tree was not built again, so this is open.
+    encoder 0 and the latest in encoder 1's token fetch, under a clock
+    split buffer whose 0.22 pF input wire crosses copy 1 of the
+    probability table (run record). The base has 0.348 ns. The drop's
+    tree was not built again, so this is open.
   - The spare reach is 286.1 um against 160 um (`make spare_report`), open
     as in release 1.2 (`signoff/pending`).
   - The damaged case of the spare report stopped in the database before
