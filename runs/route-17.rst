@@ -234,6 +234,15 @@ mW in the base and 18.75 and 21.63 mW in the drop, against 16.97 and
 19.33 mW in route-15. The 91 spare flops, which no gate holds, draw 0.455
 mW of it in the idle state. The rest was not analysed.
 
+``make release`` then ran in the same folder at 8333e6f, against the
+record committed at 8def473::
+
+    SIGNOFF PASS tenc: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS tenc_pr: 32 passed; not applicable: levels, faults
+
+The release runs left out the kit's extra DRC rules, as the command does
+for over 10,000 cells, and density was checked in neither kind of run.
+
 Not run
 -------
 
@@ -241,7 +250,6 @@ Not run
   route-17's and pr-11's databases up to the tree.
 - ``make equiv`` but for the refill queue's comparison with 1.0, which
   failed as it must (verification notes).
-- ``make release``.
 
 ``make units`` and ``make units_bad`` ran on the RTL of this change: every
 unit bench passes, and the damaged queue fails as it must. ``make

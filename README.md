@@ -57,6 +57,12 @@ unchanged.
       SIGNOFF PASS tenc: 30 passed; not applicable: frozen, levels, faults, record
       SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
 
+  `make release` then ran both release runs in the same folder at
+  8333e6f, against the committed record (8def473):
+
+      SIGNOFF PASS tenc: 31 passed; not applicable: frozen, levels, faults
+      SIGNOFF PASS tenc_pr: 32 passed; not applicable: levels, faults
+
 - The own checks of `make signoff` ran on both final databases after the
   two sign-off runs. They passed but for three, so `make signoff` ended
   with status 2:
@@ -248,7 +254,7 @@ record committed at 8def473) and the own checks of that `make signoff`:
 | own power figures (`make power_states`) | | idle 18.73 mW, 720p30 21.12 mW | idle 18.75 mW, 720p30 21.63 mW | |
 | scan shift, four-state, Liberty models, unit benches (own checks) | every chain shifts; no unknown output after reset; models match the flat block | passed | passed (the unit benches are of the base's RTL) | closed |
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed from route-19 (6c1317a), `rebuilt` passed | committed from pr-12 (6c1317a), `rebuilt` passed | closed |
-| release runs | `signoff run --release` | not run | not run | open |
+| release runs | `signoff run --release` against the committed record | PASS, 31 checks (`make release` at 8333e6f) | PASS, 32 checks | closed; the kit's extra DRC rules left out, as the command does over 10,000 cells, and density checked in neither run |
 
 The idle and 720p30 figures are above release 1.1's (16.97 and 19.33 mW
 in route-15). The cause was not analysed. Part of it is the spare flops,
