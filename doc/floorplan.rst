@@ -266,19 +266,20 @@ and stops on a lost spare or a gate of another master. A spare counts as
 in use once its output reaches a pin other than a scan input, through any
 buffers that repair put on the scan hop.
 
-Figures (``make spare_report`` on route-16's final database). There are
+Figures (``make spare_report`` on route-19's final database). There are
 79 groups (67 on the grid and 12 beside the control units), 1,300 cells
-and 16,264 um2, 1.54% of the standard-cell area of 1,054,077 um2.
-Utilization over the core less the macros is 52.26% with the spares and
-51.46% without them. Two spare flops were sized up by repair
-(``sg13g2_sdfrbpq_2``).
+and 16,266 um2, 1.54% of the standard-cell area of 1,059,122 um2.
+Utilization over the core less the macros is 52.51% with the spares and
+51.71% without them. Three spare flops were sized up by repair
+(``sg13g2_sdfrbpq_2``), and four in pr-12.
 
 Reach. The settings state that every cell has a free group within 160 um
 (Manhattan, cell origin to the group's middle). That figure cannot hold on a
 200 um grid, whose worst point in open rows is already 200 um from a grid
-point, and where a point moved off a macro adds up to half a pitch. Route-16
-measured a mean of 90.5 um and a worst of 274.6 um (``fanout5719``, beside a
-macro), so ``make spare_report`` fails on the reach and the miss is listed.
+point, and where a point moved off a macro adds up to half a pitch. Route-19
+measured a mean of 91.1 um and a worst of 286.1 um (``ANTENNA_110``; route-16
+gave 90.5 and 274.6 um), so ``make spare_report`` fails on the reach and
+the miss is listed.
 A stated reach of 300 um (the pitch and half a pitch) or a 130 um grid would
 hold it, and either changes a flow setting, so it waits for the next
 rebuild of the base.
