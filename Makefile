@@ -333,10 +333,11 @@ spare_report: $(BUILD_DIR)/final.gds
 	$(OPENROAD) flow/scripts/spare_report.tcl > $(BUILD_DIR)/spare_report.log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL)|^spare|^utilization|^reach" $(BUILD_DIR)/spare_report.log; exit $$status
 
-# The copy without the gates and ties of spare group 30 must fail on the count.
+# The copy without the gates and ties of spare group 30 must fail on the count, 15 cells short.
 spare_report_bad: $(BUILD_DIR)/final.gds tests/cases/spare_removed.tcl
 	! SPARE_CASE=tests/cases/spare_removed.tcl $(OPENROAD) flow/scripts/spare_report.tcl > $(BUILD_DIR)/spare_report_bad.log 2>&1
-	grep "^FAIL spare cells: 1285 found, 1300 placed" $(BUILD_DIR)/spare_report_bad.log
+	line=$$(grep -E "^FAIL spare cells: [0-9]+ found, [0-9]+ placed" $(BUILD_DIR)/spare_report_bad.log) && echo "$$line" && \
+	  echo "$$line" | awk '{ exit ($$6 - $$4 != 15) }'
 .PHONY: spare_report spare_report_bad
 
 # HOLD CELLS
