@@ -5,7 +5,7 @@ The plan was reviewed by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. A second reading of
 the plan added the cases S1 to S5. Each row gives the failing case, its
-severity, the fix now in the specification, and the test or run that covers
+severity, the fix in the specification, and the test or run that covers
 it. The runs named here are those of the top-level testbench (see the
 verification notes) and of the flow.
 
@@ -63,8 +63,8 @@ verification notes) and of the flow.
      - serious
      - New values go to copy 0 at once; only 11 savings sums per open band are
        kept. The base report pass merges the copies by the flags.
-     - the revision's cell count and utilization against the base (later
-       revision)
+     - the drop's cell count and utilization against the base (ECO flows,
+       Revision tenc_pr)
    * - R7
      - Three 2P macros and two 60 um channels do not fit a 2:1 core at 0.55
        mm2 of logic.
@@ -144,8 +144,8 @@ verification notes) and of the flow.
        encoders different partition counts, and the next search waits for
        ever.
      - serious
-     - A frame takes its mode once, at its first well-formed token, and that copy travels
-       with it.
+     - A frame takes its mode once, at its first well-formed token, and that
+       copy travels with it.
      - bench run ``table_load``
    * - S5
      - After an aborted frame the block's tables can differ from the
@@ -168,7 +168,7 @@ Results of the flow runs
      - RTL freeze, route-04
      - The base netlist places 968,403 um2 of cells, 1.03 mm2 with the tree
        allowance, against the floor of about 0.54 mm2, so the rows keep three
-       macros each. The core is 2,562.72 x 1,281.42 um (2.0:1) and the
+       macros each. The core (floorplan notes, Outline) is 2.0:1, and the
        floorplan check passes in CI.
    * - R8
      - route-04
@@ -209,7 +209,7 @@ verification notes, Revision tenc_pr).
      - medium
      - Text only. The one-lane RTL already takes the four types in rotation,
        one context every 11 cycles (1,061 cycles in the search unit bench).
-       The specification now gives the walk for each lane count in both
+       The specification gives the walk for each lane count in both
        revisions and derives 1,056 / L plus fill.
      - run ``resilient_modes`` (``FIGURE search_cycles 1068``, one lane,
        bit set, bound 1,120); in the base, the workload run against the
@@ -233,7 +233,7 @@ verification notes, Revision tenc_pr).
        a good token, end of frame. Frame sequence gave count 4 with the bit
        clear, the drop's section count 1 with the bit set.
      - low
-     - Frame sequence now takes the mode at the first well-formed token
+     - Frame sequence takes the mode at the first well-formed token
        record, or at the end-of-frame record if there is none, as the ingest
        does.
      - run ``resilient_modes`` (malformed first token between two mode
@@ -309,8 +309,8 @@ verification notes, Revision tenc_pr).
        above it); the top of the range is not covered, because no bench
        frame brings a branch count near 2^24 - 1
 
-Release 1.1 power change
-------------------------
+Power change
+------------
 
 The plan of the power change (the power notes, Plan of release 1.1) was
 reviewed in the same way before any RTL change, by working through scan
@@ -331,8 +331,7 @@ the equivalence method.
    * - P1
      - With ``test_mode`` on every gate's SCE, the gate is open in shift and
        at capture, so a stuck-at fault on a gate's enable pin, or in logic
-       that feeds only enables, is never observed by scan. In 1.0 the same
-       logic drove hold multiplexer selects and was observed at D.
+       that feeds only enables, is never observed by scan.
      - medium
      - None in the design. The specification's Test section puts
        ``test_mode`` on the test enable, so the gap is listed as open.
@@ -357,7 +356,7 @@ the equivalence method.
    * - P4
      - An enable that reached a hold multiplexer with little slack loses the
        gate's subtree delay (0.3 to 0.6 ns) against its early clock pin, so
-       a 1.0 path with under about 0.27 ns of slack can fail.
+       a path with under about 0.27 ns of slack before gating can fail.
      - medium
      - Every gate's enable path is timed at the slow corner and listed with
        its slack in the run record.
@@ -404,8 +403,8 @@ the equivalence method.
        ``test_mode`` is held low in the comparison.
      - ``make equiv`` and ``make equiv_bad``
 
-Release 1.2 spares and no-update bit
-------------------------------------
+Spare cells and no-update bit
+-----------------------------
 
 The plan of the spare cells (floorplan notes, Spare cells), of the metal-only
 change (ECO flows, Level tenc_m1) and the no-update bit in the specification
@@ -434,11 +433,13 @@ written.
        the mapping names. If a named data net does not reach the sibling's
        register, the copy would silently take the sibling's bit.
      - medium
-     - The comment now gives the flattened layout (entry 1 in bits 0 to 2,
+     - The comment gives the flattened layout (entry 1 in bits 0 to 2,
        entry 0, the head, in bits 3 to 5). The mapping stops when a
        substituted net does not reach the sibling's data input through its
        multiplexers.
-     - ``make m1`` (mapping step); sign-off equivalence of ``tenc_m1``
+     - ``make m1`` (mapping step); sign-off equivalence of ``tenc_m1``,
+       which fails in m1-01 on five of the six copied registers (run record
+       of route-16)
    * - N2
      - The clear of the decision register puts a multiplexer and a detour
        to a spare in front of ``decide_update``, and the copied multiplexer
@@ -449,15 +450,13 @@ written.
        (4.77 ns at placement), and every new path is timed at both corners by
        the sign-off run of ``tenc_m1``. The spare buffers in every group
        remain for hold.
-     - sign-off timing of ``tenc_m1``, run record of 1.2
+     - sign-off timing of ``tenc_m1`` (m1-01, run record of route-16)
    * - N3
      - An antenna violation on a rerouted net stops the step, though layer
        jumps up to Metal4 are allowed.
      - low
      - The global routes of the changed nets take jumpers before detailed
-       routing, and a violation left after them still stops the step. A
-       trial build met one (``search_no_update``, Metal3 ratio 697 against
-       200), and the jumpers cleared it.
+       routing, and a violation left after them still stops the step.
      - ``make m1`` (antenna check after routing)
    * - N4
      - The size table and the drop's utilization leave out the spares.
@@ -469,9 +468,9 @@ written.
      - The requirements ask that every cell serve the function, and the 1,300
        spares serve none in the base.
      - low
-     - The spares are the means of the metal-only change asked for in
-       release 1.2 and serve its function in ``tenc_m1``. The reason is in
-       the floorplan notes.
+     - The spares are the means of the metal-only change and serve its
+       function in ``tenc_m1``. The reason is in the floorplan notes (Spare
+       cells).
      - ``make spare_report``
    * - N6
      - In the drop, the lane's joint group decision does not read the

@@ -5,18 +5,17 @@ Two changes are built as ECOs on the base's databases. The no-update bit
 (level ``tenc_m1``) is a metal-only change of the base's final database,
 made from its spare cells, so that it can reach the base's silicon through
 new metal masks. The partition-resilient update mode (revision ``tenc_pr``,
-the drop) is a placement ECO on the base's placed database, and from
-release 1.2 carries the no-update bit as well.
+the drop) is a placement ECO on the base's placed database, and carries the
+no-update bit as well.
 
 Level tenc_m1: metal-only change
 --------------------------------
 
-The level's metal-only flow is not part of the build. Its last run,
-m1-01, mapped the change onto the spares of route-16 at commit 3ae3d36
-(``make m1`` there) and failed sign-off (run record of route-16). The
-base has been laid out again since, with the refill queue mended, and the
-level was not run on that layout. Its scripts stay in ``eco/tenc_m1``, and
-its patches still make the drop's sources.
+The level's metal-only flow is not part of the build, and the level is not
+delivered. Its last run, m1-01, mapped the change onto the spares of
+route-16 (``make m1`` at commit 3ae3d36) and failed sign-off (run record of
+route-16). The level has not been run on the present base. Its scripts stay
+in ``eco/tenc_m1``, and its patches still make the drop's sources.
 
 The change sets every update flag of a frame to zero when bit 4 of its mode
 record is set (see the specification). In the RTL, the bit rides with the
@@ -76,10 +75,10 @@ No cell is added, moved, resized or removed, filler included. The
 filler is taken out for the routing and put back name for name. No antenna
 diode can be added, so a changed net that breaks the rule takes the inputs
 of the four nearest free spare inverters, whose gate area lowers the ratio,
-and is routed again. A violation left after that stops the step. The
-router may still rip up kept wires where it repairs the changed nets, and
-in m1-01 it moved some on Via4 to TopMetal1 (run record of route-16), so
-the held masks are not yet met.
+and is routed again. A violation left after that stops the step. The router
+may still rip up kept wires where it repairs the changed nets. In m1-01 it
+moved some on Via4 to TopMetal1, so the held masks are not met (run record
+of route-16).
 
 Masks. The change may make Metal1 to Metal4 and Via1 to Via3 again.
 ``make masks`` compares the base's and the level's GDS layer by layer
@@ -237,8 +236,8 @@ incrementally all the same, because the floorplan, macros and grid must not
 move, and because the registers, which set the placement's structure, are
 kept. Of the base's 8,947 named cells only 13 are not: seven flag bits of
 the lane, and six fetch registers of the encoders that synthesis merges with
-an equal register and now names after the other one. The placement stage's
-timing and wire length show whether the incremental placement costs
+an equal register and in the drop names after the other one. The placement
+stage's timing and wire length show whether the incremental placement costs
 anything (see below).
 
 Placement
@@ -252,12 +251,13 @@ with the base's settings (density 0.60, one site of padding on each side).
 
 We use a plain ``global_placement`` for this, not ``-incremental``. In
 incremental mode the placer ignores the density and spreads the new cells at
-the uniform density of the free sites, 0.36 for the drop. The new search
-logic was then scattered, and the placement stage's repair ended at
--0.419 ns on the lane's new savings sums, against +0.002 ns with the plain
-placement. A full placement of the drop from nothing gave +0.001 ns, so the
-plain placement against the kept cells costs nothing in placed timing. These
-three placements were compared in pr-01, on an earlier version of the patch.
+the uniform density of the free sites, 0.36 for the drop, which scatters the
+new search logic. The three placements compare as follows on pr-01, with an
+earlier version of the patch. After incremental placement the placement
+stage's repair ended at -0.419 ns on the lane's new savings sums, against
++0.002 ns after the plain placement. A full placement of the drop from
+nothing gave +0.001 ns, so the plain placement against the kept cells costs
+nothing in placed timing.
 
 The new cells are then legalized with the kept cells still locked, and the
 kept cells become PLACED again, so that the repairs of the placement stage
@@ -271,11 +271,11 @@ buffers, repairs and legalizes as it does for the base.
 Results
 ~~~~~~~
 
-These are the figures of run pr-01 (``runs/pr-01.rst``), on the patch of
+These are the figures of run pr-01 (run record of pr-01), on the patch of
 that run. The base's are those of the base run that pr-01 started from. The
-import and placement reports of pr-05 (``runs/route-11.rst``) give the same
-figures on every row that they hold, which is all but the HPWL and the
-setup slack.
+import and placement reports of pr-05 (run record of route-11) give the same
+figures on every row that they hold, which is all but the HPWL and the setup
+slack.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +327,8 @@ setup slack.
      - not run on that base
      - +0.421 / +0.060 ns
 
-The scan chains hold 973 fabric_clk flops and six core_clk chains of 1,284
-and one of 1,279.
+The chain lengths of both revisions as delivered are in the integration
+notes (Test).
 
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~

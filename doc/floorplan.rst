@@ -169,15 +169,15 @@ tracks for signals. The flow stops when
 ``check_power_grid`` finds a supply pin that the grid does not reach.
 
 Static IR drop must stay within 3% per rail, fed at the TopMetal1 pins. The
-drop has not been measured yet, because it needs the routed database and the
-workload's activity.
+sign-off figures of both revisions are in the integration notes (Power).
 
 Layers
 ------
 
 Signals and clocks route on Metal2 to TopMetal1, which also carries the
-supply straps and pins (see Routing). TopMetal2 is the chip's power layer and stays empty in the block: no wire, via or pin of ours is on
-it. Metal1 holds only the cells and their rails.
+supply straps and pins. Routing gives the reasons for this range. TopMetal2
+is the chip's power layer and stays empty in the block, with no wire, via or
+pin of ours on it. Metal1 holds only the cells and their rails.
 
 Scan chains
 -----------
@@ -193,10 +193,10 @@ last ordinary flop moved to the end.
 Spare cells
 -----------
 
-From release 1.2 the base carries spare cells, so that a functional fix
-can reach it through new metal masks alone. They come in groups, each a
-short row of gates and flops with its own tie cells, and are placed by
-``flow/scripts/spares.tcl`` right after global placement.
+The base carries spare cells, so that a functional fix can reach it through
+new metal masks alone. They come in groups, each a short row of gates and
+flops with its own tie cells, and are placed by ``flow/scripts/spares.tcl``
+right after global placement.
 
 .. list-table:: Group contents
    :header-rows: 1
@@ -230,8 +230,12 @@ The mix follows what a fix here is likely to need. Most changes to a
 control unit add a mode or state bit, which takes a flop and a
 multiplexer, and a qualifier, which takes a NAND, NOR or AOI gate.
 
-Placement. The grid groups sit on a 200 um grid over the core. A grid point
-off the rows (over a macro or its halo) moves to the nearest row point
+Placement. The grid groups sit on a grid of 200 um pitch that is centred on
+the core. It has as many points on each axis as it takes to cover the core
+at that pitch (13 columns and 7 rows of points, before those over macros
+move or drop out), so every core edge lies within half a pitch of a row or
+column of points. A grid point off the
+standard-cell rows (over a macro or its halo) moves to the nearest row point
 within half a pitch, and is dropped if there is none. The control groups
 are weighted to the control logic: three groups surround the centroid of
 the registers of each of the ingest, the frame control, the search
@@ -277,12 +281,9 @@ Reach. The settings state that every cell has a free group within 160 um
 (Manhattan, cell origin to the group's middle). That figure cannot hold on a
 200 um grid, whose worst point in open rows is already 200 um from a grid
 point, and where a point moved off a macro adds up to half a pitch. Route-19
-measured a mean of 91.1 um and a worst of 286.1 um (``ANTENNA_110``; route-16
-gave 90.5 and 274.6 um), so ``make spare_report`` fails on the reach and
-the miss is listed.
-A stated reach of 300 um (the pitch and half a pitch) or a 130 um grid would
-hold it, and either changes a flow setting, so it waits for the next
-rebuild of the base.
+measured a mean of 91.1 um and a worst of 286.1 um (``ANTENNA_110``), so
+``make spare_report`` fails on the reach and the miss is listed. A stated
+reach of 300 um (the pitch and half a pitch) or a 130 um grid would hold it.
 
 Clock tree
 ----------
@@ -303,10 +304,9 @@ afterwards in any case.
 
 A gated subtree that is smaller than the buffer distance gets no buffer at
 its branch points, and the builder then leaves one net driving all its
-branch buffers (32 in the packer's beat buffer subtree of release 1.1).
-After the tree, the loads of any clock net over the fanout limit are split
-by x position into groups of at most 8, each behind a copy of the net's
-driver at the centre of the group.
+branch buffers. After the tree, the loads of any clock net over the fanout
+limit are split by x position into groups of at most 8, each behind a copy
+of the net's driver at the centre of the group.
 
 Each clock gate (sg13g2_slgcp_1) heads its own subtree. Before the tree is
 built, every gate is moved to the centre of its loads and legalized, so that
@@ -317,11 +317,12 @@ sg13g2_buf_8 placed beside it, and that buffer drives the subtree. Moving a
 gate lengthens its enable net instead, and setup repair after the tree
 covers that.
 
-The tree of release 1.0 (route-11) was heavy for three reasons, which these
-settings remove:
+These settings are measured against the tree of route-11, which had
+sg13g2_buf_8 leaves, buffers 100 um apart, dummy loads, and its gates where
+placement left them. That tree was heavy for three reasons:
 
-- Every leaf was an sg13g2_buf_8. The builder takes its largest listed
-  buffer for the leaves unless told otherwise, and the 1,138 leaves of
+- Every leaf was an sg13g2_buf_8, because the builder takes its largest
+  listed buffer for the leaves unless told otherwise. The 1,138 leaves of
   route-11 drew 9.3 mW of the tree's 18.8 mW on the sign-off workload.
 - Buffers stood 100 um apart from the root. From the north edge to the far
   corners of a 2,560 um core that gave paths of 13 to 14 buffers to the free
@@ -330,20 +331,21 @@ settings remove:
   lane 0), and the builder bridged that distance with a buffered trunk in
   each gated subtree.
 
-The table compares the tree stage on route-11's placed database. Arrivals
-and slacks are the stage log's, at the slow corner on the placement
-estimate in the flow's own mode of the SDC (hold also at the fast corner). The power is
-that of every tree cell (buffers and gates) from OpenSTA's report_power at
-the typical corner, with the placement estimate and the default activity,
-so gated subtrees count as always enabled. It compares trees and is not the
-sign-off figure, which uses the bench's activity.
+The table compares route-11's tree stage with the present settings on
+route-11's placed database. Arrivals and slacks are the stage log's, at the
+slow corner on the placement estimate in the flow's own mode of the SDC
+(hold also at the fast corner). The power is that of every tree cell
+(buffers and gates) from OpenSTA's report_power at the typical corner, with
+the placement estimate and the default activity, so gated subtrees count as
+always enabled. It compares trees and is not the sign-off figure, which uses
+the bench's activity.
 
 .. list-table::
    :header-rows: 1
 
    * - tree stage
-     - route-11 (1.0)
-     - lighter tree
+     - route-11 settings
+     - present settings
    * - core_clk tree cells
      - 2,041
      - 1,594
@@ -404,47 +406,49 @@ the macro (address, data and masks).
      - 1.31 to 1.39
 
 These are slow-corner arrivals on placement parasitics in the routed trial
-route-01. The count banks end
-up only 0.3 ns early, since the count units' gate outputs are the earliest
-points of their subtrees.
+route-01. The count banks end up only 0.3 ns early, since the count units'
+gate outputs are the earliest points of their subtrees.
 
 After the tree the SDC is read again with the tree flagged as built. The port
 delays then count from the mean register arrival of the built tree, and
 setup is repaired with 0.1 ns of margin. Hold is repaired at both corners with
-0.05 ns of margin.
+0.08 ns of margin, here and at every later stage.
 
 Setup repair can string dozens of rebuffer cells on one side load, which
 detailed placement then spreads apart and makes slower than the path it
 replaced. Chains of four or more such cells are removed and the path is sized
-again. In the first attempt of route-01 one chain of 30 cells took the
-core_clk setup slack from +0.10 ns to -0.51 ns.
+again.
+
+The tree stage does not mirror cells after its repairs. From the same
+database the mirroring flipped 22,861 cells in route-09 and 22,862 in
+route-10, so every stage after it differed from run to run.
 
 Routing
 -------
 
-Signals and clocks route on Metal2 to TopMetal1. In pr-02 the router left
-a clock wire on TopMetal1 1.40 um from a VDD strap against the 1.64 um rule
-while its own count read clean, and sign-off's routing and DRC checks found
-it. The same rule check (``drt::check_drc``) run on the whole final
-database of pr-02 finds those three markers in about two minutes, so the
-post-route ECO now ends with it: the nets of any marker between two shapes
-are routed again from a new global route, twice at most, and a marker left
-stops the flow.
+Signals and clocks need the whole range up to TopMetal1 (see Layers),
+because two narrower ranges fail on this block:
 
-Two other ways were tried first and given up:
-
-- Everything on Metal5 and below. A first try of route-09 had the core_clk
-  registers arriving from 2.81 to 4.04 ns at global route, and eight rounds
+- Everything on Metal5 and below. On one placement of route-09 the core_clk
+  registers arrived from 2.81 to 4.04 ns at global route, and eight rounds
   of balancing left them 0.45 ns apart with the latest at 3.98 ns. With
   TopMetal1 the same placement gave 2.87 to 3.28 ns, balanced to 0.20 ns in
   five rounds.
 - Signals on Metal5 and below with the clocks on TopMetal1. Global routing
-  did not keep the signal range: 140 signal nets of the base got TopMetal1
+  does not keep the signal range. 140 signal nets of the base got TopMetal1
   guides, and detailed routing stopped on them (DRT-0155).
 
-The tracks follow the cells'
-own pitches, 0.48 um across and 0.42 um up, on Metal1 to Metal5, because the
-platform's tracks miss the pin grid and slow the router.
+The router's own count can read clean while a wire breaks a spacing rule,
+for example a clock wire on TopMetal1 too close to a supply strap, which
+sign-off's routing and DRC checks then find. The post-route ECO therefore
+ends with the same rule check (``drt::check_drc``) on the whole final
+database, which takes about two minutes. The nets of any marker between two
+shapes are routed again from a new global route, twice at most, and a
+marker left stops the flow.
+
+The tracks follow the cells' own pitches, 0.48 um across and 0.42 um up, on
+Metal1 to Metal5, because the platform's tracks miss the pin grid and slow
+the router.
 
 .. list-table::
    :header-rows: 1
@@ -465,10 +469,9 @@ platform's tracks miss the pin grid and slow the router.
 Global routing also takes Metal2 to Metal4 away over every SRAM, one gcell
 (7.2 um) beyond its three edges without pins and one gcell short of its pin
 edge. The SRAMs' obstructions on those layers leave gaps that global routing
-counts as tracks, and a net that crossed a macro on TopMetal1 was dropped
-to them in a gcell lying inside the macro's edge, where detailed routing
-could not finish it (run record of route-17). The blockages exist only in
-that stage.
+counts as tracks, and a net that crosses a macro on TopMetal1 would be
+dropped to them in a gcell inside the macro's edge, where detailed routing
+cannot finish it. The blockages exist only in that stage.
 
 We judge the global route before detailed routing starts: it must show no
 overflow, and setup must be within 5% of the period. Repair on the
@@ -482,8 +485,7 @@ Repair before routing puts its buffer near the driver, while the route to an
 SRAM pin runs round the macro to the pin edge. So after the first global
 route every SRAM input over 0.40 ns on the global-route estimate gets an
 sg13g2_buf_4 placed beside the pin, and the design is routed again from the
-start. In route-04 one such pin (A_DIN[9] of the update table, 560 um of
-wire) had reached 0.927 ns at sign-off.
+start.
 
 The flow's own mode of the SDC limits data slews to 1.0 ns and clock slews
 to 0.2 ns at the slow corner, well inside the Liberty limits (2.5 ns). A
@@ -493,9 +495,8 @@ slew miss would also cost setup.
 The flow's own mode also leaves test_mode free, so the reset bypass is timed
 there as shift mode times it, within 11.4 ns (the 20 ns shift period less the
 tester's 8 ns and 0.6 ns of uncertainty). Only the reset synchronizers keep
-the functional 8 ns bound. Up to route-05 the bypass had the 8 ns bound,
-which neither sign-off mode applies, and the flow's worst slack read lower
-than sign-off's.
+the functional 8 ns bound. Neither sign-off mode puts the 8 ns bound on the
+bypass, and with it the flow's worst slack would read lower than sign-off's.
 
 The kit's SRAM LEF views carry their pins' gate and diffusion areas, so the
 antenna check sees the macro pins. Antenna violations are repaired after
@@ -540,14 +541,14 @@ does, and written at the slow and fast corners by the sign-off capacitance
 factors (1.12 and 0.88). Extraction runs in a session of its own, because it
 drops the router's min-area patches from the wires in memory. Slew,
 capacitance and fanout are repaired first, then setup with 0.05 ns of margin
-and hold with 0.05 ns, with no buffer removed. An SRAM input still over
-0.45 ns at the slow corner (its limit is 0.595 ns) gets a buffer beside the
-pin, and the driver of a tree net still over 0.2 ns goes one size up. Both
-fixes are made first at global route (see Routing and Clock arrivals), so the
-ECO only catches what extraction shows beyond that estimate. The run record
-lists what the ECO still changed.
-Cells that were not changed are locked during legalization, and only the
-nets whose pins changed are routed again.
+and hold with the margin of the tree stage, with no buffer removed. An SRAM
+input still over 0.45 ns at the slow corner (its limit is 0.595 ns) gets a
+buffer beside the pin, and a clock net whose register or SRAM clock pins are
+still slow gets a stronger driver. Both fixes are made first at global route
+(see Routing and Clock arrivals), so the ECO only catches what extraction
+shows beyond that estimate. The run record of each run lists what the ECO
+still changed. Cells that were not changed are locked during legalization,
+and only the nets whose pins changed are routed again.
 
 Clock arrivals
 --------------
@@ -555,10 +556,10 @@ Clock arrivals
 Our own check holds the register clock arrivals of each clock at the slow
 corner, with the sign-off extraction, to a spread of at most 0.40 ns and a
 latest arrival of at most 4.0 ns. The tree builder balances the gated
-subtrees only coarsely. Measured per clock gate in route-06 (the flow of
-ec6abe1), the encoders' registers arrived from 2.55 to 3.06 ns, the count
-units' at 3.11 to 3.33 ns and the free registers from 2.74 to 3.26 ns, with
-the placement estimate. Two causes stand out:
+subtrees only coarsely. Measured per clock gate in route-06 on the placement
+estimate, the encoders' registers arrived from 2.55 to 3.06 ns, the count
+units' at 3.11 to 3.33 ns and the free registers from 2.74 to 3.26 ns. Two
+causes stand out:
 
 - The encoders' registers are spread over most of the width of band S, so
   the tree builder's subtree behind each encoder's gate reaches leaf
@@ -566,61 +567,51 @@ the placement estimate. Two causes stand out:
 - Delay buffers balance a gate's subtree against the free tree, but not the
   spread inside it.
 
-We therefore balance the arrivals ourselves after the tree is built, on the
-placement estimate. Each round finds the highest tree nets whose whole
-subtree arrives more than the window (0.25 ns) before the latest register
-and can take one more stage without passing it, and puts a copy of the net's
-driver in front of its loads. Registers hung directly on a net that also
-feeds buffers get a buffer of their own. The rounds stop when every register
-is inside the window or no net can take a stage. This is done once after the
-tree and again at global route, after the splits, because a split delays the
-registers below it. Macros are left out, since they are clocked early on
+We therefore balance the arrivals ourselves after the tree is built. Each
+round finds the highest tree nets whose whole subtree arrives more than the
+window before the latest register and can take one more stage without
+passing it, and puts a copy of the net's driver in front of its loads.
+Registers hung directly on a net that also feeds buffers get a buffer of
+their own. The rounds stop when every register is inside the window or no
+net can take a stage. Macros are left out, since they are clocked early on
 purpose.
 
-In route-07 the arrivals were balanced on the placement estimate alone, to
-0.25 ns, and came out 0.50 ns apart on the sign-off extraction: the routes
-round the macros add most to the long nets of the ungated tree. From route-08
-on, the second balancing works on the global-route estimate, with an
-incremental global route after each round, to a window of 0.20 ns. In
-route-08 that took core_clk from 2.984 to 3.760 ns on the global-route
-estimate to 3.531 to 3.735 ns, with 67 buffers, and the extraction before the
-ECO read 0.267 ns of spread and 3.767 ns of insertion. The ECO then sized up
-three tree buffers (search lane 0 and encoder 1) because their nets read over
-0.2 ns at the slow corner, and their registers came earlier: 0.427 ns after
-it. Those nets drive only buffers, which sign-off's clock slew bar does not
-cover, so from route-09 the ECO judges only register and SRAM clock pins
-(eco_clock_slew below).
+Balancing runs twice. After the tree it works on the placement estimate to a
+window of 0.25 ns. At global route it runs again after the splits, because a
+split delays the registers below it, and it works on the global-route
+estimate with an incremental global route after each round. The routes round
+the macros add most to the long nets of the ungated tree, and the placement
+estimate does not see them.
 
 Balancing only delays early subtrees, so the latest register sets the
-insertion delay, and in route-10 that register sat behind delay buffers that
-the balancing on the placement estimate had added. On the global-route
-estimate its branch no longer needed them: core_clk started 2.824 to
-4.035 ns apart, eight rounds left 0.658 ns, and the drop ended at 4.039 ns
-of insertion. From route-11 on, the global-route stage first shortens the
-latest branch. While the latest register is over 3.75 ns, the delay buffer
-nearest to it on its path is taken out, if it sits within 20 um of its own
-driver (so no wire grows). Balancing then runs up to 16 rounds to a window
-of 0.15 ns. The 0.25 ns left below 4.0 ns cover the growth that we measured
-from the global-route estimate to the sign-off extraction, up to 0.08 ns of
-latest arrival (pr-04), and the 0.25 ns between the window and the 0.40 ns
-bar cover up to 0.18 ns of spread growth (pr-04, 0.09 ns in route-09). On
-route-10's tree databases, with a window of 0.20 ns, this took three delay
-buffers out of each revision, brought the latest register from 4.035 to
-3.664 ns (drop 4.007 to 3.748 ns) and balanced to 0.208 and 0.199 ns in ten
-and seven rounds. In route-11 the base needed no delay buffer taken out
-(3.619 ns latest) and the drop four, and the sign-off extraction read a
-core_clk skew of 0.263 and 0.287 ns with 3.473 and 3.684 ns of insertion.
+insertion delay. That register can sit behind delay buffers that the
+balancing on the placement estimate added and that its branch no longer
+needs on the global-route estimate. The global-route stage therefore first
+shortens the latest branch. While the latest register is over 3.75 ns, the
+delay buffer nearest to it on its path is taken out, if it sits within 20 um
+of its own driver (so no wire grows). Balancing then runs up to 16 rounds to
+a window of 0.15 ns. The 0.25 ns left below 4.0 ns cover the growth that we
+measured from the global-route estimate to the sign-off extraction, up to
+0.08 ns of latest arrival (pr-04), and the 0.25 ns between the window and
+the 0.40 ns bar cover up to 0.18 ns of spread growth (pr-04).
 
-The tree stage no longer mirrors cells after its repairs. From the same
-database it mirrored 22,861 cells in route-09 and 22,862 in route-10, and
-every stage after it differed.
+Slow tree nets are met at the stage where they arise:
 
-Slow tree nets are met at the stage where they arise. After the tree, the
-driver of a tree net over 0.15 ns at its sinks on the placement estimate goes
-one size up (the estimate reads about 0.05 ns light against global route on
-long tree nets). At global route, a tree net still over 0.2 ns gets a buffer
-at the centre of its sinks, and the post-route ECO only sizes up the driver
-of a net still over 0.2 ns on the extracted wires.
+- After the tree, the driver of a tree net over 0.15 ns at its sinks on the
+  placement estimate goes one size up. The estimate reads about 0.05 ns
+  light against global route on long tree nets.
+- At global route, a tree net still over 0.2 ns gets an sg13g2_buf_8 at the
+  centre of its sinks. Where the straight line from its driver to that
+  centre crosses a macro and the net's global route runs more than 100 um
+  beyond the straight distance, the wire goes round the macro, and a buffer
+  at the centre would leave the driver carrying all of it. The buffer is
+  then placed halfway along the route from the driver to the route's gcell
+  nearest that centre, so driver and buffer each carry half of the detour.
+- After extraction, the post-route ECO sizes up the driver of a net whose
+  register or SRAM clock pins are over 0.18 ns. Nets that drive only tree
+  buffers are left alone, because sign-off's clock slew bar does not cover
+  them and a stronger driver would make their whole subtree earlier and undo
+  the balance.
 
 .. list-table::
    :header-rows: 1
@@ -636,15 +627,16 @@ of a net still over 0.2 ns on the extracted wires.
    * - clock_split_slew
      - global route
      - 0.2 ns
-     - the sign-off bar is 150 ps at the typical corner, where slews run lower than at the slow one
+     - the sign-off bar is 150 ps at the typical corner, where slews run
+       lower than at the slow one
    * - eco_clock_slew
      - extraction
      - 0.18 ns
-     - register and SRAM clock pins only; sign-off bounds them at 0.15 ns at
-       the typical corner, and on route-08's extraction before the ECO those
-       pins read 0.62 to 0.76 times their slow-corner slew at typical
-       (measured with both corners' libraries on the same wires), so
-       0.18 ns slow is at most 0.137 ns typical
+     - Register and SRAM clock pins only. Sign-off bounds them at 0.15 ns at
+       the typical corner. On route-08's extraction before the ECO those pins
+       read 0.62 to 0.76 times their slow-corner slew at typical (measured
+       with both corners' libraries on the same wires), so 0.18 ns slow is at
+       most 0.137 ns typical.
    * - clock_balance_window
      - placement
      - 0.25 ns

@@ -3,20 +3,18 @@ TENC integration notes
 
 TENC is one hard block of 2,582.88 x 1,304.10 um with ten SRAMs, routed on
 Metal2 to TopMetal1. TopMetal1 also holds the supply straps, which are its
-supply pins, under the chip's TopMetal2 power grid. It takes
-the core clock at 115 MHz and the fabric clock at 100 MHz, asynchronous to
-each other. These notes are for the
-engineer who places it in the chip top. What the ports carry and the rules
-of each handshake are in the interface notes.
+supply pins, under the chip's TopMetal2 power grid. It takes the core clock
+at 115 MHz and the fabric clock at 100 MHz, asynchronous to each other.
+These notes are for the engineer who places it in the chip top. What the
+ports carry and the rules of each handshake are in the interface notes.
 
 The committed views are those of release 1.2, from runs route-19 (base) and
 pr-12 (drop). They were committed at 6c1317a, and both runs were built from
 the stage inputs of 0322600. Release 1.2 keeps the outline, pins, macro
 places and power grid of release 1.0, so every pin, strap and supply figure
-below holds for every release. Figures that name a run were measured by us
-on its final database with the sign-off extraction rules, and figures of
-route-11 and pr-05 are release 1.0's, kept for comparison. All other figures
-are the specification's.
+below holds for every release. Figures that name a run were measured on its
+final database with the sign-off extraction rules. All other figures are the
+specification's.
 
 Views
 -----
@@ -109,8 +107,7 @@ floorplan. Positions count from the lower left corner of the block.
 Pins are at least 0.96 um apart. Every port connects to one cell of its own
 inside the block, a buffer, and some of them also to an antenna diode
 (``make port_cells`` and ``pr_port_cells``). Hold repair works past the
-input buffers, so in route-19 and pr-12 every input starts at a buffer. In
-release 1.0 a delay cell sat there on 71 inputs (route-11) and 75 (pr-05).
+input buffers, so in route-19 and pr-12 every input starts at a buffer.
 
 Each signal pin of the abstract carries the LEF antenna areas of the cells
 behind it, given on the pin's own layer as the kit gives them for its cells.
@@ -125,8 +122,8 @@ against these gates and diodes alone. In the abstract of route-19,
 ``core_clk`` has 1.4508 um2 of gate, ``hdr_data[0]`` 0.7086 um2 of
 diffusion, and ``refill_tdata[15]`` 0.1807 um2 of gate with 4.0308 um2 of
 diffusion from its diodes. Diodes sit on 50 inputs of route-19 and 61 of
-pr-12 (31 in route-11), so the chip top must read the abstract of the
-revision that it places.
+pr-12, so the chip top must read the abstract of the revision that it
+places.
 
 Power
 -----
@@ -151,12 +148,11 @@ chip's bumps and our TopMetal1 straps, including the drop along a
 TopMetal1 strap between two TopMetal2 crossings, belongs to the chip, so the
 chip's own grid gets its total static budget less those 3% on each rail.
 The sign-off run of route-19 measured a static drop of 0.12% of the supply,
-and that of pr-12 0.17% (route-11 and pr-05: 0.19% and 0.13%). On the
-bench's workload the base draws 43.4 mW (route-19) and the drop 45.5 mW
-(pr-12), at the typical corner. With the clocks running and no traffic the
-base draws 18.7 mW, and at the 720p30 token rate 21.1 mW. The drop draws
-18.7 and 21.6 mW. These two states are our own figures (``make
-power_states``, power notes, Idle and 720p30).
+and that of pr-12 0.17%. On the bench's workload the base draws 43.4 mW
+(route-19) and the drop 45.5 mW (pr-12), at the typical corner. With the
+clocks running and no traffic the base draws 18.7 mW, and at the 720p30
+token rate 21.1 mW. The drop draws 18.7 and 21.6 mW. These two states are
+our own figures (``make power_states``, power notes, Idle and 720p30).
 
 Clocks
 ------
@@ -281,15 +277,14 @@ tree must reach our clock pins earlier than the chip's own flops that talk
 to TENC by about the mean insertion delay above. A chip flop clocked at the
 same time as our clock pin would have to hold its data for up to 2.445 ns
 after the edge at the slow corner and 1.076 ns at the fast corner in
-route-19, and 2.491 and 1.096 ns in pr-12 (``make port_figures_tenc``; 2.23
-and 1.00 ns in route-11).
+route-19, and 2.491 and 1.096 ns in pr-12 (``make port_figures_tenc``).
 
 Each timing model carries the insertion delay as clock tree path arcs on
 its clock pins (``min_clock_tree_path`` and ``max_clock_tree_path``, the
-last column above, from ``runs/clock_figures.py``). They count
-only for a propagated clock, so the chip top must be timed with propagated
-clocks. With an ideal clock the setup and hold arcs of the inputs come out
-wrong by the insertion delay.
+last column above, from ``runs/clock_figures.py``). They count only for a
+propagated clock, so the chip top must be timed with propagated clocks.
+With an ideal clock the setup and hold arcs of the inputs come out wrong by
+the insertion delay.
 
 Port budgets
 ------------
@@ -433,10 +428,9 @@ the flat block's timing at each corner, which the models match.
 A model holds one clock-to-output delay for each output, the latest, and
 the chip top uses it for hold too. In route-19 the earliest flat arrival lay
 up to 64 ps (slow) and 39 ps (fast) before it, and in pr-12 up to 67 and
-41 ps. The chip top must therefore
-keep 0.1 ns of hold margin on its paths from our outputs, on top of its own
-uncertainty, and ``make check_liberty`` fails a model whose outputs need
-more.
+41 ps. The chip top must therefore keep 0.1 ns of hold margin on its paths
+from our outputs, on top of its own uncertainty, and ``make check_liberty``
+fails a model whose outputs need more.
 
 The standalone ``tenc.sdc`` states the same budgets as plain input and
 output delays against the ideal clock, because a register pin of ours can't
@@ -525,10 +519,10 @@ include the 91 spare flops that the base carries and the drop keeps
 (floorplan notes, Spare cells). In shift mode ``test_mode`` and ``scan_en``
 are high and both clocks run at 50 MHz, with 8 ns of each period for the
 tester on each side of a scan pin. ``test_mode`` drives the test enable of
-every one of the 44 clock gates of route-19 and pr-12 (9 in route-11), so
-every gated flop is clocked in shift and at capture, and it bypasses the
-reset synchronizers, so the reset pins reach the flops of their domain
-directly and must stay high while the chains shift. Because the gates are
+every one of the 44 clock gates of route-19 and pr-12, so every gated flop
+is clocked in shift and at capture. It also bypasses the reset
+synchronizers, so the reset pins reach the flops of their domain directly
+and must stay high while the chains shift. Because the gates are
 held open by ``test_mode``, scan capture does not observe the gates' enable
 logic (design review P1). In functional use both pins are held low. The
 timing models are of the functional mode only, and they carry no shift
@@ -554,9 +548,9 @@ their timing models, netlists and GDS, and the small views of each go
 under ``views/tenc`` and ``views/tenc_pr``.
 
 The base's spare cells let a later fix reach its silicon by new metal masks
-alone (ECO notes). The level ``tenc_m1``, which made the no-update bit from
-them, is not delivered: its last run failed sign-off, and it was not run on
-the current base.
+alone. The level ``tenc_m1``, which makes the no-update bit from them, is not
+delivered, because it has not passed sign-off on the present base (ECO
+flows, Level tenc_m1).
 
 Not covered
 -----------

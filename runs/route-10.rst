@@ -246,3 +246,9 @@ sign-off. ``check_final`` failed on the base's skew and the drop's insertion
 delay, as above.
 
 Not run: ``signoff run --release`` on either revision.
+
+``route-10/placed_units.png`` shows the placed cells of this run coloured by
+unit: red the ingest and count units, blue the search, green the
+probability store, orange the packer and queues, purple the encoders and
+output ports, cyan the through bus, grey unassigned, and the macros
+hatched. Route-11 repeats this placed database exactly.

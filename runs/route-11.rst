@@ -177,9 +177,42 @@ arrives from 3.209 to 3.473 ns at the slow corner, a skew of 0.263 ns
 (route-10 0.649 ns) with 3.473 ns of insertion; fabric_clk 0.181 ns and
 2.395 ns. Utilization 52.3%.
 
-Final instances by kind (``make size_report``): logic 31,811, scan flops
-8,940, clock gates 9, tree and balancing 2,435, hold 552, repair 7,495, tie
-3,017, antenna diodes 106, 54,365 placed in all.
+Final instances by kind (``make size_report``, which tells the cells added
+after synthesis apart by their nets and masters):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - instances
+     - area (um2)
+   * - logic
+     - 31,811
+     - 327,525
+   * - scan flops
+     - 8,940
+     - 568,397
+   * - clock gates
+     - 9
+     - 278
+   * - clock tree and balancing
+     - 2,435
+     - 56,277
+   * - hold cells
+     - 552
+     - 9,014
+   * - repair buffers
+     - 7,495
+     - 70,150
+   * - tie cells
+     - 3,017
+     - 21,896
+   * - antenna diodes
+     - 106
+     - 577
+   * - placed cells
+     - 54,365
+     - 1,054,114
 
 Results of the drop
 -------------------

@@ -150,6 +150,10 @@ The hold cells doubled (552 to 1,069). The record of route-15 gives the cause. B
 buffers did not fall as the plan intended: the tree builder adds delay
 buffers of its own for the gated subtrees (121 in the trial at global route).
 
+Route-14 synthesized to 40,068 cells with 44 clock gates and 8,942 flops
+(route-11: 41,024 cells, 9 gates and 8,940 flops), and pr-08 to 42,032
+cells.
+
 Every gate's enable path was timed at the slow corner on the sign-off
 extraction (``make gate_paths``). The ten worst are in
 ``runs/route-14/gate_paths_worst.txt``; the worst is the spill stream data

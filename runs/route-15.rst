@@ -1,9 +1,10 @@
 route-15 and pr-09: release 1.1 from one clean checkout
 =======================================================
 
-A clean clone of 7c4ee6c, on a new machine with an empty build folder, ran
-one ``make signoff``. It built both revisions from the RTL at 8 threads,
-wrote the views, ran both recorded sign-off runs and then every own check.
+A clean clone of 7c4ee6c, the commit of release 1.1, on a new machine with
+an empty build folder, ran one ``make signoff``. It built both revisions
+from the RTL at 8 threads, wrote the views, ran both recorded sign-off runs
+and then every own check.
 Beside it, ``make release_1_0_base`` rebuilt release 1.0's base from
 47c640e into the same checkout's build folder, for the slot check. The stage
 inputs are those of aa9e40a, from which route-14 and pr-08 were built in
@@ -168,7 +169,9 @@ design, and the 1.1 RTL evaluates the ``hdr_ready`` draw ahead of the
 ``part_ready`` one. Both runs agree cycle for cycle for the first 669
 cycles, apart from 53 cycles in which those two readies are swapped, and
 then the frames differ. Random starts draw nothing from that generator, and
-a bench seed does not prevent the swap.
+a bench seed does not prevent the swap. The bench measured 2.96 bools a
+cycle on 1.0 and 3.043 on 1.1, so the throughput figure is not compared
+across releases.
 
 Release runs
 ------------
@@ -184,7 +187,12 @@ Both passed, every figure within the record's bars and both power goals met.
 
 The target's closing summary did not print, because this machine's ``tail``
 refuses ``-3`` with two files. The lines above are the last lines of the
-two run logs.
+two run logs, and ``make release`` uses ``tail -n 3`` from the next commit.
+
+The commits after 7c4ee6c add reports, own checks and documents (``make
+hold_cells``, ``make stimulus_seed``, the corrected damaged case of ``make
+port_cells``, ``tail -n 3`` in ``make release``) and change no stage input,
+sign-off configuration or view.
 
 What was not run
 ----------------

@@ -134,6 +134,10 @@ Results
      - 51.4%
      - 55.3%
 
+The base carries 79 spare groups (1,300 cells, 16,264 um2, 1.54% of the
+standard-cell area), and the drop keeps them. The sign-off of route-16 and
+pr-10 was recorded at e99a98b, and that of m1-01 at f8f4c95.
+
 Setup and hold kept the margins of 1.1. Power rose by 1.04 mW in the base
 and 1.75 mW in the drop, mostly in the clock network (+0.58 and +1.28 mW):
 the 91 spare flops are on the ungated core_clk tree, and the drop now also

@@ -8,10 +8,12 @@ read ``drop_mode``, the registered copy of the drop decision, which still
 showed drop mode in that cycle. They now read the decision itself
 (``drop_mode_n``, made from registered state only), so the beat waits in
 the refill port until the queue runs and is kept, and a beat in the cycle
-that enters drop mode is dropped instead of written. The refill queue's
-unit bench gained the case ``refill_restart`` (next frame's first beat 0 or
-1 cycles after the last TLAST): it fails on the registered form
-(``make units_bad``) and passes on the mended one.
+that enters drop mode is dropped instead of written (18f9660). The refill
+queue's unit bench gained the case ``refill_restart`` (next frame's first
+beat 0 or 1 cycles after the last TLAST, in three runs): it fails on the
+registered form (``make units_bad``) and passes on the mended one. The
+specification, interface notes and integration notes were then corrected
+where they did not match the RTL, and their gaps closed (51c61fb).
 
 The base was laid out again from the RTL (route-17) in a clone of 7921b13,
 and the drop by its ECO flow from route-17's placed database (pr-11) in
@@ -229,6 +231,14 @@ ended with status 2:
   of group 30 only, and ``make spare_report_bad`` at 8333e6f on route-19
   fails on the count as it must (1,285 found, 1,300 placed).
 
+The other own checks passed: the floorplan, final utilization and clock
+arrival checks of the base, scan shift through both final netlists,
+four-state, the Liberty models of both revisions (2,012 figures of each
+corner agree with the flat block), the damaged abstract and SDC, the slot
+check against release 1.0's base, the frozen-layout check of the drop, the
+idle and 720p30 power states of both, the gate enable paths of both, every
+unit bench, and each damaged case.
+
 The idle and 720p30 figures of ``make power_states`` are 18.73 and 21.12
 mW in the base and 18.75 and 21.63 mW in the drop, against 16.97 and
 19.33 mW in route-15. The 91 spare flops, which no gate holds, draw 0.455
@@ -247,7 +257,8 @@ Not run
 -------
 
 - A whole ``make signoff`` from a clean checkout. Route-19 and pr-12 took
-  route-17's and pr-11's databases up to the tree.
+  route-17's and pr-11's databases up to the tree, and only global routing
+  onward ran again, on stage inputs equal in content to those of 0322600.
 - ``make equiv`` but for the refill queue's comparison with 1.0, which
   failed as it must (verification notes).
 
