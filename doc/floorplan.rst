@@ -230,12 +230,9 @@ The mix follows what a fix here is likely to need. Most changes to a
 control unit add a mode or state bit, which takes a flop and a
 multiplexer, and a qualifier, which takes a NAND, NOR or AOI gate.
 
-Placement. The grid groups sit on a grid of 200 um pitch that is centred on
-the core. It has as many points on each axis as it takes to cover the core
-at that pitch (13 columns and 7 rows of points, before those over macros
-move or drop out), so every core edge lies within half a pitch of a row or
-column of points. A grid point off the
-standard-cell rows (over a macro or its halo) moves to the nearest row point
+Placement. The grid groups sit on a 200 um grid over the core, whose first
+point lies half a pitch in from the core's lower left corner. A grid point
+off the rows (over a macro or its halo) moves to the nearest row point
 within half a pitch, and is dropped if there is none. The control groups
 are weighted to the control logic: three groups surround the centroid of
 the registers of each of the ingest, the frame control, the search
@@ -282,8 +279,13 @@ Reach. The settings state that every cell has a free group within 160 um
 200 um grid, whose worst point in open rows is already 200 um from a grid
 point, and where a point moved off a macro adds up to half a pitch. Route-19
 measured a mean of 91.1 um and a worst of 286.1 um (``ANTENNA_110``), so
-``make spare_report`` fails on the reach and the miss is listed. A stated
-reach of 300 um (the pitch and half a pitch) or a 130 um grid would hold it.
+``make spare_report`` fails on the reach and the miss is listed. The worst
+cells lie in the corner left of count bank 0, above the top row of points,
+which stands 181 um below the core's top edge. A stated reach of 300 um (the
+pitch and half a pitch) or a 130 um grid would hold the target. A grid
+centred on the core would bring the worst to about 200 um on route-19's cell
+positions, but the placement that it gave did not finish detailed routing
+at probability table copy 1 (route-20).
 
 Clock tree
 ----------

@@ -41,14 +41,8 @@ proc spare_nearest_row_point {x y reach margin} {
   return $best
 }
 
-# The grid has as many points on each axis as it takes to cover the core at the pitch, and is
-# centred on the core, so that every edge lies within half a pitch of its nearest row of points.
-set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-set lines [expr {int(ceil(double([$core dy]) / $pitch))}]
-set first_x [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
-set first_y [expr {[$core yMin] + ([$core dy] - ($lines - 1) * $pitch) / 2}]
-for {set y $first_y} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x $first_x} {$x < [$core xMax]} {incr x $pitch} {
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
     set point [spare_nearest_row_point $x $y [expr {$pitch / 2}] $margin]
     if {$point ne ""} {
       lappend points [concat $point grid]
