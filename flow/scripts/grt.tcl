@@ -52,109 +52,14 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# ROUTE DETOURS
-# The first macro that the straight line between two points crosses, or "" if none does
-proc segment_macro {x1 y1 x2 y2} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    # The line's points at 64 even steps stand for the line, which is finer than a gcell here.
-    for {set step 0} {$step <= 64} {incr step} {
-      set x [expr {$x1 + ($x2 - $x1) * $step / 64.0}]
-      set y [expr {$y1 + ($y2 - $y1) * $step / 64.0}]
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-        return [$inst getName]
-      }
-    }
-  }
-  return ""
-}
-
-# The point halfway along a net's global route from the driver to the route's gcell nearest the
-# target point, with the length of that path and its excess over the straight distance. The
-# route's guides, on any layer, are taken as a set of gcells, and the path is the shortest one
-# through that set. Returns "" for a net without guides.
-proc route_halfway {net from_x from_y to_x to_y} {
-  set grid_x [[[ord::get_db_block] getGCellGrid] getGridX]
-  set grid_y [[[ord::get_db_block] getGCellGrid] getGridY]
-  set origin_x [lindex $grid_x 0]
-  set origin_y [lindex $grid_y 0]
-  set step_x [expr {[lindex $grid_x 1] - $origin_x}]
-  set step_y [expr {[lindex $grid_y 1] - $origin_y}]
-  array set on_route {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set i [expr {([$box xMin] - $origin_x) / $step_x}]} {$i <= ([$box xMax] - 1 - $origin_x) / $step_x} {incr i} {
-      for {set j [expr {([$box yMin] - $origin_y) / $step_y}]} {$j <= ([$box yMax] - 1 - $origin_y) / $step_y} {incr j} {
-        set on_route($i,$j) 1
-      }
-    }
-  }
-  # The driver's pin can sit in a gcell beside its guides, so the path starts at the route's gcell
-  # nearest the driver.
-  set start ""
-  set best 0
-  foreach cell [array names on_route] {
-    lassign [split $cell ,] i j
-    set distance [expr {abs($origin_x + ($i + 0.5) * $step_x - $from_x) + abs($origin_y + ($j + 0.5) * $step_y - $from_y)}]
-    if {$start eq "" || $distance < $best} {
-      set start $cell
-      set best $distance
-    }
-  }
-  if {$start eq ""} {
-    return ""
-  }
-  # Breadth-first search from the driver's gcell
-  array set parent [list $start ""]
-  set queue [list $start]
-  while {[llength $queue]} {
-    set cell [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lassign [split $cell ,] i j
-    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
-      set next "[expr {$i + $di}],[expr {$j + $dj}]"
-      if {[info exists on_route($next)] && ![info exists parent($next)]} {
-        set parent($next) $cell
-        lappend queue $next
-      }
-    }
-  }
-  # The reached gcell nearest the target, then the path back to the driver
-  set target ""
-  set best 0
-  foreach cell [array names parent] {
-    lassign [split $cell ,] i j
-    set distance [expr {abs($origin_x + ($i + 0.5) * $step_x - $to_x) + abs($origin_y + ($j + 0.5) * $step_y - $to_y)}]
-    if {$target eq "" || $distance < $best} {
-      set target $cell
-      set best $distance
-    }
-  }
-  set path {}
-  for {set cell $target} {$cell ne ""} {set cell $parent($cell)} {
-    set path [linsert $path 0 $cell]
-  }
-  set length [expr {([llength $path] - 1) * $step_x}]
-  lassign [split $target ,] i j
-  set straight [expr {abs($origin_x + ($i + 0.5) * $step_x - $from_x) + abs($origin_y + ($j + 0.5) * $step_y - $from_y)}]
-  lassign [split [lindex $path [expr {[llength $path] / 2}]] ,] i j
-  return [list [expr {$origin_x + ($i + 0.5) * $step_x}] [expr {$origin_y + ($j + 0.5) * $step_y}] \
-            $length [expr {$length - $straight}]]
-}
-
 # CLOCK NETS AND SRAM INPUTS
 # The tree builder places its buffers without knowing the routes, so a tree net whose route runs
 # around a macro can break the clock slew limit at its far sinks. Such a net gets a buffer at the
-# centre of its sinks. Where the straight line from the driver to that centre crosses a macro and
-# the route runs round it, the driver would carry the whole detour alone, so the buffer goes
-# halfway along the route from the driver instead, and driver and buffer each carry half of it.
-# In the same way, repair before routing buffers an SRAM input near its driver while the route to
-# the pin runs round the macro, so a pin still slow here gets a buffer beside it. All are found
-# first and edited after, because timing is stale once the first net is split. The nets are then
-# routed again from the start.
+# centre of its sinks. In the same way, repair before routing buffers an SRAM input near its
+# driver while the route to the pin runs round the macro, so a pin still slow here gets a buffer
+# beside it. All are found first and edited after, because timing is stale once the first net is
+# split. The nets are then routed again from the start.
 set split_nets [slow_clock_nets $clock_split_slew]
-set clock_split_detour 100.0   ;# um of route beyond the straight distance that counts as running round a macro
 set slow_pins [slow_macro_inputs $route_sram_pin_slew]
 
 set split_index 0
@@ -170,28 +75,9 @@ foreach entry $split_nets {
     set sum_y [expr {$sum_y + $y}]
   }
   incr split_index
-  set x [expr {$sum_x / [llength $loads]}]
-  set y [expr {$sum_y / [llength $loads]}]
-  set place "at the centre of its sinks"
-  set driver [net_driver $net]
-  if {$driver ne ""} {
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set macro [segment_macro $driver_x $driver_y $x $y]
-    set halfway [expr {$macro ne "" ? [route_halfway $net $driver_x $driver_y $x $y] : ""}]
-    if {$halfway ne ""} {
-      lassign $halfway halfway_x halfway_y route_length detour
-      if {$detour > $clock_split_detour * $dbu} {
-        set x $halfway_x
-        set y $halfway_y
-        set place [format "halfway along a route of %.0f um round %s" [expr {$route_length / $dbu}] $macro]
-      } else {
-        set place [format "at the centre of its sinks, across %s with a detour of %.0f um" $macro [expr {$detour / $dbu}]]
-      }
-    }
-  }
-  insert_net_buffer $net $loads $sram_clock_buffer clock_split_$split_index $x $y
-  puts [format "clock_split_%d: %s, %d sinks, %.3f ns, %s (%.1f, %.1f)" $split_index [$net getName] \
-          $sinks $worst $place [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  insert_net_buffer $net $loads $sram_clock_buffer clock_split_$split_index \
+    [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  puts [format "clock_split_%d: %s, %d sinks, %.3f ns" $split_index [$net getName] $sinks $worst]
 }
 set pin_buffers [buffer_macro_inputs $slow_pins $sram_pin_buffer sram_input_buffer]
 global_connect
