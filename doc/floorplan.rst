@@ -603,12 +603,11 @@ Slow tree nets are met at the stage where they arise:
   placement estimate goes one size up. The estimate reads about 0.05 ns
   light against global route on long tree nets.
 - At global route, a tree net still over 0.2 ns gets an sg13g2_buf_8 at the
-  centre of its sinks. Where the straight line from its driver to that
-  centre crosses a macro and the net's global route runs more than 100 um
-  beyond the straight distance, the wire goes round the macro, and a buffer
-  at the centre would leave the driver carrying all of it. The buffer is
-  then placed halfway along the route from the driver to the route's gcell
-  nearest that centre, so driver and buffer each carry half of the detour.
+  centre of its sinks. Where the driver sits across a macro from its sinks,
+  the wire to that buffer runs round the macro and the driver carries all
+  of it. This sets the drop's register skew (pr-12), and placing the buffer
+  halfway along the route instead cost the drop its power goal (route-20
+  run record).
 - After extraction, the post-route ECO sizes up the driver of a net whose
   register or SRAM clock pins are over 0.18 ns. Nets that drive only tree
   buffers are left alone, because sign-off's clock slew bar does not cover

@@ -377,6 +377,50 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - +0.094 fast
      - 0 (global route)
      - 0
+   * - route-20
+     - clean clone of c77659d (spare grid centred on the core), pulled to 53625ac before global route
+     - detailed routing, stopped at iteration 12 with 332 violations at copy 1's pin edge
+     - not kept
+     - not kept
+     - not kept
+     - -0.015 (all clocks, global route)
+     - included in the worst
+     - not run
+     - 0 (global route)
+     - 332 (router)
+   * - pr-13
+     - the same folder, from route-20's placed database
+     - detailed routing, stopped at iteration 20 with 85 violations at copy 1's pin edge
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 0 (global route)
+     - 85 (router)
+   * - route-21
+     - clean clone of ad78153 built to the tree, then 53625ac and 7e5c1b1 from global route; ``make signoff`` at 3bfbcec
+     - GDS, views, SIGNOFF PASS (30 checks); final database equal to route-19's
+     - 55,179 placed
+     - 1,059,122
+     - 52.5%
+     - +0.295 (all clocks)
+     - included in the worst
+     - +0.091 fast
+     - 0 (global route)
+     - 0
+   * - pr-14
+     - the same folder, from route-21's placed database, built from the tree with the clock splits halfway round the macros; ``make signoff`` at 3bfbcec
+     - drop GDS, views, SIGNOFF FAIL on goals (power 45.597 mW against 45.5 mW, 30 checks passed); own check of the core_clk register skew 0.398 ns on the flow's extraction
+     - 57,624 placed
+     - 1,135,929
+     - 56.3%
+     - +0.243 (all clocks)
+     - included in the worst
+     - +0.095 fast
+     - 0 (global route)
+     - 0
 
 Records
 -------
@@ -433,3 +477,8 @@ Records
   the macros that it led to (route-18 and route-19), the drop (pr-11, then
   pr-12), and the sign-off of route-19 and pr-12. ``route-17/`` holds the violation counts per
   pass and the congestion reports with and without the blockage.
+- ``route-20.rst``: the drop's clock skew mended at its cause (the clock
+  split placed halfway along a route round a macro, and the latest branch
+  sized up by the ECO), the centred spare grid whose placement did not
+  finish detailed routing (route-20, pr-13), and the sign-off of route-21
+  and pr-14.

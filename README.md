@@ -60,11 +60,17 @@ recorded runs.
 items below are still open, so the design is not signed off.
 
 - The drop's core_clk register skew is 0.433 ns against 0.40 ns (`make
-  pr_check_final`). The latest flop hangs under a clock split buffer of
-  encoder 1 whose 0.22 pF input wire crosses copy 1 of the probability
-  table, and the drop's tree was not built again.
+  pr_check_final`, pr-12). The latest flop hangs under a clock split buffer
+  of encoder 1 whose driver sits across probability table copy 1, so the
+  driver carries the whole 0.22 pF wire round the macro. Placing that buffer
+  halfway along the route and sizing up the latest branch in the ECO (pr-14)
+  met the skew at 0.398 ns but took the drop to 45.597 mW, over its 45.5 mW
+  power goal, so pr-14 failed sign-off and is not the layout of record
+  (`runs/route-20.rst`).
 - The worst spare reach is 286.1 um against the stated 160 um (`make
-  spare_report`), which a 200 um grid of spare groups cannot hold.
+  spare_report`), which a 200 um grid of spare groups cannot hold. A grid
+  centred on the core would bring it to about 200 um, but the placement it
+  gave (route-20) did not finish detailed routing at copy 1's pin edge.
 - The gating equivalence with release 1.0 is open. The top level with boxed
   units (`make equiv_top`) fails on the 128 `bank_data` bits between the
   count units and the search, because the two unit proofs assume different
@@ -72,9 +78,12 @@ items below are still open, so the design is not signed off.
   comparison fails as it must, and the other comparisons were not run again.
 - The rows of `tenc_m1` in `signoff/pending` stand from its last run (see
   below).
-- A whole `make signoff` from a clean checkout was not run. Both runs were
-  built in steps in one build folder and took their databases up to the
-  clock tree from earlier runs.
+- No single `make signoff` from a clean checkout of the present scripts was
+  run. Route-21, a clean clone built to the tree and then on with global
+  routing and ECO scripts that left the base alone, reproduced route-19's
+  placed, tree, routed and final databases byte for byte and gave SIGNOFF
+  PASS with route-19's figures. The drop pr-12 was not built again with the
+  present scripts.
 - The release runs left out the kit's extra DRC rules, as the command does
   over 10,000 cells, and density was checked in neither kind of run.
 
@@ -85,6 +94,11 @@ base's spare cells, is no longer built. Its flow and sign-off configuration
 stay in `eco/tenc_m1` and `signoff/tenc_m1.toml` and run at commit 3ae3d36
 on route-16, where it failed sign-off (run m1-01). Its RTL and bench patches
 still make the drop's sources, and its views remain at 3ae3d36.
+
+The global routing and ECO scripts of pr-14 (the clock split placed halfway
+along a route round a macro, and the latest clock branch sized up by the
+ECO) are not in the build either. They run at commit 3bfbcec, with the
+drop's views of pr-14.
 
 ## Building
 
