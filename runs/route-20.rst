@@ -133,10 +133,15 @@ picoseconds of it.
 Not done
 --------
 
-- The skew fix without the extra balancing was not tried. The ECO's sizing
-  alone on pr-12's routed database (where the driver of ``clock_split_5``
-  has a 0.178 ns output slew and is the likely buffer to size up) is the next
-  candidate, and it needs the drop's ECO, sign-off and own checks again.
+- The skew fix without the extra balancing was not built in the flow. As a
+  trial in a scratch folder, the ECO script of 7e5c1b1 ran on pr-12's routed
+  database. It sized up the driver of ``clock_split_5``
+  (``clkbuf_4_15__f_g_encoder[1].u_bool_encoder.gated_clk_regs``, output
+  slew 0.179 ns) to sg13g2_buf_16, and the own check on its extraction read
+  a core_clk skew of 0.397 ns (3.414 to 3.811 ns), with setup +0.084 ns and
+  hold +0.107 ns on the flow's estimate. Sign-off, power and the other own
+  checks were not run on it. It is the next candidate, built by the drop's
+  ECO stage with sign-off and own checks.
 - The own checks of ``make signoff`` on route-21 and pr-14 were still
   running when the scripts went back, and their results are not part of
   this record.
