@@ -282,10 +282,8 @@ measured a mean of 91.1 um and a worst of 286.1 um (``ANTENNA_110``), so
 ``make spare_report`` fails on the reach and the miss is listed. The worst
 cells lie in the corner left of count bank 0, above the top row of points,
 which stands 181 um below the core's top edge. A stated reach of 300 um (the
-pitch and half a pitch) or a 130 um grid would hold the target. A grid
-centred on the core would bring the worst to about 200 um on route-19's cell
-positions, but the placement that it gave did not finish detailed routing
-at probability table copy 1 (route-20).
+pitch and half a pitch) or a 130 um grid would hold the target. The run
+record of route-20 gives the centred grid that was tried.
 
 Clock tree
 ----------
@@ -605,9 +603,8 @@ Slow tree nets are met at the stage where they arise:
 - At global route, a tree net still over 0.2 ns gets an sg13g2_buf_8 at the
   centre of its sinks. Where the driver sits across a macro from its sinks,
   the wire to that buffer runs round the macro and the driver carries all
-  of it. This sets the drop's register skew (pr-12), and placing the buffer
-  halfway along the route instead cost the drop its power goal (route-20
-  run record).
+  of it, which sets the drop's register skew (pr-12). The run record of
+  route-20 gives the remedy that was tried.
 - After extraction, the post-route ECO sizes up the driver of a net whose
   register or SRAM clock pins are over 0.18 ns. Nets that drive only tree
   buffers are left alone, because sign-off's clock slew bar does not cover
