@@ -36,12 +36,47 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_signature $net]
 }
 
-# REPAIR
 set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
 
+# LATEST CLOCK BRANCH
+# Where the core_clk register skew on the extracted wires comes within the margin of its limit,
+# the buffer with the slowest output on the latest register's clock path goes one size up, so
+# that its branch arrives earlier. The walk up the path stops at the first cell that is not a
+# buffer, such as a clock gate. The sizing comes ahead of the repair, because it makes every
+# register below the buffer launch earlier, and hold repair must see that.
+set eco_skew_margin 0.04   ;# ns below clock_skew_max
+set span {}
+lassign [subtree_span [[$block findBTerm core_clk] getNet]] earliest latest latest_iterm
+puts [format "core_clk registers %.3f to %.3f ns, latest %s" $earliest $latest \
+        [[$latest_iterm getInst] getName]/[[$latest_iterm getMTerm] getName]]
+set late_driver ""
+if {$latest - $earliest > $clock_skew_max - $eco_skew_margin} {
+  set late_slew 0.0
+  set net [$latest_iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $input eq "NULL"} break
+    set slew [get_property [iterm_pin $driver] slew_max]
+    if {[dict exists $clock_upsize [[$inst getMaster] getName]] && $slew > $late_slew} {
+      set late_driver $inst
+      set late_slew $slew
+    }
+    set net [$input getNet]
+  }
+}
+if {$late_driver ne ""} {
+  set master [dict get $clock_upsize [[$late_driver getMaster] getName]]
+  $late_driver swapMaster [[ord::get_db] findMaster $master]
+  puts [format "latest branch: %s now %s (output slew %.3f ns)" [$late_driver getName] $master $late_slew]
+}
+
+# REPAIR
 # Input port nets keep their routes, and repair works past the port buffer.
 set port_nets [hold_nets [input_port_nets]]
 puts "input port nets held: [llength $port_nets]"
