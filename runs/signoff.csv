@@ -21,18 +21,18 @@ tenc_pr,bench_bools_per_cycle,3.043
 tenc_pr,bench_bools_per_cycle_two_partitions,1.807
 tenc_pr,bench_search_cycles,1068
 tenc_pr,bench_search_lanes,1
-tenc_pr,cell_area_um2,1.13582e+06
+tenc_pr,cell_area_um2,1.13583e+06
 tenc_pr,core_area_um2,3.28392e+06
 tenc_pr,die_area_um2,3.36833e+06
 tenc_pr,excepted_endpoints,432
 tenc_pr,exceptions,8
-tenc_pr,hold_slack_ns,0.093762
+tenc_pr,hold_slack_ns,0.021893
 tenc_pr,max_delays_ns,8
 tenc_pr,period_ns,8.695
-tenc_pr,power_mw,45.4583
+tenc_pr,power_mw,45.4549
 tenc_pr,search_fill_cycles,12
-tenc_pr,setup_slack_ns,0.299245
+tenc_pr,setup_slack_ns,0.300487
 tenc_pr,synth_cells,42044
 tenc_pr,timed_endpoints,45650
-tenc_pr,utilization_outside_macros_pct,56.3175
-tenc_pr,wire_length_um,4.16053e+06
+tenc_pr,utilization_outside_macros_pct,56.3181
+tenc_pr,wire_length_um,4.15987e+06
