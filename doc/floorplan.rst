@@ -272,7 +272,7 @@ Figures (``make spare_report`` on route-19's final database). There are
 and 16,266 um2, 1.54% of the standard-cell area of 1,059,122 um2.
 Utilization over the core less the macros is 52.51% with the spares and
 51.71% without them. Three spare flops were sized up by repair
-(``sg13g2_sdfrbpq_2``), and four in pr-12.
+(``sg13g2_sdfrbpq_2``), and four in the drop (pr-15).
 
 Reach. The settings state that every cell has a free group within 160 um
 (Manhattan, cell origin to the group's middle). That figure cannot hold on a
@@ -283,7 +283,9 @@ measured a mean of 91.1 um and a worst of 286.1 um (``ANTENNA_110``), so
 cells lie in the corner left of count bank 0, above the top row of points,
 which stands 181 um below the core's top edge. A stated reach of 300 um (the
 pitch and half a pitch) or a 130 um grid would hold the target. The run
-record of route-20 gives the centred grid that was tried.
+record of route-20 gives the centred grid that was tried, and that of
+route-22 a row of groups along the top edge, tried on the base alone
+(251.2 um).
 
 Clock tree
 ----------
@@ -602,14 +604,29 @@ Slow tree nets are met at the stage where they arise:
   light against global route on long tree nets.
 - At global route, a tree net still over 0.2 ns gets an sg13g2_buf_8 at the
   centre of its sinks. Where the driver sits across a macro from its sinks,
-  the wire to that buffer runs round the macro and the driver carries all
-  of it, which sets the drop's register skew (pr-12). The run record of
-  route-20 gives the remedy that was tried.
+  global routing takes the wire to that buffer round the macro, and the
+  driver carries all of it. In the drop, encoder 1's gated tree has such a
+  net round probability table copy 1 (0.191 pF at the fast corner), whose
+  registers came last in pr-12.
 - After extraction, the post-route ECO sizes up the driver of a net whose
   register or SRAM clock pins are over 0.18 ns. Nets that drive only tree
   buffers are left alone, because sign-off's clock slew bar does not cover
   them and a stronger driver would make their whole subtree earlier and undo
   the balance.
+- When the core_clk register skew on the extracted wires comes within
+  0.04 ns of the 0.40 ns bar, the post-route ECO also sizes up the buffer
+  with the slowest output on the latest register's clock path, ahead of its
+  repair. The buffer's pins change, so the wires of its nets are routed
+  again. In the drop (pr-15) this is the driver of the net round copy 1,
+  sg13g2_buf_8 to sg13g2_buf_16, and the net's new route crosses the macro
+  on TopMetal1 (0.048 pF at the fast corner). Its latest register arrived
+  at 3.845 ns at the slow corner, 3.779 ns with the larger buffer on the old
+  wires and 3.596 ns on the new route, so most of the gain is the shorter
+  wire. The skew fell from 0.431 to 0.397 ns, now set by other registers.
+  The base (0.348 ns) is not touched. The branch's registers now launch
+  earlier, and the ECO's hold repair, which works on the extraction from
+  before its own routing, did not see it: the drop's hold is +0.022 ns at
+  the fast corner (sign-off), against +0.094 ns in pr-12.
 
 .. list-table::
    :header-rows: 1

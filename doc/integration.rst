@@ -8,11 +8,12 @@ at 115 MHz and the fabric clock at 100 MHz, asynchronous to each other.
 These notes are for the engineer who places it in the chip top. What the
 ports carry and the rules of each handshake are in the interface notes.
 
-The committed views are those of release 1.2, from runs route-19 (base) and
-pr-12 (drop). They were committed at 6c1317a, and both runs were built from
-the stage inputs of 0322600. Release 1.2 keeps the outline, pins, macro
-places and power grid of release 1.0, so every pin, strap and supply figure
-below holds for every release. Figures that name a run were measured on its
+The committed views are those of release 1.2, from runs route-19 (base,
+committed at 6c1317a) and pr-15 (drop, committed at c39a2ab). One ``make
+signoff`` from a clean checkout of c39a2ab built both: the base as route-22,
+equal to route-19 in its final database, and the drop as pr-15. Release
+1.2 keeps the outline, pins, macro places and power grid of release 1.0, so
+every pin, strap and supply figure below holds for every release. Figures that name a run were measured on its
 final database with the sign-off extraction rules. All other figures are the
 specification's.
 
@@ -54,7 +55,7 @@ databases, into ``build/tenc/views`` and ``build/tenc_pr/views``.
 The abstract, the models and the SDC are also committed under ``views/``,
 and sign-off compares them with every rebuild. ``make check_liberty`` holds
 each model to the flat block's own timing at its ports, at its corner
-(route-19 and pr-12: all 2,012 figures of each of the three corners agree,
+(route-19 and pr-15: all 2,012 figures of each of the three corners agree,
 setup and hold to within 0.1 ps, the latest clock-to-output delays to within
 4.7 ps and the earliest to within 67 ps).
 
@@ -107,7 +108,7 @@ floorplan. Positions count from the lower left corner of the block.
 Pins are at least 0.96 um apart. Every port connects to one cell of its own
 inside the block, a buffer, and some of them also to an antenna diode
 (``make port_cells`` and ``pr_port_cells``). Hold repair works past the
-input buffers, so in route-19 and pr-12 every input starts at a buffer.
+input buffers, so in route-19 and pr-15 every input starts at a buffer.
 
 Each signal pin of the abstract carries the LEF antenna areas of the cells
 behind it, given on the pin's own layer as the kit gives them for its cells.
@@ -115,14 +116,14 @@ An input has ``ANTENNAGATEAREA``, the sum of the gate areas of every cell
 input on its net, and also ``ANTENNADIFFAREA`` where antenna diodes sit on
 that net. An output has ``ANTENNADIFFAREA``, the diffusion of its driver.
 SRAM pins on a port net would count with the areas of their own LEFs, but no
-port net of route-19 or pr-12 reaches an SRAM. The metal of our own wire
+port net of route-19 or pr-15 reaches an SRAM. The metal of our own wire
 from the pin to those cells is not included. The chip top's antenna check
 must read these areas, because a wire into one of our inputs is judged
 against these gates and diodes alone. In the abstract of route-19,
 ``core_clk`` has 1.4508 um2 of gate, ``hdr_data[0]`` 0.7086 um2 of
 diffusion, and ``refill_tdata[15]`` 0.1807 um2 of gate with 4.0308 um2 of
 diffusion from its diodes. Diodes sit on 50 inputs of route-19 and 61 of
-pr-12, so the chip top must read the abstract of the revision that it
+pr-15, so the chip top must read the abstract of the revision that it
 places.
 
 Power
@@ -148,8 +149,8 @@ chip's bumps and our TopMetal1 straps, including the drop along a
 TopMetal1 strap between two TopMetal2 crossings, belongs to the chip, so the
 chip's own grid gets its total static budget less those 3% on each rail.
 The sign-off run of route-19 measured a static drop of 0.12% of the supply,
-and that of pr-12 0.17%. On the bench's workload the base draws 43.4 mW
-(route-19) and the drop 45.5 mW (pr-12), at the typical corner. With the
+and that of pr-15 0.17%. On the bench's workload the base draws 43.4 mW
+(route-19) and the drop 45.5 mW (pr-15), at the typical corner. With the
 clocks running and no traffic the base draws 18.7 mW, and at the 720p30
 token rate 21.1 mW. The drop draws 18.7 and 21.6 mW. These two states are
 our own figures (``make power_states``, power notes, Idle and 720p30).
@@ -219,7 +220,7 @@ The drop has its own clock trees, built on its own placement with 9,082
 flops on ``core_clk`` against 8,060 in the base, so its arrivals and clock
 pin loads differ.
 
-.. list-table:: Clock arrival at the registers, from the clock pin (pr-12, ns)
+.. list-table:: Clock arrival at the registers, from the clock pin (pr-15, ns)
    :header-rows: 1
 
    * - clock
@@ -231,44 +232,44 @@ pin loads differ.
      - tree path arcs, min / max (rise)
    * - core_clk
      - slow
-     - 3.277 to 3.710
+     - 3.277 to 3.673
      - 3.512
      - 2.776 to 3.050
      - 59.1
-     - 2.61 / 3.53
+     - 2.61 / 3.50
    * - core_clk
      - typical
-     - 2.064 to 2.355
+     - 2.064 to 2.322
      - 2.210
      - 1.758 to 1.933
      - 55.9
-     - 1.65 / 2.24
+     - 1.65 / 2.21
    * - core_clk
      - fast
-     - 1.395 to 1.591
+     - 1.395 to 1.561
      - 1.487
      - 1.203 to 1.319
      - 53.0
-     - 1.12 / 1.52
+     - 1.12 / 1.49
    * - fabric_clk
      - slow
      - 1.918 to 2.116
-     - 1.999
-     - 1.221 to 1.409
+     - 1.998
+     - 1.216 to 1.409
      - 49.6
-     - 1.15 / 2.02
+     - 1.14 / 2.02
    * - fabric_clk
      - typical
      - 1.224 to 1.347
-     - 1.274
-     - 0.785 to 0.905
+     - 1.273
+     - 0.782 to 0.905
      - 47.3
      - 0.73 / 1.28
    * - fabric_clk
      - fast
      - 0.832 to 0.916
-     - 0.863
-     - 0.538 to 0.620
+     - 0.862
+     - 0.536 to 0.620
      - 45.4
      - 0.50 / 0.87
 
@@ -277,7 +278,7 @@ tree must reach our clock pins earlier than the chip's own flops that talk
 to TENC by about the mean insertion delay above. A chip flop clocked at the
 same time as our clock pin would have to hold its data for up to 2.445 ns
 after the edge at the slow corner and 1.076 ns at the fast corner in
-route-19, and 2.491 and 1.096 ns in pr-12 (``make port_figures_tenc``).
+route-19, and 2.491 and 1.096 ns in pr-15 (``make port_figures_tenc``).
 
 Each timing model carries the insertion delay as clock tree path arcs on
 its clock pins (``min_clock_tree_path`` and ``max_clock_tree_path``, the
@@ -383,7 +384,7 @@ the chip top sees it through the models with propagated clocks.
      - 2.399
      - 0.970
 
-.. list-table:: Worst figures at the clock pin (pr-12, ns)
+.. list-table:: Worst figures at the clock pin (pr-15, ns)
    :header-rows: 1
 
    * - interface
@@ -412,22 +413,22 @@ the chip top sees it through the models with propagated clocks.
      - 4.695
      - 1.639
    * - spill
-     - 2.386
-     - 0.525
-     - 3.587
-     - 1.052
+     - 2.390
+     - 0.524
+     - 3.583
+     - 1.051
    * - refill
      - 0.003
      - 0.584
      - 2.872
-     - 1.133
+     - 1.134
 
 ``make port_figures_tenc`` and ``port_figures_tenc_pr`` print these from
 the flat block's timing at each corner, which the models match.
 
 A model holds one clock-to-output delay for each output, the latest, and
 the chip top uses it for hold too. In route-19 the earliest flat arrival lay
-up to 64 ps (slow) and 39 ps (fast) before it, and in pr-12 up to 67 and
+up to 64 ps (slow) and 39 ps (fast) before it, and in pr-15 up to 67 and
 41 ps. The chip top must therefore keep 0.1 ns of hold margin on its paths
 from our outputs, on top of its own uncertainty, and ``make check_liberty``
 fails a model whose outputs need more.
@@ -514,12 +515,12 @@ Test
 The block has full scan in eight chains. Chains 0 to 6 shift on ``core_clk``
 and chain 7 on ``fabric_clk``, with no chain across domains. The chain
 lengths in route-19 are 1,148 flops for chain 0, 1,152 for chains 1 to 6 and
-973 for chain 7, and in pr-12 1,294, 1,298 and 973. The ``core_clk`` chains
+973 for chain 7, and in pr-15 1,294, 1,298 and 973. The ``core_clk`` chains
 include the 91 spare flops that the base carries and the drop keeps
 (floorplan notes, Spare cells). In shift mode ``test_mode`` and ``scan_en``
 are high and both clocks run at 50 MHz, with 8 ns of each period for the
 tester on each side of a scan pin. ``test_mode`` drives the test enable of
-every one of the 44 clock gates of route-19 and pr-12, so every gated flop
+every one of the 44 clock gates of route-19 and pr-15, so every gated flop
 is clocked in shift and at capture. It also bypasses the reset
 synchronizers, so the reset pins reach the flops of their domain directly
 and must stay high while the chains shift. Because the gates are

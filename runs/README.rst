@@ -9,7 +9,8 @@ the clock tree. For runs that reached GDS the figures are those of the whole
 sign-off run, on the extracted final database. Overflow is that of global routing where it was
 run, otherwise the final density overflow of global placement (marked gpl).
 The trial route-01 was not made from a commit. From route-02 on, every run
-reached GDS from a clean checkout and had the whole sign-off run.
+that reached GDS had the whole sign-off run, except the trial route-23, and
+the commit column says how each was built.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +422,39 @@ reached GDS from a clean checkout and had the whole sign-off run.
      - +0.095 fast
      - 0 (global route)
      - 0
+   * - route-22
+     - clean clone of c39a2ab, one ``make signoff``
+     - GDS, views, SIGNOFF PASS (30 checks); every database from placement to the final one equal to route-19's
+     - 55,179 placed
+     - 1,059,122
+     - 52.5%
+     - +0.295 (all clocks)
+     - included in the worst
+     - +0.091 fast
+     - 0 (global route)
+     - 0
+   * - pr-15
+     - the same folder, from route-22's placed database; databases up to routing equal to pr-12's, then the ECO's latest-branch sizing
+     - drop GDS, views, SIGNOFF PASS (31 checks); own check of the core_clk register skew 0.397 ns
+     - 57,648 placed
+     - 1,135,834
+     - 56.3%
+     - +0.300 (all clocks)
+     - included in the worst
+     - +0.022 fast
+     - 0 (global route)
+     - 0
+   * - route-23
+     - clone of c39a2ab with a row of spare groups along the core's top edge, route-19's synthesis, floorplan and grid; base only, not committed
+     - GDS; spare reach 251.2 um, core_clk skew 0.275 ns (flow's extraction); not signed off
+     - not read
+     - 1,057,392
+     - 52.4%
+     - +0.099 (flow's extraction after the ECO)
+     - included in the worst
+     - +0.075 fast (flow's extraction after the ECO)
+     - 0 (global route)
+     - 0
 
 Records
 -------
@@ -482,3 +516,8 @@ Records
   sized up by the ECO), the centred spare grid whose placement did not
   finish detailed routing (route-20, pr-13), and the sign-off of route-21
   and pr-14.
+- ``route-22.rst``: the drop's clock skew met by the post-route ECO's
+  latest-branch sizing (pr-15), both revisions built by one ``make
+  signoff`` from a clean checkout (route-22 and pr-15, SIGNOFF PASS on
+  both), and a row of spare groups along the top edge tried on the base
+  alone (route-23).

@@ -8,7 +8,7 @@ update, reports the decisions to the header writer, and codes the returned
 tokens with four boolean encoders. It is one flat block in IHP SG13G2 with ten
 SRAM macros, at 115 MHz on the core clock and 100 MHz on the fabric clock.
 
-![TENC after routing, signal wires on Metal2 to Metal4, run route-19](runs/route-19/final_routed.png)
+![TENC after routing, signal wires on Metal2 to Metal4, run route-19, whose final database route-22 equals](runs/route-19/final_routed.png)
 
 The block has two revisions. The base (`tenc`) tapes out first. The drop
 (`tenc_pr`) adds the partition-resilient update mode, selected by bit 3 of
@@ -28,11 +28,12 @@ TLAST that closed the last open refill partition.
 
 ## Targets and measured results
 
-The figures come from the sign-off runs of route-19 (base) and pr-12 (drop),
-with the stage inputs of 0322600, `make signoff` at 6c1317a and the record
-committed at 8def473, and from the own checks of that `make signoff`. Timing
-is from the sign-off command on the extracted final database, at the slow
-corner for setup and both corners for hold. Power is at the typical corner
+The figures come from one `make signoff` from a clean checkout of c39a2ab,
+which built the base as route-22 and the drop as pr-15, from its sign-off
+runs with the record committed at 1ff6103, and from its own checks.
+Route-22's placed, tree, routed, ECO and final databases equal route-19's
+byte for byte. Timing is from the sign-off command on the extracted final
+database, at the slow corner for setup and both corners for hold. Power is at the typical corner
 on the bench's workload. `runs/signoff.csv` holds the figures of the last
 recorded runs.
 
@@ -40,10 +41,10 @@ recorded runs.
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | closed |
 | refill restart after a core reset | the beat after the last open partition's TLAST is kept | unit bench case `refill_restart` passes, `make units_bad` fails as it must | same RTL | closed |
-| power on the workload | goal 43.5 mW (base), 45.5 mW (drop) | 43.42 mW | 45.46 mW | closed |
-| core clock setup / hold | 115 MHz, 50 ps hold uncertainty | +0.295 / +0.091 ns | +0.299 / +0.094 ns | closed |
-| register skew (own check) | at most 0.40 ns | core 0.348, fabric 0.239 ns | **core 0.433**, fabric 0.198 ns | open |
-| insertion delay (own check) | at most 4.0 ns | core 3.786, fabric 2.025 ns | core 3.847, fabric 2.236 ns | closed |
+| power on the workload | goal 43.5 mW (base), 45.5 mW (drop) | 43.42 mW | 45.455 mW | closed |
+| core clock setup / hold | 115 MHz, 50 ps hold uncertainty | +0.295 / +0.091 ns | +0.300 / +0.022 ns | closed |
+| register skew (own check) | at most 0.40 ns | core 0.348, fabric 0.239 ns | core 0.397, fabric 0.199 ns | closed |
+| insertion delay (own check) | at most 4.0 ns | core 3.786, fabric 2.025 ns | core 3.811, fabric 2.236 ns | closed |
 | clock gate enables (own report) | setup at the slow corner | worst +0.941 ns (spill_tready), 44 gates | worst +0.943 ns (core reset to search lane 0), 44 gates | closed |
 | static IR drop | 3% per rail | 0.12% | 0.17% | closed |
 | utilization | 51% at RTL freeze, the drop near 55% | 52.51% (51.71% without spares) | 56.32% | closed |
@@ -53,24 +54,30 @@ recorded runs.
 | hold cells | reported only | 1,138 | | no target |
 | own power figures (`make power_states`) | reported only | idle 18.73 mW, 720p30 21.12 mW | idle 18.75 mW, 720p30 21.63 mW | no target |
 | scan shift, four-state, Liberty models, unit benches (own checks) | every chain shifts, no unknown output after reset, models match the flat block | passed | passed (the unit benches are of the base's RTL) | closed |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed at 6c1317a, `rebuilt` passed | committed at 6c1317a, `rebuilt` passed | closed |
-| release runs | `signoff run --release` against the committed record | PASS, 31 checks (`make release` at 8333e6f) | PASS, 32 checks | closed |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed at 6c1317a, `rebuilt` passed | committed at c39a2ab, `rebuilt` passed | closed |
+| release runs | `signoff run --release` against the committed record | PASS, 31 checks (`make release` at 8333e6f, on route-19) | not run on pr-15 (pr-12: PASS, 32 checks) | open |
 
-`make signoff` ended with status 2 on its own checks, and the first two
-items below are still open, so the design is not signed off.
+`make signoff` ended with status 2, because `make spare_report` failed; every
+other own check passed, on both revisions. The spare reach below is still
+open, so the design is not signed off.
 
-- The drop's core_clk register skew is 0.433 ns against 0.40 ns (`make
-  pr_check_final`, pr-12). The latest flop hangs under a clock split buffer
-  of encoder 1 whose driver sits across probability table copy 1, so the
-  driver carries the whole 0.22 pF wire round the macro. Placing that buffer
-  halfway along the route and sizing up the latest branch in the ECO (pr-14)
-  met the skew at 0.398 ns but took the drop to 45.597 mW, over its 45.5 mW
-  power goal, so pr-14 failed sign-off and is not the layout of record
-  (`runs/route-20.rst`).
 - The worst spare reach is 286.1 um against the stated 160 um (`make
-  spare_report`), which a 200 um grid of spare groups cannot hold. A grid
-  centred on the core would bring it to about 200 um, but the placement it
-  gave (route-20) did not finish detailed routing at copy 1's pin edge.
+  spare_report`, route-22), which a 200 um grid of spare groups cannot hold.
+  A row of spare groups half a pitch below the core's top edge (one more
+  group) read 251.2 um in a trial of the base alone (route-23), which routed
+  clean with a core_clk skew of 0.275 ns on the flow's extraction. The drop
+  was not laid out on it and it was not signed off (`runs/route-22.rst`).
+- The drop's margins are thin. Its core_clk register skew passes by 3 ps
+  (0.397 ns), and its hold by 22 ps at the fast corner: the registers of the
+  branch that the ECO made faster launch earlier, and the ECO's hold repair
+  works on the extraction from before its own routing, so it did not see
+  them. Its power goal has 0.045 mW to spare, the base's 0.08 mW.
+- The skew is met after routing, not where it arises. Global routing still
+  takes clock nets round macros (in the routed guides of route-19 and pr-12,
+  three clock nets of the base and four of the drop run more than 150 um
+  beyond their pins' box), and the
+  ECO mends only the latest branch, once the skew comes within 0.04 ns of its
+  limit, by sizing a buffer whose net it then routes again.
 - The gating equivalence with release 1.0 is open. The top level with boxed
   units (`make equiv_top`) fails on the 128 `bank_data` bits between the
   count units and the search, because the two unit proofs assume different
@@ -78,14 +85,10 @@ items below are still open, so the design is not signed off.
   comparison fails as it must, and the other comparisons were not run again.
 - The rows of `tenc_m1` in `signoff/pending` stand from its last run (see
   below).
-- No single `make signoff` from a clean checkout of the present scripts was
-  run. Route-21, a clean clone built to the tree and then on with global
-  routing and ECO scripts that left the base alone, reproduced route-19's
-  placed, tree, routed and final databases byte for byte and gave SIGNOFF
-  PASS with route-19's figures. The drop pr-12 was not built again with the
-  present scripts.
-- The release runs left out the kit's extra DRC rules, as the command does
-  over 10,000 cells, and density was checked in neither kind of run.
+- The release runs were not run on pr-15. The base's (8333e6f) was on
+  route-19, whose final database route-22 equals. The release runs left out
+  the kit's extra DRC rules, as the command does over 10,000 cells, and
+  density was checked in neither kind of run.
 
 ## Not in the build
 
@@ -95,10 +98,9 @@ stay in `eco/tenc_m1` and `signoff/tenc_m1.toml` and run at commit 3ae3d36
 on route-16, where it failed sign-off (run m1-01). Its RTL and bench patches
 still make the drop's sources, and its views remain at 3ae3d36.
 
-The global routing and ECO scripts of pr-14 (the clock split placed halfway
-along a route round a macro, and the latest clock branch sized up by the
-ECO) are not in the build either. They run at commit 3bfbcec, with the
-drop's views of pr-14.
+The global-routing script of pr-14, which placed a clock split buffer
+halfway along a route round a macro, is not in the build. It runs at commit
+3bfbcec, with the drop's views of pr-14.
 
 ## Building
 
