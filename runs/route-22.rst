@@ -64,7 +64,7 @@ One ``make signoff`` from a clean checkout
 A clean clone of c39a2ab was built into an empty folder, and ``make
 signoff`` ran there from 13:28 (UTC). Release 1.0's base for the slot
 comparison was built in the same folder by ``make release_1_0_base``, which
-started a few minutes earlier. Nothing was copied in.
+started about 40 minutes earlier and ended at 15:22. Nothing was copied in.
 
 Every database up to the final one was compared with the earlier builds
 (``cmp``):
@@ -88,9 +88,9 @@ Every database up to the final one was compared with the earlier builds
      - equal to those of 6c1317a
      - equal to those of c39a2ab
 
-The two flows reached their final GDS at 15:21 and 15:31, the views at
-15:31 and 15:34, and the two sign-off runs ended at 16:46 and 16:59 (DRC
-4,188 s and 4,365 s)::
+The two flows reached their final GDS at 15:21 and 15:31, the views were
+written by 15:34 and 15:36, and the two sign-off runs ended at 16:46 and
+16:59 (DRC 4,188 s and 4,365 s). The own checks ended at 17:49::
 
     SIGNOFF PASS tenc: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
