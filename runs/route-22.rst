@@ -90,7 +90,7 @@ Every database up to the final one was compared with the earlier builds
 
 The two flows reached their final GDS at 15:21 and 15:31, the views were
 written by 15:34 and 15:36, and the two sign-off runs ended at 16:46 and
-16:59 (DRC 4,188 s and 4,365 s). The own checks ended at 17:49::
+16:59 (DRC 4,188 s and 4,365 s). The own checks ended by 17:49::
 
     SIGNOFF PASS tenc: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
