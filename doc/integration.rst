@@ -13,8 +13,9 @@ committed at 6c1317a) and pr-15 (drop, committed at c39a2ab). One ``make
 signoff`` from a clean checkout of c39a2ab built both: the base as route-22,
 equal to route-19 in its final database, and the drop as pr-15. Release
 1.2 keeps the outline, pins, macro places and power grid of release 1.0, so
-every pin, strap and supply figure below holds for every release. Figures that name a run were measured on its
-final database with the sign-off extraction rules. All other figures are the
+every pin, strap and supply figure below holds for every release. Figures
+that name a run were measured on its final database with the sign-off
+extraction rules. All other figures are the
 specification's.
 
 Views
