@@ -15,8 +15,7 @@ equal to route-19 in its final database, and the drop as pr-15. Release
 1.2 keeps the outline, pins, macro places and power grid of release 1.0, so
 every pin, strap and supply figure below holds for every release. Figures
 that name a run were measured on its final database with the sign-off
-extraction rules. All other figures are the
-specification's.
+extraction rules. All other figures are the specification's.
 
 Views
 -----
