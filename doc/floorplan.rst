@@ -618,15 +618,12 @@ Slow tree nets are met at the stage where they arise:
   with the slowest output on the latest register's clock path, ahead of its
   repair. The buffer's pins change, so the wires of its nets are routed
   again. In the drop (pr-15) this is the driver of the net round copy 1,
-  sg13g2_buf_8 to sg13g2_buf_16, and the net's new route crosses the macro
-  on TopMetal1 (0.048 pF at the fast corner). Its latest register arrived
-  at 3.845 ns at the slow corner, 3.779 ns with the larger buffer on the old
-  wires and 3.596 ns on the new route, so most of the gain is the shorter
-  wire. The skew fell from 0.431 to 0.397 ns, now set by other registers.
-  The base (0.348 ns) is not touched. The branch's registers now launch
-  earlier, and the ECO's hold repair, which works on the extraction from
-  before its own routing, did not see it: the drop's hold is +0.022 ns at
-  the fast corner (sign-off), against +0.094 ns in pr-12.
+  whose new route crosses the macro on TopMetal1, and the shorter wire gave
+  most of the gain (skew 0.431 to 0.397 ns; run record of route-22). The
+  base (0.348 ns) is not touched. The ECO's hold repair works on the
+  extraction from before its own routing, so it does not see the earlier
+  launch of the rerouted branch: the drop's hold is +0.022 ns at the fast
+  corner (sign-off).
 
 .. list-table::
    :header-rows: 1

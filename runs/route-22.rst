@@ -202,7 +202,9 @@ Not done
 - The cause is mended only after routing. Global routing still takes clock
   nets round macros where a route over them on TopMetal1 was free: in the
   routed guides of route-19 and pr-12, three clock nets of the base and four
-  of the drop run more than 150 um beyond their pins' box. The ECO reroutes
+  of the drop run more than 150 um beyond their pins' box (the guides'
+  bounding box less one gcell, against the pins' box, read in a session
+  whose script is not in the tree). The ECO reroutes
   one of them, and only because it sized its driver.
 - Route-23 was not signed off and the drop was not laid out on it, so the
   spare reach stays listed at route-22's 286.1 um.

@@ -51,7 +51,7 @@ recorded runs.
 | spare cells | 1 to 2% of the cell area, a whole group within a stated distance | 1.54%, worst reach **286.1 um** against 160 um | kept, 1,300 | open |
 | same slot | the base keeps 1.0's outline, pins, macros and grid, and the drop keeps the base's | equal to 1.0's base (`make check_slot`) | equal to the base (sign-off frozen check, `make check_frozen`) | closed |
 | size | about 30,000 (base), 32,500 (drop) | 40,103 synthesized, 55,179 placed | 42,044 synthesized, 57,648 placed | closed, the measured size is of record |
-| hold cells | reported only | 1,138 | | no target |
+| hold cells | reported only | 1,138 (`make hold_cells` on route-19, not part of `make signoff`) | not counted | no target |
 | own power figures (`make power_states`) | reported only | idle 18.73 mW, 720p30 21.12 mW | idle 18.75 mW, 720p30 21.63 mW | no target |
 | scan shift, four-state, Liberty models, unit benches (own checks) | every chain shifts, no unknown output after reset, models match the flat block | passed | passed (the unit benches are of the base's RTL) | closed |
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed at 6c1317a, `rebuilt` passed | committed at c39a2ab, `rebuilt` passed | closed |
