@@ -340,6 +340,17 @@ spare_report_bad: $(BUILD_DIR)/final.gds tests/cases/spare_removed.tcl
 	  echo "$$line" | awk '{ exit ($$6 - $$4 != 15) }'
 .PHONY: spare_report spare_report_bad
 
+# CLOCK NET DETOURS
+# Clock nets whose global-route guides reach more than DETOUR_LIMIT um beyond the box of their
+# pins, read from a checkpoint of the build folder (the final database unless DETOUR_DB names
+# another, such as grt.odb).
+DETOUR_DB    ?= final.odb
+DETOUR_LIMIT ?= 150
+clock_detours: $(BUILD_DIR)/$(DETOUR_DB)
+	DETOUR_DB=$(DETOUR_DB) DETOUR_LIMIT=$(DETOUR_LIMIT) $(OPENROAD) flow/scripts/clock_detours.tcl > $(BUILD_DIR)/clock_detours.log 2>&1 || (tail -5 $(BUILD_DIR)/clock_detours.log; exit 1)
+	grep -E " um  |^clock nets with guides" $(BUILD_DIR)/clock_detours.log
+.PHONY: clock_detours
+
 # HOLD CELLS
 # Each hold cell with the paths that it serves, on sign-off's fast extraction unless HOLD_SPEF
 # names another.

@@ -126,6 +126,7 @@ flow tools `yosys` with `read_slang`, `openroad`, `verilator`, `iverilog` and
 | `make size_report` | the final instances of the base by kind |
 | `make gate_paths pr_gate_paths` | each clock gate's enable path at the slow corner, on sign-off's extraction (both also run in `make signoff`) |
 | `make hold_cells` | each hold chain of the base with the path it serves, grouped by the clock subtrees of launch and capture |
+| `make clock_detours` | clock nets whose global-route guides run more than 150 um beyond the box of their pins, on the final database (`DETOUR_DB=grt.odb` for the global-route stage, `BUILD_DIR=build/tenc_pr` for the drop) |
 | `make port_cells pr_port_cells` | the cell behind every signal port (`port_cells_bad` shows it failing on a port that shares its cell) |
 | `make stimulus_seed` | the locked bench's workload on the 1.0 and 1.1 RTL, and why its stimulus moved (`stimulus_seed_bad` shows the order check failing on two bench seeds) |
 | `make release_1_0_base check_slot` | release 1.0's base rebuilt from its commit, and the slot comparison against it |
