@@ -24,6 +24,11 @@ foreach net [$block getNets] {
       lappend ys $y
     }
   }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
   if {[llength $xs] < 2} continue
   set pin_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
   set guide_box $pin_box
