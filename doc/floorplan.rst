@@ -233,11 +233,7 @@ multiplexer, and a qualifier, which takes a NAND, NOR or AOI gate.
 Placement. The grid groups sit on a 200 um grid over the core, whose first
 point lies half a pitch in from the core's lower left corner. A grid point
 off the rows (over a macro or its halo) moves to the nearest row point
-within half a pitch, and is dropped if there is none. Where the last row of
-points stands more than half a pitch below the core's top edge, a row of
-points half a pitch below that edge is added, and likewise a column along
-the right edge. Each is moved to the rows in the same way and dropped if it
-lands within half a pitch (Manhattan) of another point. The control groups
+within half a pitch, and is dropped if there is none. The control groups
 are weighted to the control logic: three groups surround the centroid of
 the registers of each of the ingest, the frame control, the search
 decision (the lane's decide registers) and the header port, 40 um from it.

@@ -6,8 +6,7 @@ set_dont_use $repair_dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
 set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
-set_global_routing_layer_adjustment Metal4-Metal5 $route_adjust_upper
-set_global_routing_layer_adjustment TopMetal1 0.0
+set_global_routing_layer_adjustment Metal4-$max_route_layer $route_adjust_upper
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
   error "routed.odb holds no global route guides"

@@ -10,12 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
 set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
-set_global_routing_layer_adjustment Metal4-Metal5 $route_adjust_upper
-# TopMetal1 is the only vertical layer over the macros, whose Metal2 and Metal4 are blocked. Its
-# 3.28 um pitch leaves two or three tracks in a 7.2 um gcell, which a 15% reduction floors to one
-# or two, so clock and signal nets crossing a macro ran round its end. It is not reduced, because
-# its supply straps are already counted as blockages.
-set_global_routing_layer_adjustment TopMetal1 0.0
+set_global_routing_layer_adjustment Metal4-$max_route_layer $route_adjust_upper
 
 # SRAM AREAS
 # The SRAMs' obstructions on Metal2 to Metal4 leave gaps between their pins and supply straps.
