@@ -284,8 +284,8 @@ cells lie in the corner left of count bank 0, above the top row of points,
 which stands 181 um below the core's top edge. A stated reach of 300 um (the
 pitch and half a pitch) or a 130 um grid would hold the target. The run
 record of route-20 gives the centred grid that was tried, and that of
-route-22 a row of groups along the top edge, tried on the base alone
-(251.2 um).
+route-24 a row of groups along the top edge (251.2 um), which the drop's
+layout did not survive.
 
 Clock tree
 ----------

@@ -9,8 +9,8 @@ the clock tree. For runs that reached GDS the figures are those of the whole
 sign-off run, on the extracted final database. Overflow is that of global routing where it was
 run, otherwise the final density overflow of global placement (marked gpl).
 The trial route-01 was not made from a commit. From route-02 on, every run
-that reached GDS had the whole sign-off run, except the trial route-23, and
-the commit column says how each was built.
+that reached GDS had the whole sign-off run, except the trial route-23 and
+pr-16, whose run was stopped, and the commit column says how each was built.
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +455,50 @@ the commit column says how each was built.
      - +0.075 fast (flow's extraction after the ECO)
      - 0 (global route)
      - 0
+   * - route-24
+     - clean clone of 190fd5e (row of spare groups along the top edge), one ``make signoff``
+     - GDS, views; SIGNOFF FAIL on ``rebuilt`` alone (29 checks passed), spare reach 251.2 um
+     - not read
+     - 1,057,392
+     - 52.4%
+     - +0.346 (all clocks)
+     - included in the worst
+     - +0.093 fast
+     - 0 (global route)
+     - 0
+   * - pr-16
+     - the same folder, from route-24's placed database
+     - drop GDS, views; failed: core_clk skew 0.529 ns, hold -0.022 ns (flow's extraction); sign-off run stopped
+     - not read
+     - not read
+     - not read
+     - -0.100 (flow's extraction after the ECO)
+     - included in the worst
+     - -0.022 slow (flow's extraction after the ECO)
+     - 0 (global route)
+     - not run
+   * - route-25
+     - 8d16036 (TopMetal1 at full capacity in global routing), built in steps from route-24's tree database
+     - detailed routing, stopped at 798 violations (tenth iteration)
+     - not read
+     - not read
+     - not read
+     - -0.045 (global route)
+     - included in the worst
+     - +0.239 slow (global route)
+     - 0 (global route)
+     - not run
+   * - pr-17
+     - the same, from pr-16's tree database
+     - detailed routing, stopped at 523 violations (ninth iteration)
+     - not read
+     - not read
+     - not read
+     - -0.062 (global route)
+     - included in the worst
+     - +0.256 slow (global route)
+     - 0 (global route)
+     - not run
 
 Records
 -------
@@ -521,3 +565,9 @@ Records
   signoff`` from a clean checkout (route-22 and pr-15, SIGNOFF PASS on
   both), and a row of spare groups along the top edge tried on the base
   alone (route-23).
+- ``route-24.rst``: the row of spare groups along the top edge built by one
+  ``make signoff`` from a clean checkout (route-24 and pr-16), the drop's
+  skew and hold broken by the ECO's reroute of two tree nets round
+  probability table copy 1, global routing's TopMetal1 capacity as the
+  cause, and its mend, whose detailed routing did not converge (route-25
+  and pr-17). Both changes were taken out again.

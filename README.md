@@ -63,21 +63,26 @@ open, so the design is not signed off.
 
 - The worst spare reach is 286.1 um against the stated 160 um (`make
   spare_report`, route-22), which a 200 um grid of spare groups cannot hold.
-  A row of spare groups half a pitch below the core's top edge (one more
-  group) read 251.2 um in a trial of the base alone (route-23), which routed
-  clean with a core_clk skew of 0.275 ns on the flow's extraction. The drop
-  was not laid out on it and it was not signed off (`runs/route-22.rst`).
-- The drop's margins are thin. Its core_clk register skew passes by 3 ps
-  (0.397 ns), and its hold by 22 ps at the fast corner: the registers of the
-  branch that the ECO made faster launch earlier, and the ECO's hold repair
-  works on the extraction from before its own routing, so it did not see
-  them. Its power goal has 0.045 mW to spare, the base's 0.08 mW.
-- The skew is met after routing, not where it arises. Global routing still
-  takes clock nets round macros (in the routed guides of route-19 and pr-12,
-  three clock nets of the base and four of the drop run more than 150 um
-  beyond their pins' box), and the
-  ECO mends only the latest branch, once the skew comes within 0.04 ns of its
-  limit, by sizing a buffer whose net it then routes again.
+  A row of spare groups half a pitch below the core's top edge (190fd5e, one
+  more group) read 251.2 um in route-24, built by one `make signoff` from a
+  clean checkout, whose base passed every sign-off check but `rebuilt`
+  (power 42.905 mW, setup +0.346 ns, hold +0.093 ns, skew 0.275 ns). Its
+  drop, pr-16, failed its core_clk skew (0.529 ns) and hold (-0.022 ns on
+  the flow's extraction) for the reason in the next item, so the row was
+  taken out again (`runs/route-24.rst`).
+- The drop's skew and hold are fragile. Global routing takes clock nets
+  round probability table copy 1, which reaches the core's right edge, and
+  where such a net's register pins are slow the post-route ECO sizes its
+  driver. The new route then crosses the macro and the branch arrives
+  earlier, after the ECO's hold repair. In pr-15 this struck the latest
+  branch and left the skew 3 ps under its limit and hold at +22 ps, and in
+  pr-16 it struck early branches and broke both. The detours come from
+  global routing's 15% reduction of TopMetal1, the only vertical layer over
+  the macros, which floors its two or three tracks a gcell to one or two. At
+  full capacity (8d16036) no clock net ran more than 150 um beyond its
+  pins' box (`make clock_detours`), but detailed routing did not converge
+  over copy 1 (route-25 and pr-17), so that change was taken out too. The
+  drop's power goal has 0.045 mW to spare, the base's 0.08 mW.
 - The gating equivalence with release 1.0 is open. The top level with boxed
   units (`make equiv_top`) fails on the 128 `bank_data` bits between the
   count units and the search, because the two unit proofs assume different
@@ -100,7 +105,10 @@ still make the drop's sources, and its views remain at 3ae3d36.
 
 The global-routing script of pr-14, which placed a clock split buffer
 halfway along a route round a macro, is not in the build. It runs at commit
-3bfbcec, with the drop's views of pr-14.
+3bfbcec, with the drop's views of pr-14. The row of spare groups along the
+core's top edge runs at commit 190fd5e (route-24 and pr-16), and global
+routing with TopMetal1 at full capacity at commit 8d16036 (route-25 and
+pr-17, stopped in detailed routing). Neither has committed views.
 
 ## Building
 
