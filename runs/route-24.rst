@@ -135,7 +135,10 @@ are blockages already. On pr-16's tree database, in a session of its own:
 
 Two other ideas were judged first. Keeping signal nets off TopMetal1
 altogether made the first balancing round wider (2.732 to 3.907 ns), and
-it was stopped. Forcing an incremental global route of five detoured nets
+it was stopped. After route-25 stalled, the same was tried with TopMetal1
+at full capacity for the clock nets. On pr-16's tree database it gave
+eight clock splits and a first-route worst setup slack of -4.396 ns, as
+without the capacity change, and it was stopped at global route. Forcing an incremental global route of five detoured nets
 from the saved database, by moving or resizing their drivers, rerouted
 none of them (``GRT-0009 rerouting 0 nets``). Why those edits did not mark
 the nets was not found.
@@ -172,9 +175,10 @@ Not done
   row (190fd5e) runs at that commit, outside the build. It gave 251.2 um
   and a base that passes sign-off on its own, but its drop needs a mend of
   the ECO first.
-- The capacity mend (8d16036) runs at that commit, outside the build. A
-  narrower form was not tried: full TopMetal1 capacity for clock nets
-  alone, or a smaller reduction over the macros than elsewhere.
+- The capacity mend (8d16036) runs at that commit, outside the build.
+  Neither form that kept signal nets off TopMetal1 helped, and a form that
+  limits the extra capacity to the clock nets some other way was not
+  found.
 - The drop's flaw stands in route-22 and pr-15 too. Where the ECO sizes the
   driver of a tree net that runs round a macro, the new route crosses the
   macro and the branch arrives earlier, after the ECO's hold repair. In
