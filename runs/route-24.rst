@@ -89,7 +89,16 @@ extraction and did not see this. On the flow's extraction after the ECO::
     core_clk flop clock pins 9083: arrival 3.203 to 3.732 ns   (slow Liberty model's log)
 
 That is a register skew of 0.529 ns against 0.40 ns. The drop's sign-off
-run was stopped after 34 minutes, once the cause was known. Pr-15 met its
+run was stopped after 34 minutes, once the cause was known. By then it had
+failed ``slack`` on hold, at the same scan hop, and ``rebuilt``, and had
+passed 25 other checks, among them parasitics, electrical, clocks, power,
+routing and LVS::
+
+    fail hold/func/fast_1p32V_m40C: -0.01792 ns (at least 0), g_encoder[1].u_bool_encoder.u_fetch.cache_data[25]$_DFFE_PP_/Q to g_encoder[1].u_bool_encoder.u_fetch.entry_probs[2][25]$_DFFE_PP_/SCD; 1 of 20651 endpoints miss, by 0.01792 ns in all
+
+``make pr_check_final`` then read the skew on that run's extraction::
+
+    FAIL core_clk skew 0.530 ns at most 0.40 ns Pr-15 met its
 skew by the same mechanism acting on the latest branch instead of an early
 one.
 
@@ -184,8 +193,9 @@ Not done
   macro and the branch arrives earlier, after the ECO's hold repair. In
   pr-15 this struck the latest branch and helped, and in pr-16 it struck
   early branches and broke the skew and hold.
-- Pr-16's own checks ran on the failing drop and are not read here. Its
-  sign-off run was stopped, so no sign-off figure of pr-16 exists.
+- Pr-16's own checks other than ``pr_check_final`` ran on the failing
+  drop and are not read here. Its sign-off run was stopped before it wrote
+  a report, so its figures (power among them) were not kept.
 - No views were built from route-25 or pr-17, and no sign-off ran on them.
 - The test command ``bash .ci/run`` passed (exit 0, empty HOME) on a clean
   clone of 47b8cbd, which holds the top-edge row.
