@@ -98,9 +98,10 @@ routing and LVS::
 
 ``make pr_check_final`` then read the skew on that run's extraction::
 
-    FAIL core_clk skew 0.530 ns at most 0.40 ns Pr-15 met its
-skew by the same mechanism acting on the latest branch instead of an early
-one.
+    FAIL core_clk skew 0.530 ns at most 0.40 ns
+
+Pr-15 met its skew by the same mechanism acting on the latest branch
+instead of an early one.
 
 Cause: TopMetal1 capacity in global routing
 -------------------------------------------
