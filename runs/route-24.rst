@@ -63,8 +63,8 @@ because the committed views are those of route-22::
      - 52.5%
      - 52.4%
 
-Its own checks passed too, but ``make spare_report`` on the 160 um
-target.
+Every own check of the base in that ``make signoff`` passed but ``make
+spare_report``, on the 160 um target.
 
 The drop failed. Its global-route database had seven clock nets whose
 guides run more than 150 um beyond the box of their pins (``make
@@ -80,8 +80,7 @@ Two of them left register clock pins at 0.335 ns and 0.305 ns of slew
 changed, so the ECO routed both nets again, and the new routes cross the
 macro instead of running round it (neither is among the four nets that
 ``make clock_detours`` lists on pr-16's final database). The registers
-below them then launched
-about 0.5 ns earlier. The ECO's hold repair had already run on the old
+below them then launched about 0.5 ns earlier. The ECO's hold repair had already run on the old
 extraction and did not see this. On the flow's extraction after the ECO::
 
     worst slack max -0.100   (search lane 0, part_one[18])
@@ -109,9 +108,9 @@ Cause: TopMetal1 capacity in global routing
 Over the macros, Metal2 to Metal4 are blocked, so TopMetal1 is the only
 vertical layer that can cross them. Its 3.28 um pitch leaves two or three
 tracks in a 7.2 um gcell, and the 15% reduction applied to Metal4 through
-TopMetal1 floored that to one or two. Global routing therefore found
-almost no vertical capacity over copy 1, though TopMetal1 carried 2.2% of
-its resource over the whole block, and routed both clock and signal nets
+TopMetal1 floored that to one or two. Global routing therefore saw half
+or less of the real vertical capacity over copy 1, though TopMetal1 carried
+2.2% of its resource over the whole block, and routed clock and signal nets
 round the macro's end. The ECO's incremental route, whose congestion
 report after reading the database's guides shows no demand at all, put the
 two sized nets of pr-16 straight over the macro, and detailed routing
@@ -143,14 +142,14 @@ are blockages already. On pr-16's tree database, in a session of its own:
      - 190
      - 87
 
-Two other ideas were judged first. Keeping signal nets off TopMetal1
+Two other ideas were judged at global route. Keeping signal nets off TopMetal1
 altogether made the first balancing round wider (2.732 to 3.907 ns), and
 it was stopped. After route-25 stalled, the same was tried with TopMetal1
 at full capacity for the clock nets. On pr-16's tree database it gave
 eight clock splits and a first-route worst setup slack of -4.396 ns, as
-without the capacity change, and it was stopped at global route. Forcing an incremental global route of five detoured nets
-from the saved database, by moving or resizing their drivers, rerouted
-none of them (``GRT-0009 rerouting 0 nets``). Why those edits did not mark
+without the capacity change, and it was stopped. Forcing an incremental
+global route of five detoured nets from the saved database, by moving or
+resizing their drivers, rerouted none of them (``GRT-0009 rerouting 0 nets``). Why those edits did not mark
 the nets was not found.
 
 Route-25 and pr-17, built in steps
@@ -183,8 +182,8 @@ Not done
 
 - The spare reach stays at 286.1 um in the layout of record. The top-edge
   row (190fd5e) runs at that commit, outside the build. It gave 251.2 um
-  and a base that passes sign-off on its own, but its drop needs a mend of
-  the ECO first.
+  and a base that passed every sign-off check but ``rebuilt``, but its drop
+  needs a mend of the ECO first.
 - The capacity mend (8d16036) runs at that commit, outside the build.
   Neither form that kept signal nets off TopMetal1 helped, and a form that
   limits the extra capacity to the clock nets some other way was not
@@ -194,9 +193,10 @@ Not done
   macro and the branch arrives earlier, after the ECO's hold repair. In
   pr-15 this struck the latest branch and helped, and in pr-16 it struck
   early branches and broke the skew and hold.
-- Pr-16's own checks other than ``pr_check_final`` ran on the failing
-  drop and are not read here. Its sign-off run was stopped before it wrote
+- Every own check of pr-16 but ``pr_check_final`` passed, and their logs
+  were not read further. Its sign-off run was stopped before it wrote
   a report, so its figures (power among them) were not kept.
 - No views were built from route-25 or pr-17, and no sign-off ran on them.
 - The test command ``bash .ci/run`` passed (exit 0, empty HOME) on a clean
-  clone of 47b8cbd, which holds the top-edge row.
+  clone of 47b8cbd, which holds the top-edge row, and on one of fb492b4,
+  which holds neither change.
