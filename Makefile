@@ -31,7 +31,7 @@ $(STAMPS)/global_place.sum: flow/scripts/global_place.tcl flow/scripts/spares.tc
 $(STAMPS)/place.sum:        flow/scripts/place.tcl $(SETTINGS) $(BUILD_DIR)/global_place.odb
 $(STAMPS)/global_route.sum: flow/scripts/global_route.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
 $(STAMPS)/cts.sum:          flow/scripts/cts.tcl flow/scripts/held_nets.tcl $(SETTINGS) $(BUILD_DIR)/placed.odb
-$(STAMPS)/grt.sum:          flow/scripts/grt.tcl flow/scripts/held_nets.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb
+$(STAMPS)/grt.sum:          flow/scripts/grt.tcl flow/scripts/macro_diodes.tcl flow/scripts/held_nets.tcl $(SETTINGS) $(BUILD_DIR)/cts.odb
 $(STAMPS)/route.sum:        flow/scripts/drt.tcl $(SETTINGS) $(BUILD_DIR)/grt.odb
 $(STAMPS)/eco.sum:          flow/scripts/eco.tcl flow/scripts/held_nets.tcl flow/scripts/extract.tcl $(SETTINGS) $(BUILD_DIR)/routed.odb
 $(STAMPS)/finish.sum:       flow/scripts/finish.tcl flow/scripts/gds.tcl $(SETTINGS) $(BUILD_DIR)/eco.odb
@@ -145,7 +145,8 @@ early: $(BUILD_DIR)/placed.odb
 OWN_FINAL_CHECKS := check_floorplan check_floorplan_bad check_final check_final_bad \
                     scan_shift_final scan_shift_bad four_state four_state_bad \
                     check_liberty_tenc check_liberty_bad views_bad check_slot check_slot_bad \
-                    power_states power_states_bad gate_paths spare_report spare_report_bad units units_bad
+                    power_states power_states_bad gate_paths spare_report spare_report_bad units units_bad \
+                    antenna_strict antenna_strict_bad
 # Both revisions: the drop starts from the base's placed database, so the two flows run side by
 # side, and so do the two sign-off runs, each with its log in build/. The drop's run starts ten
 # minutes after the base's, so that their records are not written at the same moment. The
@@ -153,7 +154,7 @@ OWN_FINAL_CHECKS := check_floorplan check_floorplan_bad check_final check_final_
 # database is checked to be the one that sign-off read, since the own checks read the parasitics
 # that sign-off extracted.
 PR_OWN_CHECKS := check_frozen check_frozen_bad pr_check_final check_liberty_tenc_pr pr_scan_shift_final pr_four_state \
-                 pr_gate_paths pr_power_states
+                 pr_gate_paths pr_power_states pr_antenna_strict
 SIGNOFF_DIRS   = $(BUILD_DIR) $(PR_DIR)
 signoff:
 	$(MAKE) --no-print-directory -j 2 $(BUILD_DIR)/final.gds pr
@@ -202,7 +203,7 @@ bench:
 # The search unit bench takes about 13 minutes to build, so CI runs the other unit benches and
 # make signoff runs them all.
 ci: bench report flow_checks early check_floorplan check_floorplan_bad four_state four_state_bad scan_shift scan_shift_bad \
-    unit_count_unit_tb unit_packer_tb unit_queue_tb unit_front_tb unit_coder units_bad
+    unit_count_unit_tb unit_packer_tb unit_queue_tb unit_front_tb unit_coder units_bad antenna_strict_bad
 
 # FOUR-STATE CHECK
 # Icarus runs the RTL as Yosys elaborates it (see tests/four_state/convert.tcl).
@@ -379,3 +380,4 @@ pr_port_cells: $(PR_DIR)/final.gds
 -include tests/power/power.mk
 -include tests/equiv/equiv.mk
 -include tests/power/stimulus.mk
+include tests/antenna/antenna.mk

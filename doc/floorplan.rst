@@ -500,10 +500,23 @@ tester's 8 ns and 0.6 ns of uncertainty). Only the reset synchronizers keep
 the functional 8 ns bound. Neither sign-off mode puts the 8 ns bound on the
 bypass, and with it the flow's worst slack would read lower than sign-off's.
 
-The kit's SRAM LEF views carry their pins' gate and diffusion areas, so the
-antenna check sees the macro pins. Antenna violations are repaired after
-global routing with sg13g2_antennanp diodes or layer jumpers, 10% below the
-rule. Each later round of diodes needs another detailed route. The core is
+The kit's SRAM LEF views carry their pins' gate and diffusion areas, but the
+flow's antenna check does not weigh a net into an SRAM input as the kit's
+rules do: a diode or driver counts only from the metal layer at which it
+joins the gate, and the SRAM's own wiring to its input gates counts as well
+(up to 41% of the rule). Nets into SRAM address pins passed the flow's check
+with cumulative ratios of 232 to 248 against the rule of 200 on Metal4 and
+Metal5. So before global routing each SRAM input driven by logic gets an
+sg13g2_antennanp placed beside its pin, just outside the macro's placement
+blockage, and each gate that an SRAM output drives gets one beside it
+(``flow/scripts/macro_diodes.tcl``). A diode joined on Metal1 or Metal2 keeps
+every later layer of the net out of the ratio, whatever route the net takes.
+An input driven by a tie cell gets none, because the tie cell beside it (one
+for each SRAM pin) is a diffusion on Metal1 already. ``make antenna_strict``
+and ``make pr_antenna_strict`` run the kit's antenna deck on the final GDS
+with its diode rule made strict in this way. Other antenna violations are
+repaired after global routing with sg13g2_antennanp diodes or layer jumpers,
+10% below the rule. Each later round of diodes needs another detailed route. The core is
 filled with sg13g2_fill cells only, because the decap cells break Metal1
 spacing (M1.b) beside routed wires.
 

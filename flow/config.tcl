@@ -137,6 +137,7 @@ set sram_pin_buffer     sg13g2_buf_4
 set antenna_diode       sg13g2_antennanp
 set antenna_ratio_margin 10            ;# percent below the rule
 set antenna_rounds      3
+set macro_diode_loads   1             ;# diodes beside the gates that SRAM outputs drive, too
 
 # ECO
 set eco_setup_margin 0.05

@@ -12,6 +12,10 @@ set_global_routing_layer_adjustment Metal2 $route_adjust_metal2
 set_global_routing_layer_adjustment Metal3 $route_adjust_metal3
 set_global_routing_layer_adjustment Metal4-$max_route_layer $route_adjust_upper
 
+# SRAM ANTENNA DIODES
+source flow/scripts/macro_diodes.tcl
+add_macro_diodes 1
+
 # SRAM AREAS
 # The SRAMs' obstructions on Metal2 to Metal4 leave gaps between their pins and supply straps.
 # Global routing counts them as tracks and drops a net that crosses a macro on TopMetal1 or Metal5
@@ -127,6 +131,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
 
 # ANTENNAS
+# SRAM pins and gates that repair took away from their diodes (macro_diodes.tcl)
+global_route -start_incremental
+add_macro_diodes 2
+global_route -end_incremental -congestion_report_file $out/grt_congestion_diodes.rpt
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 check_antennas -report_file $out/grt_antennas.rpt
