@@ -21,11 +21,25 @@ $(ANTENNA_DECK): $(ANTENNA_DECKS)/antenna.drc tests/antenna/antenna.mk
 
 STRICT_RUN := tests/antenna/strict_run.sh $(ANTENNA_DECK) $(ANTENNA_THREADS)
 
-antenna_strict: $(BUILD_DIR)/final.gds $(ANTENNA_DECK) tests/antenna/strict_report.py tests/antenna/strict_run.sh
-	$(STRICT_RUN) $(BUILD_DIR)/final.gds tenc $(OWN_CHECKS)/antenna/$(notdir $(BUILD_DIR))
+# A pass leaves antenna.pass beside the report, so that make signoff does not run a passed check
+# again on the same GDS; a failed check leaves none.
+STRICT_INPUTS := $(ANTENNA_DECK) tests/antenna/strict_report.py tests/antenna/strict_run.sh
+antenna_strict: $(OWN_CHECKS)/antenna/$(notdir $(BUILD_DIR))/antenna.pass
+	cat $(<D)/antenna.txt
+pr_antenna_strict: $(OWN_CHECKS)/antenna/tenc_pr/antenna.pass
+	cat $(<D)/antenna.txt
 
-pr_antenna_strict: $(PR_DIR)/final.gds $(ANTENNA_DECK) tests/antenna/strict_report.py tests/antenna/strict_run.sh
-	$(STRICT_RUN) $(PR_DIR)/final.gds tenc $(OWN_CHECKS)/antenna/tenc_pr
+$(OWN_CHECKS)/antenna/$(notdir $(BUILD_DIR))/antenna.pass: $(BUILD_DIR)/final.gds $(STRICT_INPUTS)
+	rm -f $@
+	$(STRICT_RUN) $(BUILD_DIR)/final.gds tenc $(@D) > /dev/null || (cat $(@D)/antenna.txt; exit 1)
+	sha256sum $(BUILD_DIR)/final.gds > $@
+
+ifneq ($(notdir $(BUILD_DIR)),tenc_pr)
+$(OWN_CHECKS)/antenna/tenc_pr/antenna.pass: $(PR_DIR)/final.gds $(STRICT_INPUTS)
+	rm -f $@
+	$(STRICT_RUN) $(PR_DIR)/final.gds tenc $(@D) > /dev/null || (cat $(@D)/antenna.txt; exit 1)
+	sha256sum $(PR_DIR)/final.gds > $@
+endif
 
 # An inverter's input on a large Metal2 plate must fail, and must pass once a diode joins the plate
 # on Metal2 (tests/antenna/strict_case.py).
