@@ -504,21 +504,26 @@ The kit's SRAM LEF views carry their pins' gate and diffusion areas, but the
 flow's antenna check does not weigh a net into an SRAM input as the kit's
 rules do: a diode or driver counts only from the metal layer at which it
 joins the gate, and the SRAM's own wiring to its input gates counts as well
-(up to 41% of the rule). Nets into SRAM address pins passed the flow's check
-with cumulative ratios of 232 to 248 against the rule of 200 on Metal4 and
-Metal5. So before global routing each SRAM input driven by logic gets an
-sg13g2_antennanp placed beside its pin, just outside the macro's placement
-blockage, and each gate that an SRAM output drives gets one beside it
-(``flow/scripts/macro_diodes.tcl``). A diode joined on Metal1 or Metal2 keeps
-every later layer of the net out of the ratio, whatever route the net takes.
-An input driven by a tie cell gets none, because the tie cell beside it (one
+(up to 41% of the rule). So the flow's check can pass a net into an SRAM
+input that breaks the rule in the GDS. Before global routing, therefore,
+each SRAM input driven by logic gets an sg13g2_antennanp placed beside its
+pin, just outside the macro's placement blockage, and each gate that an
+SRAM output drives gets one beside it (``flow/scripts/macro_diodes.tcl``).
+Timing repair after the first global route takes some pins and gates away
+from their diodes, so a second pass before antenna repair gives a diode to
+each one that has neither a diode nor a driver on its net within 40 um.
+Where the router joins the diode to the pin on Metal1 or Metal2, no later
+layer of the net counts in the ratio, whatever route the net takes. An
+input driven by a tie cell gets none, because the tie cell beside it (one
 for each SRAM pin) is a diffusion on Metal1 already. ``make antenna_strict``
 and ``make pr_antenna_strict`` run the kit's antenna deck on the final GDS
-with its diode rule made strict in this way. Other antenna violations are
-repaired after global routing with sg13g2_antennanp diodes or layer jumpers,
-10% below the rule. Each later round of diodes needs another detailed route. The core is
-filled with sg13g2_fill cells only, because the decap cells break Metal1
-spacing (M1.b) beside routed wires.
+with its diode rule made strict in this way, against the rule of 200.
+
+Other antenna violations are repaired after global routing with
+sg13g2_antennanp diodes or layer jumpers, 10% below the rule. Each later
+round of diodes needs another detailed route. The core is filled with
+sg13g2_fill cells only, because the decap cells break Metal1 spacing (M1.b)
+beside routed wires.
 
 Wire parasitics
 ---------------

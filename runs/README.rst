@@ -499,6 +499,28 @@ pr-16, whose run was stopped, and the commit column says how each was built.
      - +0.256 slow (global route)
      - 0 (global route)
      - not run
+   * - route-26
+     - 2024b01 (antenna diodes beside the SRAM pins), built in steps in one checkout; views 793ad6d
+     - GDS, views; SIGNOFF FAIL on ``goals`` alone (power 43.62 mW against 43.5), 29 checks passed
+     - 56,413 (sign-off's placed cells)
+     - 1,065,359
+     - 52.8%
+     - +0.384 (all clocks)
+     - included in the worst
+     - +0.084 fast
+     - 0 (global route)
+     - 0
+   * - pr-18
+     - the same folder, from route-26's placed database; views a851d4a
+     - drop GDS, views; SIGNOFF PASS, 31 checks
+     - 58,941 (sign-off's placed cells)
+     - 1,142,691
+     - 56.7%
+     - +0.217 (all clocks)
+     - included in the worst
+     - +0.044 fast
+     - 0 (global route)
+     - 0
 
 Records
 -------
@@ -571,3 +593,7 @@ Records
   probability table copy 1, global routing's TopMetal1 capacity as the
   cause, and its mend, whose detailed routing did not converge (route-25
   and pr-17). Both changes were taken out again.
+- ``route-26.rst``: antenna diodes beside the SRAM inputs and the gates
+  that SRAMs drive, placed before global routing (route-26 and pr-18), the
+  strict antenna check of both GDS, and the base's power goal missed by
+  0.12 mW.

@@ -4,7 +4,7 @@
 # the SRAMs' inside wiring and gates this way either. The strict copy counts a diode or driver only
 # from the layer at which it joins the gate. It is written at run time from the kit's deck into a
 # folder outside the checkout, and nothing of the kit is committed. The rule is the technology
-# LEF's cumulative ratio of 200; any item fails. A whole layout takes about half an hour.
+# LEF's cumulative ratio of 200; any item fails. route-26's GDS took 16 minutes at 4 threads.
 .PHONY: antenna_strict pr_antenna_strict antenna_strict_bad
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_TMP   ?= /tmp/tenc-antenna-deck

@@ -8,7 +8,7 @@ update, reports the decisions to the header writer, and codes the returned
 tokens with four boolean encoders. It is one flat block in IHP SG13G2 with ten
 SRAM macros, at 115 MHz on the core clock and 100 MHz on the fabric clock.
 
-![TENC after routing, signal wires on Metal2 to Metal4, run route-19, whose final database route-22 equals](runs/route-19/final_routed.png)
+![TENC after routing, signal wires on Metal2 to Metal4, run route-26](runs/route-26/final_routed.png)
 
 The block has two revisions. The base (`tenc`) tapes out first. The drop
 (`tenc_pr`) adds the partition-resilient update mode, selected by bit 3 of
@@ -28,61 +28,70 @@ TLAST that closed the last open refill partition.
 
 ## Targets and measured results
 
-The figures come from one `make signoff` from a clean checkout of c39a2ab,
-which built the base as route-22 and the drop as pr-15, from its sign-off
-runs with the record committed at 1ff6103, and from its own checks.
-Route-22's placed, tree, routed, ECO and final databases equal route-19's
-byte for byte. Timing is from the sign-off command on the extracted final
-database, at the slow corner for setup and both corners for hold. Power is at the typical corner
-on the bench's workload. `runs/signoff.csv` holds the figures of the last
-recorded runs.
+The figures come from route-26 (base) and pr-18 (drop), built in steps in
+one checkout from the flow of 2024b01, which places antenna diodes beside
+the SRAM pins: the stages to GDS, then each revision's views (committed at
+793ad6d and a851d4a), its whole `signoff run` with `--record`, and the own
+checks of `make signoff`, run by hand with the same target lists. No single
+`make signoff` and no clean clone ran on these commits. Timing is from the
+sign-off command on the extracted final database, at the slow corner for
+setup and both corners for hold. Power is at the typical corner on the
+bench's workload. `runs/signoff.csv` holds the figures of the last recorded
+runs; `runs/route-26.rst` is the run record.
 
 | target | specification | base | drop | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | closed |
+| sign-off | SIGNOFF PASS | **FAIL** on `goals` alone (power), 29 checks passed | PASS, 31 checks | open (base) |
+| antenna rule in the GDS (own check, `make antenna_strict`, `make pr_antenna_strict`) | cumulative ratio at most 200, a diode or driver counting from the layer that joins it | **2 flop inputs over** (12 gate polygons): 202.4 (Metal3) and 200.2 (Metal5), both the RESET_B input of a scan flop on a tie-high net; none on an SRAM pin | none over | open (base) |
 | refill restart after a core reset | the beat after the last open partition's TLAST is kept | unit bench case `refill_restart` passes, `make units_bad` fails as it must | same RTL | closed |
-| power on the workload | goal 43.5 mW (base), 45.5 mW (drop) | 43.42 mW | 45.455 mW | closed |
-| core clock setup / hold | 115 MHz, 50 ps hold uncertainty | +0.295 / +0.091 ns | +0.300 / +0.022 ns | closed |
-| register skew (own check) | at most 0.40 ns | core 0.348, fabric 0.239 ns | core 0.397, fabric 0.199 ns | closed |
-| insertion delay (own check) | at most 4.0 ns | core 3.786, fabric 2.025 ns | core 3.811, fabric 2.236 ns | closed |
-| clock gate enables (own report) | setup at the slow corner | worst +0.941 ns (spill_tready), 44 gates | worst +0.943 ns (core reset to search lane 0), 44 gates | closed |
-| static IR drop | 3% per rail | 0.12% | 0.17% | closed |
-| utilization | 51% at RTL freeze, the drop near 55% | 52.51% (51.71% without spares) | 56.32% | closed |
-| spare cells | 1 to 2% of the cell area, a whole group within a stated distance | 1.54%, worst reach **286.1 um** against 160 um | kept, 1,300 | open |
+| power on the workload | goal 43.5 mW (base), 45.5 mW (drop) | **43.62 mW** | 45.379 mW | open (base) |
+| core clock setup / hold | 115 MHz, 50 ps hold uncertainty | +0.384 / +0.084 ns | +0.217 / +0.044 ns | closed |
+| register skew (own check) | at most 0.40 ns | core 0.288, fabric 0.149 ns | core 0.371, fabric 0.271 ns | closed |
+| insertion delay (own check) | at most 4.0 ns | core 3.848, fabric 2.191 ns | core 3.787, fabric 2.244 ns | closed |
+| clock gate enables (own report) | setup at the slow corner | worst +0.756 ns (core reset to search lane 0), 44 gates | worst +0.528 ns (core reset to search lane 0), 44 gates | closed |
+| static IR drop | 3% per rail | 0.11% | 0.18% | closed |
+| utilization | 51% at RTL freeze, the drop near 55% | 52.8% (52.0% without spares) | 56.7% (goal at most 57%) | closed |
+| spare cells | 1 to 2% of the cell area, a whole group within a stated distance | 1.53%, worst reach **282.3 um** against 160 um | kept, 1,300 | open |
 | same slot | the base keeps 1.0's outline, pins, macros and grid, and the drop keeps the base's | equal to 1.0's base (`make check_slot`) | equal to the base (sign-off frozen check, `make check_frozen`) | closed |
-| size | about 30,000 (base), 32,500 (drop) | 40,103 synthesized, 55,179 placed | 42,044 synthesized, 57,648 placed | closed, the measured size is of record |
-| hold cells | reported only | 1,138 (`make hold_cells` on route-19, not part of `make signoff`) | not counted | no target |
-| own power figures (`make power_states`) | reported only | idle 18.73 mW, 720p30 21.12 mW | idle 18.75 mW, 720p30 21.63 mW | no target |
+| size | about 30,000 (base), 32,500 (drop) | 40,103 synthesized, 56,413 placed | 42,044 synthesized, 58,941 placed | closed, the measured size is of record |
+| hold cells | reported only | not counted on route-26 (`make hold_cells`, 1,138 on route-19) | not counted | no target |
+| own power figures (`make power_states`) | reported only | idle 18.96 mW, 720p30 21.34 mW | PR_POWER | no target |
 | scan shift, four-state, Liberty models, unit benches (own checks) | every chain shifts, no unknown output after reset, models match the flat block | passed | passed (the unit benches are of the base's RTL) | closed |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed at 6c1317a, `rebuilt` passed | committed at c39a2ab, `rebuilt` passed | closed |
-| release runs | `signoff run --release` against the committed record | PASS, 31 checks (`make release` at 8333e6f, on route-19) | not run on pr-15 (pr-12: PASS, 32 checks) | open |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed at 793ad6d, `rebuilt` passed | committed at a851d4a, `rebuilt` passed | closed |
+| release runs | `signoff run --release` against the committed record | not run on route-26 | not run on pr-18 | open |
 
-`make signoff` ended with status 2, because `make spare_report` failed; every
-other own check passed, on both revisions. The spare reach below is still
-open, so the design is not signed off.
+The base is not signed off, and the spare reach below is still open.
 
-- The worst spare reach is 286.1 um against the stated 160 um (`make
-  spare_report`, route-22), which a 200 um grid of spare groups cannot hold.
-  A row of spare groups half a pitch below the core's top edge (190fd5e, one
-  more group) read 251.2 um in route-24, built by one `make signoff` from a
-  clean checkout, whose base passed every sign-off check but `rebuilt`
-  (power 42.905 mW, setup +0.346 ns, hold +0.093 ns, skew 0.275 ns). Its
-  drop, pr-16, failed its core_clk skew (0.529 ns) and hold (-0.022 ns on
-  the flow's extraction) for the reason in the next item, so the row was
-  taken out again (`runs/route-24.rst`).
-- The drop's skew and hold are fragile. Global routing takes clock nets
-  round probability table copy 1, which reaches the core's right edge, and
-  where such a net's register pins are slow the post-route ECO sizes its
-  driver. The new route then crosses the macro and the branch arrives
-  earlier, after the ECO's hold repair. In pr-15 this struck the latest
-  branch and left the skew 3 ps under its limit and hold at +22 ps, and in
-  pr-16 it struck early branches and broke both. The detours come from
-  global routing's 15% reduction of TopMetal1, the only vertical layer over
-  the macros, which floors its two or three tracks a gcell to one or two. At
-  full capacity (8d16036) no clock net ran more than 150 um beyond its
-  pins' box (`make clock_detours`), but detailed routing did not converge
-  over copy 1 (route-25 and pr-17), so that change was taken out too. The
-  drop's power goal has 0.045 mW to spare, the base's 0.08 mW.
+- The base's power is 0.12 mW over its goal. Against route-22 (43.42 mW,
+  the layout before the diodes) its clock network drew 0.18 mW more
+  (15.05 against 14.87 mW) and the rest 0.02 mW more; the diodes themselves
+  draw nothing in the power report. The drop's power fell by 0.08 mW on the
+  same change. The diodes go in after the clock tree, and detailed
+  placement then moves cells beside the SRAM pin edges, flops among them;
+  whether that raised the base's clock power was not measured.
+- The strict antenna check finds two inputs over the rule in the base, both
+  a scan flop's RESET_B on a net from a tie-high cell that serves eight
+  flops: 202.4 on Metal3 (`u_spill_queue.write_addr[1]`, `tie_net_19`) and
+  200.2 on Metal5 (`g_encoder[3].u_bool_encoder.u_fetch.request_address[4]`,
+  `tie_net_412`). The SRAM pins that broke the rule before each have a diode
+  on their net within 28 to 37 um (or, in the drop, a buffer 15 um away),
+  and no SRAM pin is over the rule in either revision.
+- The worst spare reach is 282.3 um against the stated 160 um (`make
+  spare_report`, route-26), which a 200 um grid of spare groups cannot
+  hold. A row of spare groups half a pitch below the core's top edge
+  (190fd5e, one more group) read 251.2 um in route-24, but its drop, pr-16,
+  failed its core_clk skew and hold (`runs/route-24.rst`), so the row was
+  taken out again.
+- The drop's clock is sensitive to global routing round probability table
+  copy 1, which reaches the core's right edge. Global routing reduces
+  TopMetal1, the only vertical layer over the macros, by 15%, which floors
+  its two or three tracks a gcell to one or two and sends clock nets round
+  the macro; where the post-route ECO sizes such a net's driver, its new
+  route crosses the macro and the branch arrives earlier, after the ECO's
+  hold repair. pr-18 keeps 29 ps of skew and 44 ps of hold margin. At full
+  TopMetal1 capacity (8d16036) detailed routing did not converge over copy
+  1 (route-25 and pr-17). The drop's power goal has 0.12 mW to spare and
+  its utilization goal 0.3 points.
 - The gating equivalence with release 1.0 is open. The top level with boxed
   units (`make equiv_top`) fails on the 128 `bank_data` bits between the
   count units and the search, because the two unit proofs assume different
@@ -90,10 +99,9 @@ open, so the design is not signed off.
   comparison fails as it must, and the other comparisons were not run again.
 - The rows of `tenc_m1` in `signoff/pending` stand from its last run (see
   below).
-- The release runs were not run on pr-15. The base's (8333e6f) was on
-  route-19, whose final database route-22 equals. The release runs left out
-  the kit's extra DRC rules, as the command does over 10,000 cells, and
-  density was checked in neither kind of run.
+- The release runs were not run on route-26 or pr-18. The release runs
+  left out the kit's extra DRC rules, as the command does over 10,000
+  cells, and density was checked in neither kind of run.
 
 ## Not in the build
 
@@ -120,14 +128,14 @@ flow tools `yosys` with `read_slang`, `openroad`, `verilator`, `iverilog` and
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | bench, coverage and mutants through `signoff`, the flow to placement with its stop-on-fault checks, `signoff run --early` on the placed database, the floorplan check, the four-state and scan shift checks, the unit benches but the search bench, and the damaged case of each own check |
+| `make ci` | bench, coverage and mutants through `signoff`, the flow to placement with its stop-on-fault checks, `signoff run --early` on the placed database, the floorplan check, the four-state and scan shift checks, the unit benches but the search bench, and the damaged case of each own check, the strict antenna check's among them |
 | `make units` | every unit bench under `tests/units` (`units_bad` shows the queue bench failing on a refill queue that follows the registered drop decision) |
 | `make report picture` | the flow to placement, with timing reports and the layout picture in `build/tenc/` |
 | `make global_route` | global route of the placed database, congestion and timing |
 | `make four_state` | Icarus four-state run of the RTL: no unknown control output after reset (`four_state_bad` shows it failing on a copy without a reset) |
 | `make scan_shift` | shifts a pattern through every scan chain of the placed netlist (`scan_shift_bad` shows it failing on a cut chain) |
 | `make cts grt route eco finish` | clock trees, global and detailed routing, the post-route ECO, fillers and GDS |
-| `make signoff` | builds the base and the drop to GDS side by side, builds their views, runs both whole `signoff run`s with `--record`, then our own checks on both final databases (floorplan, utilization and clock arrivals, scan shift through the final netlists, four-state, the Liberty models, the frozen-layout and slot comparisons, power states, gate enable paths, port figures, spare report, unit benches) and their damaged cases |
+| `make signoff` | builds the base and the drop to GDS side by side, builds their views, runs both whole `signoff run`s with `--record`, then our own checks on both final databases (floorplan, utilization and clock arrivals, scan shift through the final netlists, four-state, the Liberty models, the frozen-layout and slot comparisons, power states, gate enable paths, port figures, spare report, unit benches, the strict antenna check of the GDS) and their damaged cases |
 | `make release` | both whole `signoff run`s with the release bars, against the committed record |
 | `make pr` | the drop's ECO flow from the base's databases to GDS in `build/tenc_pr` (`pr_source` makes the patched copy of the RTL and testbench) |
 | `make views` | the hand-off views of both revisions: GDS, LEF abstract, Liberty at three corners, netlists with and without supplies, SPEF, standalone SDC |
@@ -135,6 +143,7 @@ flow tools `yosys` with `read_slang`, `openroad`, `verilator`, `iverilog` and
 | `make gate_paths pr_gate_paths` | each clock gate's enable path at the slow corner, on sign-off's extraction (both also run in `make signoff`) |
 | `make hold_cells` | each hold chain of the base with the path it serves, grouped by the clock subtrees of launch and capture |
 | `make clock_detours` | clock nets whose global-route guides run more than 150 um beyond the box of their pins, on the final database (`DETOUR_DB=grt.odb` for the global-route stage, `BUILD_DIR=build/tenc_pr` for the drop) |
+| `make antenna_strict pr_antenna_strict` | the kit's antenna deck on the final GDS, with a diode or driver counted only from the metal layer that joins it to the gate; about 16 minutes each (`antenna_strict_bad` shows it failing on an inverter gate under a Metal2 plate, and passing once a diode joins the plate) |
 | `make port_cells pr_port_cells` | the cell behind every signal port (`port_cells_bad` shows it failing on a port that shares its cell) |
 | `make stimulus_seed` | the locked bench's workload on the 1.0 and 1.1 RTL, and why its stimulus moved (`stimulus_seed_bad` shows the order check failing on two bench seeds) |
 | `make release_1_0_base check_slot` | release 1.0's base rebuilt from its commit, and the slot comparison against it |
