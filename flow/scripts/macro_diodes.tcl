@@ -1,13 +1,13 @@
 # SRAM ANTENNA DIODES
-# The SRAMs' input gates and their own wiring lie inside the macro, where check_antennas does not
-# weigh them as the kit's antenna rules do: a net into an SRAM input passed repair_antennas while
-# the GDS carried a cumulative ratio of up to 248 against the rule of 200 on Metal4. A diode joined
-# to the pin on Metal1 or Metal2 keeps every later layer of that net out of the ratio, whatever
-# route the net takes. So before global routing each SRAM input driven by logic gets a diode
-# placed beside its pin, just outside the macro's placement blockage, and each gate that an SRAM
-# output drives gets one beside it. An input driven by a tie cell has the tie cell's diffusion
-# beside it already (one tie cell per SRAM pin) and gets none. Clock inputs count as inputs.
-# Detailed placement then puts the diodes on the nearest free sites.
+# The kit's antenna rule counts a diode or driver only from the metal layer at which it joins a
+# gate, and it counts the SRAM's own wiring to its input gates (up to 41% of the rule).
+# check_antennas weighs neither so, and can pass a net into an SRAM input that breaks the rule in
+# the GDS. A diode that the router joins to the pin on Metal1 or Metal2 keeps every later layer of
+# the net out of the ratio, whatever route the net takes. So before global routing each SRAM input
+# driven by logic gets a diode placed beside its pin, just outside the macro's placement blockage,
+# and each gate that an SRAM output drives gets one beside it. An input driven by a tie cell has
+# the tie cell's diffusion beside it already (one tie cell per SRAM pin) and gets none. Clock
+# inputs count as inputs. Detailed placement then puts the diodes on the nearest free sites.
 #
 # Repair after the first global route splits some of these nets: a buffer beside a slow SRAM pin,
 # a hold cell or a repair buffer takes the pin or the gate away from its diode. A second pass
