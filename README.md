@@ -55,7 +55,7 @@ runs; `runs/route-26.rst` is the run record.
 | same slot | the base keeps 1.0's outline, pins, macros and grid, and the drop keeps the base's | equal to 1.0's base (`make check_slot`) | equal to the base (sign-off frozen check, `make check_frozen`) | closed |
 | size | about 30,000 (base), 32,500 (drop) | 40,103 synthesized, 56,413 placed | 42,044 synthesized, 58,941 placed | closed, the measured size is of record |
 | hold cells | reported only | not counted on route-26 (`make hold_cells`, 1,138 on route-19) | not counted | no target |
-| own power figures (`make power_states`) | reported only | idle 18.96 mW, 720p30 21.34 mW | PR_POWER | no target |
+| own power figures (`make power_states`) | reported only | idle 18.96 mW, 720p30 21.34 mW | idle 18.63 mW, 720p30 21.52 mW | no target |
 | scan shift, four-state, Liberty models, unit benches (own checks) | every chain shifts, no unknown output after reset, models match the flat block | passed | passed (the unit benches are of the base's RTL) | closed |
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed at 793ad6d, `rebuilt` passed | committed at a851d4a, `rebuilt` passed | closed |
 | release runs | `signoff run --release` against the committed record | not run on route-26 | not run on pr-18 | open |
