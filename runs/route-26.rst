@@ -205,10 +205,13 @@ Not done
 - No clean clone was built and no single ``make signoff`` ran on these
   commits, so that the flow repeats them exactly from a clean checkout was
   not shown for this round.
-- The diodes go in after the clock tree, and detailed placement then moved
-  cells near the SRAM pin edges, flops among them. Whether that is what
-  raised the base's clock power was not measured; putting the first pass
-  before the tree was not tried.
+- The cause of the base's higher clock power was not found. The diodes go
+  in after the clock tree, but the first pass, replayed on route-26's tree
+  database in a session of its own, made detailed placement move only 24
+  other cells (mean 6.0 um, worst 17.5 um) and no flop or clock buffer.
+  The global route and the balancing that follow differ from route-22's
+  (3 clock splits and 195 balancing buffers, against 2 and 214), and the
+  clock power was not broken down by net.
 - The two tie nets over the rule were not mended: a diode beside each
   RESET_B of a tie net, or a tie cell for fewer flops, would change the
   layout, and with it the views that sign-off compares, and there was no

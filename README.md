@@ -66,9 +66,10 @@ The base is not signed off, and the spare reach below is still open.
   the layout before the diodes) its clock network drew 0.18 mW more
   (15.05 against 14.87 mW) and the rest 0.02 mW more; the diodes themselves
   draw nothing in the power report. The drop's power fell by 0.08 mW on the
-  same change. The diodes go in after the clock tree, and detailed
-  placement then moves cells beside the SRAM pin edges, flops among them;
-  whether that raised the base's clock power was not measured.
+  same change. The diodes go in after the clock tree; replayed on
+  route-26's tree database, their first pass made detailed placement move
+  24 other cells (mean 6.0 um) and no flop or clock buffer, so moved
+  registers are not the cause. The cause of the rise was not found.
 - The strict antenna check finds two inputs over the rule in the base, both
   a scan flop's RESET_B on a net from a tie-high cell that serves eight
   flops: 202.4 on Metal3 (`u_spill_queue.write_addr[1]`, `tie_net_19`) and
