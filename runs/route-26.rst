@@ -206,10 +206,9 @@ Not done
   rebuilt the base into an empty folder at 8 threads: its synthesis,
   placed and tree databases equal route-26's byte for byte, and its
   global-route database, though not byte-equal, writes the same DEF and
-  guides, with the same log. Its detailed routing repeated route-26's
-  violation counts through the 16th iteration, where this record was
-  written; the rest of that build was not compared. The drop was not
-  rebuilt from a clean clone.
+  guides, with the same log. Its routed database equals route-26's byte
+  for byte. Its ECO and final databases were not compared, and the drop
+  was not rebuilt from a clean clone.
 - The cause of the base's higher clock power was not found. The diodes go
   in after the clock tree, but the first pass, replayed on route-26's tree
   database in a session of its own, made detailed placement move only 24

@@ -34,7 +34,7 @@ the SRAM pins: the stages to GDS, then each revision's views (committed at
 793ad6d and a851d4a), its whole `signoff run` with `--record`, and the own
 checks of `make signoff`, run by hand with the same target lists. No single
 `make signoff` ran on these commits; a clean clone of 2187a7f repeated the
-base's databases through global routing (`runs/route-26.rst`). Timing is from the
+base's databases through detailed routing (`runs/route-26.rst`). Timing is from the
 sign-off command on the extracted final database, at the slow corner for
 setup and both corners for hold. Power is at the typical corner on the
 bench's workload. `runs/signoff.csv` holds the figures of the last recorded
