@@ -13,7 +13,8 @@
 # a hold cell or a repair buffer takes the pin or the gate away from its diode. A second pass
 # before antenna repair gives a diode to each such pin or gate that has neither a diode nor a
 # driver on its net within macro_diode_reach.
-# Sourced by grt.tcl, with antenna_diode, macro_halo and macro_diode_loads set; add_macro_diodes
+# Sourced by grt.tcl after open.tcl (net_driver), with antenna_diode, macro_halo and
+# macro_diode_loads set; add_macro_diodes
 # runs one pass.
 
 set macro_diode_reach 40.0             ;# um, pin centre to diode or driver pin centre, Manhattan
@@ -43,15 +44,6 @@ proc macro_diode_covered {iterm reach} {
     }
   }
   return 0
-}
-
-proc macro_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # pass 1 places a diode at every pin it serves; pass 2 only where the pin is not covered.
@@ -90,7 +82,7 @@ proc add_macro_diodes {pass} {
       set io [[$iterm getMTerm] getIoType]
       set places {}
       if {$io eq "INPUT"} {
-        set driver [macro_net_driver $net]
+        set driver [net_driver $net]
         if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
           incr tied
           continue
