@@ -233,7 +233,11 @@ multiplexer, and a qualifier, which takes a NAND, NOR or AOI gate.
 Placement. The grid groups sit on a 200 um grid over the core, whose first
 point lies half a pitch in from the core's lower left corner. A grid point
 off the rows (over a macro or its halo) moves to the nearest row point
-within half a pitch, and is dropped if there is none. The control groups
+within half a pitch, and is dropped if there is none. Where the last row of
+points stands more than half a pitch below the core's top edge, a row of
+points half a pitch below that edge is added, and likewise a column along
+the right edge. Each is moved to the rows in the same way and dropped if it
+lands within half a pitch (Manhattan) of another point. The control groups
 are weighted to the control logic: three groups surround the centroid of
 the registers of each of the ingest, the frame control, the search
 decision (the lane's decide registers) and the header port, 40 um from it.
@@ -483,6 +487,13 @@ margin in any case, because their 0.6 ns limit is broken along the wire past
 a driver that meets it. For the same limit a tie cell drives one SRAM pin
 only, against eight cell pins.
 
+Placement groups the tied cell pins in location order, in bands 30 um high,
+with one tie cell at each group's centre. A group ends at the end of its band
+and where the next pin lies more than 60 um along the row from the group's
+first pin (``tie_group_span``), so no tie net runs far. A tie net that
+crosses the core can break the kit's antenna rule at a flop's reset input,
+since a tie cell's diffusion counts only from the layer at which it joins.
+
 Repair before routing puts its buffer near the driver, while the route to an
 SRAM pin runs round the macro to the pin edge. So after the first global
 route every SRAM input over 0.40 ns on the global-route estimate gets an
@@ -607,13 +618,16 @@ Balancing only delays early subtrees, so the latest register sets the
 insertion delay. That register can sit behind delay buffers that the
 balancing on the placement estimate added and that its branch no longer
 needs on the global-route estimate. The global-route stage therefore first
-shortens the latest branch. While the latest register is over 3.75 ns, the
-delay buffer nearest to it on its path is taken out, if it sits within 20 um
-of its own driver (so no wire grows). Balancing then runs up to 16 rounds to
-a window of 0.15 ns. The 0.25 ns left below 4.0 ns cover the growth that we
-measured from the global-route estimate to the sign-off extraction, up to
-0.08 ns of latest arrival (pr-04), and the 0.25 ns between the window and
-the 0.40 ns bar cover up to 0.18 ns of spread growth (pr-04).
+shortens the latest branch. For up to 12 rounds, the delay buffer nearest to
+the latest register on its path is taken out, if it sits within 20 um of its
+own driver (so no wire grows); the rounds stop early only when the latest
+path has no such buffer. There is no arrival target to stop at, because a
+few picoseconds of route change would then decide how many buffers stay, and
+each buffer left there is padding that balancing adds to every other branch
+as well, which costs clock power. Balancing then runs up to 16 rounds to a window of 0.15 ns. From the global-route
+estimate to the sign-off extraction, the latest arrival grew by up to 0.08 ns
+and the spread by up to 0.18 ns (pr-04); the 0.25 ns between the window and
+the 0.40 ns bar cover the latter.
 
 Slow tree nets are met at the stage where they arise:
 
@@ -675,10 +689,10 @@ Slow tree nets are met at the stage where they arise:
      - global route
      - 0.15 ns
      - leaves 0.25 ns of the 0.40 ns bar to extraction and the ECO
-   * - route_insertion_target
+   * - route_shorten_rounds
      - global route
-     - 3.75 ns
-     - leaves 0.25 ns of the 4.0 ns bar to extraction and the ECO
+     - 12
+     - delay buffers taken off the latest branch before balancing
    * - clock_padding_distance
      - placement
      - 20 um

@@ -77,6 +77,7 @@ set setup_margin    0.0
 set tie_fanout      8                  ;# the kit's fanout limit
 set tie_macro_fanout 1                 ;# SRAM pins, 0.38 ns slew limit at the fast corner
 set tie_band_um     30.0               ;# height of the bands in which tied loads are grouped
+set tie_group_span  60.0               ;# um along the row from a group's first load to its last
 
 # SPARE CELLS
 # Groups for metal-only changes, about 1.2% of the cell area (derived in the floorplan notes). The
@@ -113,7 +114,6 @@ set clock_balance_buffer sg13g2_buf_8  ;# behind a clock gate or the clock port
 set clock_balance_rounds 8
 set route_balance_window 0.15          ;# ns at the slow corner, global-route estimate
 set route_balance_rounds 16            ;# 0.1 ns a round, route-10 began 1.21 ns apart
-set route_insertion_target 3.75        ;# ns, latest register at the global-route estimate
 set route_shorten_rounds 12
 set clock_padding_distance 20          ;# um, a delay buffer taken out only beside its driver
 set cts_clock_slew       0.15          ;# ns at the slow corner, placement estimate

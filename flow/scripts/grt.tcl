@@ -29,14 +29,7 @@ set bloat [expr {round(8.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set pin_y {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL"} {
-      lappend pin_y [[$iterm getBBox] yMin]
-    }
-  }
-  set pins_low [expr {[tcl::mathfunc::min {*}$pin_y] - [$box yMin] < [$box yMax] - [tcl::mathfunc::max {*}$pin_y]}]
-  set y_shift [expr {$pins_low ? $bloat : -$bloat}]
+  set y_shift [expr {[macro_pins_low $inst] ? $bloat : -$bloat}]
   foreach layer {Metal2 Metal3 Metal4} {
     lappend sram_blockages [odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
                               [expr {[$box xMin] - $bloat}] [expr {[$box yMin] + $y_shift}] \
@@ -104,7 +97,7 @@ if {$split_index || $pin_buffers} {
 set route_edit_begin {global_route -start_incremental}
 set route_edit_end {detailed_placement; estimate_parasitics -placement; global_route -end_incremental; estimate_parasitics -global_routing}
 foreach clock {core_clk fabric_clk} {
-  set removed [shorten_late_branches $clock $route_insertion_target $clock_padding_distance \
+  set removed [shorten_late_branches $clock $clock_padding_distance \
                  $route_shorten_rounds $route_edit_begin $route_edit_end]
   puts "$clock: $removed delay buffers removed"
   set delayed [balance_clock_arrivals $clock $route_balance_window $clock_balance_buffer \

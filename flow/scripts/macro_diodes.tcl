@@ -63,14 +63,7 @@ proc add_macro_diodes {pass} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set pin_y {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {SIGNAL CLOCK}} {
-        lappend pin_y [[$iterm getBBox] yMin]
-      }
-    }
-    set pins_low [expr {[tcl::mathfunc::min {*}$pin_y] - [$box yMin] < [$box yMax] - [tcl::mathfunc::max {*}$pin_y]}]
-    if {$pins_low} {
+    if {[macro_pins_low $inst]} {
       set row_y [expr {[$box yMin] - $halo - $height}]
     } else {
       set row_y [expr {[$box yMax] + $halo}]

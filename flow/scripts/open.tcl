@@ -374,6 +374,18 @@ proc padding_buffer_on_path {iterm distance} {
   }
 }
 
+# True when a macro's signal and clock pins lie on its low edge rather than its high one.
+proc macro_pins_low {inst} {
+  set box [$inst getBBox]
+  set pin_y {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {SIGNAL CLOCK}} {
+      lappend pin_y [[$iterm getBBox] yMin]
+    }
+  }
+  expr {[tcl::mathfunc::min {*}$pin_y] - [$box yMin] < [$box yMax] - [tcl::mathfunc::max {*}$pin_y]}
+}
+
 proc remove_clock_buffer {inst} {
   set input [$inst findITerm A]
   set output [$inst findITerm X]
@@ -390,7 +402,11 @@ proc remove_clock_buffer {inst} {
   odb::dbNet_destroy $output_net
 }
 
-proc shorten_late_branches {clock target distance rounds {before_edits {}} {after_edits {estimate_parasitics -placement}}} {
+# Takes the delay buffers that stand beside their driver off the latest register's path, one a
+# round, until none is left on that path or the rounds are spent. There is no arrival target to
+# stop at, since a few picoseconds of route change would then decide how many buffers stay, and
+# each one that stays is padding that the balancing then adds to every other branch.
+proc shorten_late_branches {clock distance rounds {before_edits {}} {after_edits {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   set root [[$block findBTerm $clock] getNet]
   set removed 0
@@ -398,7 +414,6 @@ proc shorten_late_branches {clock target distance rounds {before_edits {}} {afte
     lassign [latest_clock_sink $root] latest iterm
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     puts [format "%s latest register %.3f ns, %s" $clock $latest $pin]
-    if {$latest <= $target} break
     set inst [padding_buffer_on_path $iterm $distance]
     if {$inst eq ""} {
       puts "  no delay buffer beside its driver on the path"
@@ -410,5 +425,7 @@ proc shorten_late_branches {clock target distance rounds {before_edits {}} {afte
     incr removed
     uplevel #0 $after_edits
   }
+  lassign [latest_clock_sink $root] latest iterm
+  puts [format "%s latest register %.3f ns after %d removals" $clock $latest $removed]
   return $removed
 }

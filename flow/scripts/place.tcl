@@ -8,12 +8,15 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 # groups of at most tie_fanout loads, taken in location order, each with its own tie cell at the
 # group's centre. One tie cell a load would add about 9,000 instances. The SRAM pins get smaller
 # groups, because their slew limit (0.38 ns at the fast corner) is broken by a tie cell driving
-# eight of them.
+# eight of them. A group ends at the end of its band and where the next load lies more than
+# tie_group_span along the row from the group's first load, so that no tie net runs across the
+# core, where its wire can break the kit's antenna rule at a flop's reset input.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 set tie_count 0
 set tie_band [expr {round($tie_band_um * [$block getDbUnitsPerMicron])}]
+set tie_span [expr {round($tie_group_span * [$block getDbUnitsPerMicron])}]
 foreach {tie_master tie_port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set master [$db findMaster $tie_master]
   foreach inst [$block getInsts] {
@@ -36,8 +39,20 @@ foreach {tie_master tie_port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     set loads [lsort -integer -index 1 $loads]
     foreach macro {0 1} fanout [list $tie_fanout $tie_macro_fanout] {
       set group_loads [lsearch -all -inline -index 0 -integer $loads $macro]
-      for {set first 0} {$first < [llength $group_loads]} {incr first $fanout} {
-        set group [lrange $group_loads $first [expr {$first + $fanout - 1}]]
+      set groups {}
+      set group {}
+      foreach load $group_loads {
+        if {[llength $group] == $fanout || ([llength $group] &&
+            ([lindex $load 1] != [lindex $group 0 1] || [lindex $load 2] - [lindex $group 0 2] > $tie_span))} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $load
+      }
+      if {[llength $group]} {
+        lappend groups $group
+      }
+      foreach group $groups {
         set tie [odb::dbInst_create $block $master tie_$tie_count]
         set tie_net [odb::dbNet_create $block tie_net_$tie_count]
         [$tie findITerm $tie_port] connect $tie_net

@@ -41,10 +41,53 @@ proc spare_nearest_row_point {x y reach margin} {
   return $best
 }
 
+set grid_xs {}
+set grid_ys {}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+  lappend grid_ys $y
+}
+for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+  lappend grid_xs $x
+}
+foreach y $grid_ys {
+  foreach x $grid_xs {
     set point [spare_nearest_row_point $x $y [expr {$pitch / 2}] $margin]
     if {$point ne ""} {
+      lappend points [concat $point grid]
+    }
+  }
+}
+
+# EDGE POINTS
+# Where the last grid row (or column) stands more than half a pitch inside the core's top (or
+# right) edge, the band beyond it lies farther than half a pitch from any grid point. A row (or
+# column) of points half a pitch inside that edge is added, each moved to a row like a grid
+# point, and a point that lands within half a pitch (Manhattan) of another point is dropped.
+set edge_xs {}
+set edge_ys {}
+set top_y [expr {[$core yMax] - $pitch / 2}]
+set right_x [expr {[$core xMax] - $pitch / 2}]
+if {[$core yMax] - [lindex $grid_ys end] > $pitch / 2} {
+  lappend edge_ys $top_y
+}
+if {[$core xMax] - [lindex $grid_xs end] > $pitch / 2} {
+  lappend edge_xs $right_x
+}
+foreach y [concat $grid_ys $edge_ys] {
+  foreach x [concat $grid_xs $edge_xs] {
+    if {$y ni $edge_ys && $x ni $edge_xs} continue
+    set point [spare_nearest_row_point $x $y [expr {$pitch / 2}] $margin]
+    if {$point eq ""} continue
+    lassign $point point_x point_y
+    set alone 1
+    foreach other $points {
+      lassign $other other_x other_y
+      if {abs($point_x - $other_x) + abs($point_y - $other_y) < $pitch / 2} {
+        set alone 0
+        break
+      }
+    }
+    if {$alone} {
       lappend points [concat $point grid]
     }
   }

@@ -3,11 +3,12 @@
 # net anywhere, even where only a higher metal joins them. sign-off and check_antennas don't weigh
 # the SRAMs' inside wiring and gates this way either. The strict copy counts a diode or driver only
 # from the layer at which it joins the gate. It is written at run time from the kit's deck into a
-# folder outside the checkout, and nothing of the kit is committed. The rule is the technology
-# LEF's cumulative ratio of 200; any item fails. route-26's GDS took 16 minutes at 4 threads.
+# folder outside the checkout, one for each checkout so that two builds on one machine do not
+# write the same file, and nothing of the kit is committed. The rule is the technology LEF's
+# cumulative ratio of 200; any item fails. route-26's GDS took 16 minutes at 4 threads.
 .PHONY: antenna_strict pr_antenna_strict antenna_strict_bad
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_TMP   ?= /tmp/tenc-antenna-deck
+ANTENNA_TMP   ?= /tmp/tenc-antenna-deck-$(shell printf %s "$(CURDIR)" | sha256sum | cut -c1-12)
 ANTENNA_DECK  := $(ANTENNA_TMP)/strict.drc
 ANTENNA_THREADS ?= 4
 ANTENNA_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -49,5 +50,5 @@ antenna_strict_bad: $(ANTENNA_DECK) tests/antenna/strict_case.py tests/antenna/s
 	$(PYTHON_EXE) tests/antenna/strict_case.py $(ANTENNA_CELL_GDS) $(OWN_CHECKS)/antenna/case/good.gds good
 	! $(STRICT_RUN) $(OWN_CHECKS)/antenna/case/bad.gds strict_case $(OWN_CHECKS)/antenna/case/bad
 	grep -q "^FAIL strict antenna" $(OWN_CHECKS)/antenna/case/bad/antenna.txt
-	grep -q "Ant.b_Metal2 in strict_case" $(OWN_CHECKS)/antenna/case/bad/antenna.txt
+	grep -qE "^  Ant\.b_Metal2[, ].*in strict_case:" $(OWN_CHECKS)/antenna/case/bad/antenna.txt
 	$(STRICT_RUN) $(OWN_CHECKS)/antenna/case/good.gds strict_case $(OWN_CHECKS)/antenna/case/good

@@ -3,9 +3,9 @@
 The deck is the kit's antenna deck with its diode rule made strict at run time (see
 tests/antenna/antenna.mk): a diode or driver counts only from the metal layer at which it joins the
 gate, so a layer's area counts in the cumulative ratio until then. Every item is a gate whose
-cumulative ratio broke a rule on some layer; a gate is listed once, at the first layer that broke,
-with the worst cumulative ratio. A missing or unreadable report, or a log without the deck's last
-rule, fails.
+cumulative ratio broke a rule on some layer, given by its gate polygon (a flop input can have several).
+A polygon is listed once, with every rule that it broke and its worst cumulative ratio. A missing or
+unreadable report, or a log without the deck's last rule, fails.
 
 Usage: strict_report.py REPORT.lyrdb DECK_LOG
 """
@@ -46,20 +46,22 @@ for item in items.findall("item"):
     worst = max(sums) if sums else float("nan")
     key = (cell, polygons[0])
     if key not in gates:
-        gates[key] = [category, worst, 1]
+        gates[key] = [{category}, worst, 1]
     else:
+        gates[key][0].add(category)
         gates[key][1] = max(gates[key][1], worst)
         gates[key][2] += 1
 
 by_category = {}
-for category, _, _ in gates.values():
-    by_category[category] = by_category.get(category, 0) + 1
-print(f"{report}: {len(gates)} gates break a rule ({sum(g[2] for g in gates.values())} items)")
+for categories, _, _ in gates.values():
+    for category in categories:
+        by_category[category] = by_category.get(category, 0) + 1
+print(f"{report}: {len(gates)} gate polygons break a rule ({sum(g[2] for g in gates.values())} items)")
 for category, count in sorted(by_category.items()):
-    print(f"  first broken at {category}: {count}")
-for (cell, polygon), (category, worst, count) in sorted(gates.items(), key=lambda g: -g[1][1]):
-    print(f"  {category} in {cell}: worst cumulative ratio {worst:.1f}, gate {polygon[9:]}")
+    print(f"  gate polygons breaking {category}: {count}")
+for (cell, polygon), (categories, worst, count) in sorted(gates.items(), key=lambda g: -g[1][1]):
+    print(f"  {', '.join(sorted(categories))} in {cell}: worst cumulative ratio {worst:.1f}, gate {polygon[9:]}")
 if gates:
     print("FAIL strict antenna")
     sys.exit(1)
-print("PASS strict antenna: no gate breaks a rule")
+print("PASS strict antenna: no gate polygon breaks a rule")
