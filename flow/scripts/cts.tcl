@@ -55,12 +55,14 @@ clock_tree_synthesis -sink_clustering_enable \
   -apply_ndr none \
   -repair_clock_nets
 
-# BRANCH BUFFERS
+# BRANCH AND DELAY BUFFERS
 # The builder puts its root buffer at many branch points once its buffers stand far apart, where
-# a few leaf buffers are the whole load. Those go down a size here, and the slow tree nets below
-# take back the ones that need it.
+# a few leaf buffers are the whole load, and it makes every delay buffer of its latency balancing
+# (delaybuf_*) a root buffer too, where each drives one branch. Those go down a size here, and the
+# slow tree nets below take back the ones that need it. A delay buffer at the root size drew
+# about 20 uW, some 2.5 mW of the 15 mW clock network in each revision.
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] eq $cts_root_buffer} {
+  if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]] && [[$inst getMaster] getName] eq $cts_root_buffer} {
     $inst swapMaster [[ord::get_db] findMaster $cts_branch_buffer]
   }
 }
