@@ -465,7 +465,7 @@ written.
        utilization is given with and without them.
      - ``make size_report``, ``make spare_report``
    * - N5
-     - The requirements ask that every cell serve the function, and the 1,300
+     - The requirements ask that every cell serve the function, and the 1,316
        spares serve none in the base.
      - low
      - The spares are the means of the metal-only change and serve its

@@ -271,25 +271,25 @@ and stops on a lost spare or a gate of another master. A spare counts as
 in use once its output reaches a pin other than a scan input, through any
 buffers that repair put on the scan hop.
 
-Figures (``make spare_report`` on route-19's final database). There are
-79 groups (67 on the grid and 12 beside the control units), 1,300 cells
-and 16,266 um2, 1.54% of the standard-cell area of 1,059,122 um2.
-Utilization over the core less the macros is 52.51% with the spares and
-51.71% without them. Three spare flops were sized up by repair
-(``sg13g2_sdfrbpq_2``), and four in the drop (pr-15).
+Figures. Global placement puts 80 groups in the base (68 on the grid, one
+of them on the top-edge row, and 12 beside the control units), 1,316 cells
+(route-28). The last ``make spare_report`` on a final database of the base
+is route-26's, with the 79 groups and 1,300 cells of the grid alone: 16,266
+um2, 1.53% of the standard-cell area of 1,065,359 um2, and a utilization over
+the core less the macros of 52.82% with the spares and 52.02% without them.
+Repair sizes a few spare flops up (``sg13g2_sdfrbpq_2``).
 
 Reach. The settings state that every cell has a free group within 160 um
 (Manhattan, cell origin to the group's middle). That figure cannot hold on a
 200 um grid, whose worst point in open rows is already 200 um from a grid
-point, and where a point moved off a macro adds up to half a pitch. Route-19
-measured a mean of 91.1 um and a worst of 286.1 um (``ANTENNA_110``), so
+point, and where a point moved off a macro adds up to half a pitch. Route-26
+measured a mean of 90.7 um and a worst of 282.3 um (``fanout5840``), so
 ``make spare_report`` fails on the reach and the miss is listed. The worst
-cells lie in the corner left of count bank 0, above the top row of points,
-which stands 181 um below the core's top edge. A stated reach of 300 um (the
-pitch and half a pitch) or a 130 um grid would hold the target. The run
-record of route-20 gives the centred grid that was tried, and that of
-route-24 a row of groups along the top edge (251.2 um), which the drop's
-layout did not survive.
+cells lay in the corner left of count bank 0, above the top row of points,
+which stands 181 um below the core's top edge. The row of points along the
+top edge puts one group there (route-24 measured 251.2 um with it). A stated
+reach of 300 um (the pitch and half a pitch) or a 130 um grid would hold the
+target.
 
 Clock tree
 ----------
@@ -305,10 +305,11 @@ leaves are the whole load, and makes every delay buffer of its latency
 balancing a root buffer too, though each drives one branch. Both are set back
 to sg13g2_buf_8 at once, and the slow tree nets (see Clock arrivals) take
 back the ones that need the larger size. At the root size the delay buffers
-drew about 20 uW each, 2.5 mW of the base's 15 mW clock network (route-26). The tree is built without non-default rules, because timing
-repair after the tree is known to stop with ODB-0445 when they are applied,
-and without the builder's dummy loads, since the arrivals are balanced
-afterwards in any case.
+drew about 20 uW each, 2.5 mW of the base's 15 mW clock network (route-26).
+The tree is built without non-default rules, because timing repair after the
+tree is known to stop with ODB-0445 when they are applied, and without the
+builder's dummy loads, since the arrivals are balanced afterwards in any
+case.
 
 A gated subtree that is smaller than the buffer distance gets no buffer at
 its branch points, and the builder then leaves one net driving all its

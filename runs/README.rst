@@ -521,6 +521,50 @@ pr-16, whose run was stopped, and the commit column says how each was built.
      - +0.044 fast
      - 0 (global route)
      - 0
+   * - route-27
+     - clean clone of 75c7b3e (shortening without a target, tie groups ending at 60 um, top-edge spare row), ``make signoff``
+     - detailed routing, stopped at its second iteration (the drop's global route drew too many balancing buffers)
+     - not read
+     - not read
+     - not read
+     - -0.017 (global route)
+     - included in the worst
+     - +0.075 fast (global route)
+     - 0 (global route)
+     - not run
+   * - pr-19
+     - the same folder, from route-27's placed database
+     - detailed routing, stopped at its start; 170 balancing buffers at global route
+     - not read
+     - not read
+     - not read
+     - -0.052 (global route)
+     - included in the worst
+     - +0.075 fast (global route)
+     - 0 (global route)
+     - not run
+   * - route-28
+     - the same folder at c8d8782 (the tree's delay buffers at sg13g2_buf_8), ``make signoff`` from the tree on
+     - detailed routing: 4 violations over copy 1 after 64 iterations, antenna rounds under way; not finished
+     - not read
+     - not read
+     - not read
+     - -0.035 (global route)
+     - included in the worst
+     - +0.079 fast (global route)
+     - 0 (global route)
+     - 4 (detailed routing)
+   * - pr-20
+     - the same folder, from route-28's placed database; views f85ab94
+     - drop GDS, views; no sign-off run (it needs route-28's final database); sign-off's power check alone 44.327 mW
+     - not read
+     - not read
+     - 56.6%
+     - +0.093 (flow's extraction after the ECO)
+     - included in the worst
+     - +0.077 fast (flow's extraction after the ECO)
+     - 0 (global route)
+     - 0 (detailed routing)
 
 Records
 -------
@@ -597,3 +641,9 @@ Records
   that SRAMs drive, placed before global routing (route-26 and pr-18), the
   strict antenna check of both GDS, and the base's power goal missed by
   0.12 mW.
+- ``route-28.rst``: the cause of route-26's clock power rise (global
+  routing's shortening stopped at an arrival target), its mend, the tree's
+  delay buffers at sg13g2_buf_8, tie groups ending at 60 um and the
+  top-edge spare row again, built from a clean clone (route-27 and pr-19
+  stopped, route-28 and pr-20); the drop at GDS with views, the base still
+  in detailed routing at the time of writing.

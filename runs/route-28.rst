@@ -1,0 +1,224 @@
+Route-27 to route-28, pr-19 and pr-20: the base's clock power, the tie nets and the spare reach
+==============================================================================================
+
+Route-26 missed the base's power goal (43.62 mW against 43.5 mW), its GDS
+had two flop reset inputs over the kit's antenna rule (202.4 and 200.2),
+and its worst spare reach was 282.3 um against the listed 274.6 um. This
+round found the cause of the clock power rise, mended it and the two other
+misses in the flow, and laid both revisions out again from a clean clone.
+
+The cause of the clock power rise
+---------------------------------
+
+Route-26 differed from route-22 only in global routing: the SRAM diodes go
+in after the clock tree, and its tree database equalled route-22's. Global
+routing was therefore replayed on route-26's tree database in sessions of
+their own, at 8 threads, once with the global-route script of c39a2ab
+(route-22's, no diodes) and once with that of 2024b01 (route-26's). The
+second replay gave route-26's global-route log and clock cells exactly.
+Counts by ``runs/clock_buffers.py`` on each replay's ``grt.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of route-26's tree
+     - without diodes (c39a2ab)
+     - with diodes (2024b01, as route-26)
+     - with diodes, no target (75c7b3e)
+   * - clock splits
+     - 2
+     - 3
+     - 3
+   * - delay buffers taken off the latest branch, latest register after
+     - 10, 3.705 ns
+     - 5, 3.745 ns
+     - 12, 3.638 ns
+   * - registers after the balancing rounds
+     - 3.521 to 3.725 ns
+     - 3.630 to 3.831 ns
+     - 3.434 to 3.638 ns
+   * - balancing buffers at global route
+     - 214
+     - 195
+     - 165
+   * - tree delay buffers left (all sg13g2_buf_16)
+     - 129
+     - 131
+     - 128
+   * - global-route balancing buffers, buf_16 / buf_8 / buf_4
+     - 12 / 137 / 66
+     - 18 / 132 / 45
+     - 6 / 120 / 39
+   * - placement balancing buffers, buf_16 / buf_8 / buf_4
+     - 7 / 52 / 1
+     - 7 / 55 / 1
+     - 6 / 52 / 1
+
+The shortening of the latest branch stopped at the first round that took
+the latest register under its target of 3.75 ns. With the diodes the fifth
+removal reached 3.745 ns; without them the fifth left it at 3.767 ns, and
+the rounds went on to ten. So five more delay buffers (sg13g2_buf_16) stayed on
+the latest branch, the balancing aimed about 0.1 ns later, and it ended
+with larger buffers: six more sg13g2_buf_16 and 21 fewer sg13g2_buf_4. In
+route-26's sign-off power report a tree delay buffer drew about 20 uW, a
+balancing sg13g2_buf_16 about 20 uW, an sg13g2_buf_8 about 8 uW and an
+sg13g2_buf_4 about 2.5 uW (``runs/clock_buffers.py --power``), which puts
+the difference near 0.1 mW in cells alone, with the later tree's wires on
+top of it. The clock network was not broken down by net, so the split
+between cells and wires is not measured.
+
+The mend (75c7b3e): the shortening has no target; it takes delay buffers
+beside their driver off the latest path for its 12 rounds, or until the
+latest path has none. The same script serves the base and the drop's tree
+to GDS. On route-26's tree it removed 12 and left 165 balancing buffers
+(third column).
+
+The tree's delay buffers
+------------------------
+
+The clock tree builder makes each delay buffer of its latency balancing an
+sg13g2_buf_16, its root buffer, though each drives one branch. In route-26
+the 131 of them drew 2.575 mW of the 15.050 mW clock network. The first
+clean build of 75c7b3e (route-27 and pr-19 below) gave the drop a global
+route with six clock splits and 170 balancing buffers against pr-18's 113,
+which by the per-cell figures above put its power near 45.85 mW against its
+45.5 mW goal. At c8d8782 the tree stage sets the delay buffers back to
+sg13g2_buf_8 with the branch buffers, and the slow tree nets take back the
+ones that need the larger size (23 in the base, 25 in the drop, counting
+branch buffers too).
+
+Tie nets
+--------
+
+Placement took the tied flop pins of each constant in band-then-x order in
+runs of eight, so a group could run from one band's last pins to the next
+band's first. On route-26's placed database the worst load lay 2,242 um
+from its tie cell, and 701 loads lay over 60 um from theirs (a count in a
+session of its own, not a flow step). The two nets over the antenna rule
+were such groups: ``tie_net_19`` joined seven flops of the packer with one
+of the spill queue. At 75c7b3e a group also ends at its band's end and where
+the next pin lies over 60 um along the row from its first
+(``tie_group_span``). The same count gave 1,082 groups against 894 and a
+worst load 53 um from its tie cell.
+
+Spare reach
+-----------
+
+The row of spare groups half a pitch below the core's top edge (190fd5e,
+taken out at 33dfc91) is back at 75c7b3e. It adds one group at 410.1,
+1192.8 um in the band above the last grid row, west of count bank 0, where
+route-26's worst cells lay (``fanout5840`` at 453, 1273 um, 282.3 um from
+group 55 at 335, 1109 um).
+
+How the runs were made
+----------------------
+
+A clean clone of ee59dd5 was made into an empty build folder at 02:27
+(UTC), and ``make release_1_0_base`` built release 1.0's base beside it for
+the slot comparison (done at 03:40). The clone then took each commit by a
+fast-forward pull, so it never held a change of its own:
+
+- 75c7b3e, ``make signoff`` from 02:51 (route-27 and pr-19). It built
+  synthesis to placement, both trees and both global routes, and was
+  stopped at 03:45 in detailed routing, after the drop's global route
+  showed the balancing buffers above.
+- c8d8782, ``make signoff`` again from 03:45 (route-28 and pr-20). The
+  stamps of synthesis to placement were equal, so only the tree stage and
+  the later ones were redone, at 8 threads each.
+
+The drop reached GDS at 05:10. ``make views_tenc_pr`` (committed at
+f85ab94), ``make pr_antenna_strict``, ``make pr_power_states``, the unit
+benches and the four-state runs then ran in the clone beside the base's
+detailed routing, and so did sign-off's power check of the drop alone
+(``signoff run signoff/tenc_pr.toml --only power,goals`` into a folder of
+its own; its ``goals`` fails there on the figures that such a run does not
+measure).
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-26
+     - route-28
+     - pr-18
+     - pr-20
+   * - tie cells after grouping (``place.log``)
+     - 3,017
+     - 3,184
+     - 3,143
+     - 3,317
+   * - clock splits at global route
+     - 3
+     - 1
+     - 4
+     - 4
+   * - delay buffers taken off, latest register after
+     - 5, 3.745 ns
+     - 12, 3.742 ns
+     - 8, 3.703 ns
+     - 12, 3.770 ns
+   * - balancing buffers at global route
+     - 195
+     - 153
+     - 113
+     - 151
+   * - setup after repair at global route (flow's estimate)
+     - -0.008 ns
+     - -0.035 ns
+     - -0.028 ns
+     - +0.021 ns
+   * - SRAM diodes, first pass and second pass
+     - 1,172 and 98
+     - 1,172 and 77
+     - 1,172 and 147
+     - 1,172 and 155
+
+The drop's detailed routing reached 0 violations at its eighth iteration
+and its antenna rounds ended clean. The base's did not converge over
+probability table copy 1, as in route-26: 15,866 violations at the first
+iteration, 406 at the tenth, 125 at the thirtieth and between 4 and 8 from
+the fortieth on, all Metal5 shorts with the SRAM's supply straps and
+TopMetal1 spacing over the macro (x 2,295 to 2,339 um, y 533 to 645 um).
+
+The drop, pr-20
+---------------
+
+On the flow's extraction after the ECO (``eco_after.log``,
+``tests/check_final.tcl`` with ``CHECK_SPEF`` on the ECO's slow
+extraction)::
+
+    worst slack max 0.093
+    PASS final utilization 56.6%, 5.6 points over the 51% outline, at most 60%
+    PASS core_clk skew 0.349 ns at most 0.40 ns
+    PASS core_clk insertion delay 3.890 ns at most 4.0 ns
+    PASS fabric_clk skew 0.213 ns at most 0.40 ns
+
+Sign-off's power check alone gave 44.327 mW against the goal of 45.5 mW
+(pr-18: 45.379 mW). Its clock network drew 13.979 mW against pr-18's
+15.040 mW. The 117 delay buffers at sg13g2_buf_8 drew 1.334 mW, where
+pr-18's 119 at sg13g2_buf_16 had drawn about 2.4 mW
+(``runs/clock_buffers.py --power``). The strict antenna check found no
+item in pr-20's GDS::
+
+    PASS strict antenna: no gate polygon breaks a rule
+
+Not done at the time of writing
+-------------------------------
+
+- The base's layout was not finished: at 07:05 its detailed routing ended
+  its 64 iterations with 4 violations over copy 1 and went on to its first
+  antenna round, which routes again. No sign-off run was made on either
+  revision, since the drop's compares it with the base's final database,
+  and none of the own checks of ``make signoff`` ran on the base.
+- The views of route-28 were not built; ``views/tenc`` still holds
+  route-26's, while ``views/tenc_pr`` holds pr-20's.
+- The spare reach of route-28 was not measured. Its one new group lies
+  within 124 um of route-26's worst cell, but the placement differs.
+- The clock power of route-28 was not measured; the delay buffers and the
+  balancing buffers of its global route are those of the tables above.
+- The cause of the stalled detailed routing over copy 1 (shorts between
+  signal wires and the Metal5 straps over the SRAM) is not mended; route-26
+  met it too and converged at its thirtieth iteration.

@@ -20,13 +20,26 @@ register groups (44 clock gates in all), no longer selects a count bank for
 a read that the same-address bypass replaces, and builds a lighter clock
 tree, which cut the base's power on the bench's workload by 21%.
 
-Release 1.2 places 79 spare groups (1,300 cells) in the base, so that a fix
+Release 1.2 places 80 spare groups (1,316 cells) in the base, so that a fix
 can reach its silicon through new metal masks alone, and the drop carries the
 no-update bit (bit 4 of the mode record). It also mends the refill queue,
 which after a core reset alone threw away the beat offered right after the
 TLAST that closed the last open refill partition.
 
 ## Targets and measured results
+
+The flow on main differs from route-26's in four places: global routing
+takes delay buffers off the latest clock branch for all its rounds instead
+of stopping at an arrival target, the tree's delay buffers are
+sg13g2_buf_8, tie groups end at their band and at 60 um, and the row of
+spare groups below the core's top edge is back. Its layout, route-28 (base)
+and pr-20 (drop), is being built and signed off from a clean clone
+(`runs/route-28.rst`); until that ends, the table below gives route-26 and
+pr-18, and the drop's committed views are already pr-20's. Measured on
+pr-20 so far: 44.327 mW on the bench's workload (sign-off's power check run
+alone, goal 45.5 mW), core_clk skew 0.349 ns and insertion delay 3.890 ns on
+the flow's extraction (`tests/check_final.tcl`), and no item over the
+strict antenna rule (`make pr_antenna_strict`).
 
 The figures come from route-26 (base) and pr-18 (drop), built in steps in
 one checkout from the flow of 2024b01, which places antenna diodes beside
@@ -58,32 +71,24 @@ runs; `runs/route-26.rst` is the run record.
 | hold cells | reported only | not counted on route-26 (`make hold_cells`, 1,138 on route-19) | not counted | no target |
 | own power figures (`make power_states`) | reported only | idle 18.96 mW, 720p30 21.34 mW | idle 18.63 mW, 720p30 21.52 mW | no target |
 | scan shift, four-state, Liberty models, unit benches (own checks) | every chain shifts, no unknown output after reset, models match the flat block | passed | passed (the unit benches are of the base's RTL) | closed |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed at 793ad6d, `rebuilt` passed | committed at a851d4a, `rebuilt` passed | closed |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed at 793ad6d, `rebuilt` passed | pr-18's committed at a851d4a, `rebuilt` passed; replaced by pr-20's at f85ab94 | closed for route-26 and pr-18 |
 | release runs | `signoff run --release` against the committed record | not run on route-26 | not run on pr-18 | open |
 
 The base is not signed off, and the spare reach below is still open.
 
-- The base's power is 0.12 mW over its goal. Against route-22 (43.42 mW,
-  the layout before the diodes) its clock network drew 0.18 mW more
-  (15.05 against 14.87 mW) and the rest 0.02 mW more; the diodes themselves
-  draw nothing in the power report. The drop's power fell by 0.08 mW on the
-  same change. The diodes go in after the clock tree; replayed on
-  route-26's tree database, their first pass made detailed placement move
-  24 other cells (mean 6.0 um) and no flop or clock buffer, so moved
-  registers are not the cause. The cause of the rise was not found.
-- The strict antenna check finds two inputs over the rule in the base, both
-  a scan flop's RESET_B on a net from a tie-high cell that serves eight
-  flops: 202.4 on Metal3 (`u_spill_queue.write_addr[1]`, `tie_net_19`) and
-  200.2 on Metal5 (`g_encoder[3].u_bool_encoder.u_fetch.request_address[4]`,
-  `tie_net_412`). The SRAM pins that broke the rule before each have a diode
-  on their net within 28 to 37 um (or, in the drop, a buffer 15 um away),
-  and no SRAM pin is over the rule in either revision.
-- The worst spare reach is 282.3 um against the stated 160 um (`make
-  spare_report`, route-26), which a 200 um grid of spare groups cannot
-  hold. A row of spare groups half a pitch below the core's top edge
-  (190fd5e, one more group) read 251.2 um in route-24, but its drop, pr-16,
-  failed its core_clk skew and hold (`runs/route-24.rst`), so the row was
-  taken out again.
+- Route-26's power is 0.12 mW over its goal. Its clock network drew 0.18 mW
+  more than route-22's because global routing stopped taking delay buffers
+  off the latest branch once it came under 3.75 ns, which the diodes made
+  happen five removals early (`runs/route-28.rst`). Main no longer has that
+  target.
+- The strict antenna check finds two inputs over the rule in route-26, both
+  a scan flop's RESET_B on a tie-high net that ran across the core (202.4
+  and 200.2). Main ends each tie group at its band and at 60 um. No SRAM pin
+  is over the rule in either revision.
+- The worst spare reach of route-26 is 282.3 um against the stated 160 um
+  (`make spare_report`), which a 200 um grid of spare groups cannot hold.
+  Main adds the row of groups below the core's top edge again (one group
+  in the base).
 - The drop's clock is sensitive to global routing round probability table
   copy 1, which reaches the core's right edge. Global routing reduces
   TopMetal1, the only vertical layer over the macros, by 15%, which floors
@@ -115,10 +120,9 @@ still make the drop's sources, and its views remain at 3ae3d36.
 
 The global-routing script of pr-14, which placed a clock split buffer
 halfway along a route round a macro, is not in the build. It runs at commit
-3bfbcec, with the drop's views of pr-14. The row of spare groups along the
-core's top edge runs at commit 190fd5e (route-24 and pr-16), and global
-routing with TopMetal1 at full capacity at commit 8d16036 (route-25 and
-pr-17, stopped in detailed routing). Neither has committed views.
+3bfbcec, with the drop's views of pr-14. Global routing with TopMetal1 at full
+capacity runs at commit 8d16036 (route-25 and pr-17, stopped in detailed
+routing), with no committed views.
 
 ## Building
 
