@@ -32,11 +32,14 @@ The flow on main differs from route-26's in four places: global routing
 takes delay buffers off the latest clock branch for all its rounds instead
 of stopping at an arrival target, the tree's delay buffers are
 sg13g2_buf_8, tie groups end at their band and at 60 um, and the row of
-spare groups below the core's top edge is back. Its layout, route-28 (base)
-and pr-20 (drop), is being built and signed off from a clean clone
-(`runs/route-28.rst`); until that ends, the table below gives route-26 and
-pr-18, and the drop's committed views are already pr-20's. Measured on
-pr-20 so far: 44.327 mW on the bench's workload (sign-off's power check run
+spare groups below the core's top edge is back. Its layout was built from a
+clean clone (`runs/route-28.rst`): the drop, pr-20, reached GDS and views,
+but the base, route-28, was still in detailed routing when this was
+written, with 4 to 8 violations over probability table copy 1 left after 64
+iterations. Neither revision of main's flow has a sign-off run, so neither
+is signed off. The table below gives route-26 and pr-18, the last layout
+with sign-off runs, while the drop's committed views are already pr-20's.
+Measured on pr-20 so far: 44.327 mW on the bench's workload (sign-off's power check run
 alone, goal 45.5 mW), core_clk skew 0.349 ns and insertion delay 3.890 ns on
 the flow's extraction (`tests/check_final.tcl`), and no item over the
 strict antenna rule (`make pr_antenna_strict`).
