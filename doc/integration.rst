@@ -8,14 +8,14 @@ at 115 MHz and the fabric clock at 100 MHz, asynchronous to each other.
 These notes are for the engineer who places it in the chip top. What the
 ports carry and the rules of each handshake are in the interface notes.
 
-The committed views are those of release 1.2, from runs route-19 (base,
-committed at 6c1317a) and pr-15 (drop, committed at c39a2ab). One ``make
-signoff`` from a clean checkout of c39a2ab built both: the base as route-22,
-equal to route-19 in its final database, and the drop as pr-15. Release
-1.2 keeps the outline, pins, macro places and power grid of release 1.0, so
-every pin, strap and supply figure below holds for every release. Figures
-that name a run were measured on its final database with the sign-off
-extraction rules. All other figures are the specification's.
+The committed views are those of run route-26 for the base (committed at
+793ad6d) and of run pr-20 for the drop (committed at f85ab94). The figures
+below that name route-19 or pr-15 were measured on those runs and were not
+measured again on the committed views. Release 1.2 keeps the outline, pins,
+macro places and power grid of release 1.0, so every pin, strap and supply
+figure below holds for every release. Figures that name a run were measured
+on its final database with the sign-off extraction rules. All other figures
+are the specification's.
 
 Views
 -----
