@@ -57,8 +57,8 @@ Counts by ``runs/clock_buffers.py`` on each replay's ``grt.odb``:
 The shortening of the latest branch stopped at the first round that took
 the latest register under its target of 3.75 ns. With the diodes the fifth
 removal reached 3.745 ns; without them the fifth left it at 3.767 ns, and
-the rounds went on to ten. So five more delay buffers (sg13g2_buf_16) stayed on
-the latest branch, the balancing aimed about 0.1 ns later, and it ended
+the rounds went on to ten. So five more delay buffers (sg13g2_buf_16) stayed
+on the latest branch, the balancing aimed about 0.1 ns later, and it ended
 with larger buffers: six more sg13g2_buf_16 and 21 fewer sg13g2_buf_4. In
 route-26's sign-off power report a tree delay buffer drew about 20 uW, a
 balancing sg13g2_buf_16 about 20 uW, an sg13g2_buf_8 about 8 uW and an
@@ -176,7 +176,7 @@ Flow
      - 1,172 and 147
      - 1,172 and 155
 
-The drop's detailed routing reached 0 violations at its eighth iteration
+The drop's detailed routing reached 0 violations after eight iterations,
 and its antenna rounds ended clean. The base's did not converge over
 probability table copy 1, as in route-26: 15,866 violations at the first
 iteration, 406 at the tenth, 125 at the thirtieth and between 4 and 8 from
@@ -199,7 +199,7 @@ extraction)::
 Sign-off's power check alone gave 44.327 mW against the goal of 45.5 mW
 (pr-18: 45.379 mW). Its clock network drew 13.979 mW against pr-18's
 15.040 mW. The 117 delay buffers at sg13g2_buf_8 drew 1.334 mW, where
-pr-18's 119 at sg13g2_buf_16 had drawn about 2.4 mW
+pr-18's 119 at sg13g2_buf_16 had drawn 2.402 mW
 (``runs/clock_buffers.py --power``). The strict antenna check found no
 item in pr-20's GDS::
 
