@@ -338,8 +338,8 @@ proc balance_clock_arrivals {clock window default_master rounds prefix {before_e
 # LATE BRANCHES
 # Balancing on the placement estimate leaves delay buffers that the routed estimate may not need,
 # and a branch that holds them can become the latest one, which then sets the insertion delay.
-# The delay buffer nearest to the latest register on its path is taken out
-# (shorten_late_branches). Only a buffer beside its own driver is taken, so that no wire gets longer.
+# While the latest register is over the target, the delay buffer nearest to it on its path is
+# taken out. Only a buffer beside its own driver is taken, so that no wire gets longer.
 proc latest_clock_sink {net} {
   set span {}
   lassign [subtree_span $net] earliest latest iterm
