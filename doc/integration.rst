@@ -8,8 +8,8 @@ at 115 MHz and the fabric clock at 100 MHz, asynchronous to each other.
 These notes are for the engineer who places it in the chip top. What the
 ports carry and the rules of each handshake are in the interface notes.
 
-The committed views are those of run route-26 for the base (committed at
-793ad6d) and of run pr-20 for the drop (committed at f85ab94). The figures
+The committed views are those of runs route-28 (base, committed at
+0c030a8) and pr-20 (drop, committed at f85ab94). The figures
 below that name route-19 or pr-15 were measured on those runs and were not
 measured again on the committed views. Release 1.2 keeps the outline, pins,
 macro places and power grid of release 1.0, so every pin, strap and supply

@@ -545,18 +545,18 @@ pr-16, whose run was stopped, and the commit column says how each was built.
      - not run
    * - route-28
      - the same folder at c8d8782 (the tree's delay buffers at sg13g2_buf_8), ``make signoff`` from the tree on
-     - detailed routing: 4 violations over copy 1 after 64 iterations, antenna rounds under way; not finished
+     - GDS, views 0c030a8; detailed routing left 6 violations over copy 1, cleared by the ECO's route; sign-off running
      - not read
      - not read
      - not read
-     - -0.035 (global route)
+     - +0.112 (flow's extraction after the ECO)
      - included in the worst
-     - +0.079 fast (global route)
+     - +0.188 slow (flow's extraction after the ECO)
      - 0 (global route)
-     - 4 (detailed routing)
+     - 0 (ECO routing check)
    * - pr-20
      - the same folder, from route-28's placed database; views f85ab94
-     - drop GDS, views; no sign-off run (it needs route-28's final database); sign-off's power check alone 44.327 mW
+     - drop GDS, views; sign-off running; sign-off's power check alone 44.327 mW
      - not read
      - not read
      - 56.6%
@@ -645,5 +645,5 @@ Records
   routing's shortening stopped at an arrival target), its mend, the tree's
   delay buffers at sg13g2_buf_8, tie groups ending at 60 um and the
   top-edge spare row again, built from a clean clone (route-27 and pr-19
-  stopped, route-28 and pr-20); the drop at GDS with views, the base still
-  in detailed routing at the time of writing.
+  stopped, route-28 and pr-20); both at GDS with views, their sign-off runs
+  under way at the time of writing.

@@ -205,20 +205,35 @@ item in pr-20's GDS::
 
     PASS strict antenna: no gate polygon breaks a rule
 
+The base, route-28
+------------------
+
+The base's detailed routing did not converge on its own: its 64
+iterations ended with 4 violations and its three antenna rounds with 6,
+at 07:35. The post-route ECO's own route of the nets it changed cleared
+them (384, 97, 107, 12, 4, 4, 0), and its routing check then found no
+marker between two shapes. On the flow's extraction the ECO took setup from
+-0.147 ns to +0.112 ns, with slow-corner hold at +0.188 ns. The base reached
+GDS and views at 07:49 (views committed at 0c030a8).
+
+Sign-off
+--------
+
+``make signoff`` built the base's views and started the base's sign-off
+run with the route-26 views still committed, so it was stopped at once.
+With route-28's views committed and pulled (0c030a8, whose flow equals
+c8d8782's), ``make signoff`` ran again from 07:59 in the same clone. It
+found every stage and view up to date and started both sign-off runs and
+then the own checks.
+
 Not done at the time of writing
 -------------------------------
 
-- The base's layout was not finished: at 07:05 its detailed routing ended
-  its 64 iterations with 4 violations over copy 1 and went on to its first
-  antenna round, which routes again. No sign-off run was made on either
-  revision, since the drop's compares it with the base's final database,
-  and none of the own checks of ``make signoff`` ran on the base.
-- The views of route-28 were not built; ``views/tenc`` still holds
-  route-26's, while ``views/tenc_pr`` holds pr-20's.
-- The spare reach of route-28 was not measured. Its one new group lies
-  within 124 um of route-26's worst cell, but the placement differs.
-- The clock power of route-28 was not measured; the delay buffers and the
-  balancing buffers of its global route are those of the tables above.
+- The sign-off runs and the own checks of that ``make signoff`` had not
+  ended.
 - The cause of the stalled detailed routing over copy 1 (shorts between
-  signal wires and the Metal5 straps over the SRAM) is not mended; route-26
-  met it too and converged at its thirtieth iteration.
+  signal wires and the Metal5 straps over the SRAM) is not mended; the
+  ECO's route cleared what the detailed route left.
+- The late-branch comment in ``flow/scripts/open.tcl`` still speaks of a
+  target; its fix (a3b893c) was taken back at 0c030a8, because open.tcl is
+  among every stage's settings and the edit would have rebuilt the layout.

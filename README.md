@@ -32,13 +32,12 @@ The flow on main differs from route-26's in four places: global routing
 takes delay buffers off the latest clock branch for all its rounds instead
 of stopping at an arrival target, the tree's delay buffers are
 sg13g2_buf_8, tie groups end at their band and at 60 um, and the row of
-spare groups below the core's top edge is back. Its layout was built from a
-clean clone (`runs/route-28.rst`): the drop, pr-20, reached GDS and views,
-but the base, route-28, was still in detailed routing when this was
-written, with 4 to 8 violations over probability table copy 1 left after 64
-iterations. Neither revision of main's flow has a sign-off run, so neither
-is signed off. The table below gives route-26 and pr-18, the last layout
-with sign-off runs, while the drop's committed views are already pr-20's.
+spare groups below the core's top edge is back. Its layout, route-28 (base)
+and pr-20 (drop), was built from a clean clone to GDS and views
+(`runs/route-28.rst`), and both views are committed. Its sign-off runs
+had not ended when this was written, so neither revision of main's flow is
+signed off yet. The table below gives route-26 and pr-18, the last layout
+with sign-off runs.
 Measured on pr-20 so far: 44.327 mW on the bench's workload (sign-off's power check run
 alone, goal 45.5 mW), core_clk skew 0.349 ns and insertion delay 3.890 ns on
 the flow's extraction (`tests/check_final.tcl`), and no item over the
@@ -74,7 +73,7 @@ runs; `runs/route-26.rst` is the run record.
 | hold cells | reported only | not counted on route-26 (`make hold_cells`, 1,138 on route-19) | not counted | no target |
 | own power figures (`make power_states`) | reported only | idle 18.96 mW, 720p30 21.34 mW | idle 18.63 mW, 720p30 21.52 mW | no target |
 | scan shift, four-state, Liberty models, unit benches (own checks) | every chain shifts, no unknown output after reset, models match the flat block | passed | passed (the unit benches are of the base's RTL) | closed |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed at 793ad6d, `rebuilt` passed | pr-18's committed at a851d4a, `rebuilt` passed; replaced by pr-20's at f85ab94 | closed for route-26 and pr-18 |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | route-26's at 793ad6d, `rebuilt` passed; replaced by route-28's at 0c030a8 | pr-18's at a851d4a, `rebuilt` passed; replaced by pr-20's at f85ab94 | closed for route-26 and pr-18 |
 | release runs | `signoff run --release` against the committed record | not run on route-26 | not run on pr-18 | open |
 
 The base is not signed off, and the spare reach below is still open.
