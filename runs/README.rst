@@ -545,26 +545,26 @@ pr-16, whose run was stopped, and the commit column says how each was built.
      - not run
    * - route-28
      - the same folder at c8d8782 (the tree's delay buffers at sg13g2_buf_8), ``make signoff`` from the tree on
-     - GDS, views 0c030a8; detailed routing left 6 violations over copy 1, cleared by the ECO's route; sign-off running
-     - not read
-     - not read
-     - not read
-     - +0.112 (flow's extraction after the ECO)
+     - GDS, views 0c030a8; SIGNOFF PASS (30 checks), power 41.841 mW; detailed routing left 6 violations over copy 1, cleared by the ECO's route
+     - 56,520 (sign-off's placed cells)
+     - 1,061,582
+     - 52.6%
+     - +0.369 (all clocks)
      - included in the worst
-     - +0.188 slow (flow's extraction after the ECO)
+     - +0.068 fast
      - 0 (global route)
-     - 0 (ECO routing check)
+     - 0
    * - pr-20
      - the same folder, from route-28's placed database; views f85ab94
-     - drop GDS, views; sign-off running; sign-off's power check alone 44.327 mW
-     - not read
-     - not read
+     - drop GDS, views; SIGNOFF PASS (31 checks), power 44.327 mW
+     - 59,181 (sign-off's placed cells)
+     - 1,142,446
      - 56.6%
-     - +0.093 (flow's extraction after the ECO)
+     - +0.307 (all clocks)
      - included in the worst
-     - +0.077 fast (flow's extraction after the ECO)
+     - +0.096 fast
      - 0 (global route)
-     - 0 (detailed routing)
+     - 0
 
 Records
 -------
@@ -645,5 +645,4 @@ Records
   routing's shortening stopped at an arrival target), its mend, the tree's
   delay buffers at sg13g2_buf_8, tie groups ending at 60 um and the
   top-edge spare row again, built from a clean clone (route-27 and pr-19
-  stopped, route-28 and pr-20); both at GDS with views, their sign-off runs
-  under way at the time of writing.
+  stopped, route-28 and pr-20, both SIGNOFF PASS).

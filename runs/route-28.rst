@@ -223,17 +223,107 @@ Sign-off
 run with the route-26 views still committed, so it was stopped at once.
 With route-28's views committed and pulled (0c030a8, whose flow equals
 c8d8782's), ``make signoff`` ran again from 07:59 in the same clone. It
-found every stage and view up to date and started both sign-off runs and
-then the own checks.
+found every stage and view up to date and ran both sign-off runs with
+``--record`` (runs/signoff.csv) and then the own checks::
 
-Not done at the time of writing
--------------------------------
+    SIGNOFF PASS tenc: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS tenc_pr: 31 passed; not applicable: levels, faults, record
 
-- The sign-off runs and the own checks of that ``make signoff`` had not
-  ended.
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - route-26
+     - route-28
+     - pr-18
+     - pr-20
+   * - power (mW, goals 43.5 and 45.5)
+     - 43.620
+     - 41.841
+     - 45.379
+     - 44.327
+   * - clock network power (mW)
+     - 15.050
+     - 13.366
+     - 15.040
+     - 13.979
+   * - tree delay buffers: count, power (mW)
+     - 131, 2.575
+     - 127, 1.391
+     - 119, 2.402
+     - 118, 1.381
+   * - sequential / combinational / macro power (mW)
+     - 18.564 / 6.624 / 3.381
+     - 18.562 / 6.532 / 3.381
+     - 20.177 / 6.779 / 3.382
+     - 20.207 / 6.727 / 3.414
+   * - setup / hold slack (ns)
+     - +0.384 / +0.084
+     - +0.369 / +0.068
+     - +0.217 / +0.044
+     - +0.307 / +0.096
+   * - cell area (um2), placed cells
+     - 1,065,359, 56,413
+     - 1,061,582, 56,520
+     - 1,142,691, 58,941
+     - 1,142,446, 59,181
+   * - static IR drop
+     - 0.11%
+     - 0.12%
+     - 0.18%
+     - 0.16%
+
+The sign-off command's ``goals`` check, which failed route-26 on
+``power_mw`` (43.62 against at most 43.5), passed route-28 at 41.841 mW.
+
+Own checks
+----------
+
+``make spare_report`` on route-28 (run by hand before the own checks of
+``make signoff``, which run it again)::
+
+    spare groups 80, 0 with a cell in use
+    spare area 16460 um2, 1.55% of the standard-cell area 1061582 um2
+    utilization 52.64% with the spares, 51.82% without
+    reach: mean 90.0 um, worst 251.2 um at fanout5718
+    FAIL every cell has a free group within 160 um
+
+``make antenna_strict`` on route-28 (run by hand beside the sign-off runs)
+found two gate inputs over the rule, neither on an SRAM pin nor on a gate
+that an SRAM drives; ``make pr_antenna_strict`` found none on pr-20::
+
+    /work/clone/build/own_checks/antenna/tenc/antenna.lyrdb: 4 gate polygons break a rule (14 items)
+      Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2 in tenc: worst cumulative ratio 201.9, gate (1817.545,799.64;...)
+      Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2 in tenc: worst cumulative ratio 200.5, gate (2136.57,811.37;...)
+    FAIL strict antenna
+
+The polygons are inputs of ``_42631_`` (sg13g2_mux2_1) and ``_46492_``
+(sg13g2_nor2b_1), on logic nets driven by buffers and flops. The flow's
+own check (``check_antennas``, 10% margin) passes them, because it counts
+a driver from every layer. Both are within the 220 that may stand and are
+listed in ``signoff/pending``.
+
+The own checks of ``make signoff`` were still running when this was
+written. ``check_final`` on route-28 had passed::
+
+    PASS final utilization 52.6%, 1.6 points over the 51% outline, at most 60%
+    PASS core_clk skew 0.374 ns at most 0.40 ns
+    PASS core_clk insertion delay 3.770 ns at most 4.0 ns
+    PASS fabric_clk skew 0.190 ns at most 0.40 ns
+    PASS fabric_clk insertion delay 2.042 ns at most 4.0 ns
+
+Not done
+--------
+
+- No single ``make signoff`` built and signed off both revisions: three
+  calls in one clean clone did, as above, and the first two were stopped.
 - The cause of the stalled detailed routing over copy 1 (shorts between
   signal wires and the Metal5 straps over the SRAM) is not mended; the
   ECO's route cleared what the detailed route left.
 - The late-branch comment in ``flow/scripts/open.tcl`` still speaks of a
   target; its fix (a3b893c) was taken back at 0c030a8, because open.tcl is
   among every stage's settings and the edit would have rebuilt the layout.
+- The clock power was not broken down by net, so the share of wires in the
+  route-26 rise is not measured.
+- ``make hold_cells`` and the release runs were not run on route-28 or
+  pr-20.
