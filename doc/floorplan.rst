@@ -271,25 +271,23 @@ and stops on a lost spare or a gate of another master. A spare counts as
 in use once its output reaches a pin other than a scan input, through any
 buffers that repair put on the scan hop.
 
-Figures. Global placement puts 80 groups in the base (68 on the grid, one
-of them on the top-edge row, and 12 beside the control units), 1,316 cells
-(route-28). The last ``make spare_report`` on a final database of the base
-is route-26's, with the 79 groups and 1,300 cells of the grid alone: 16,266
-um2, 1.53% of the standard-cell area of 1,065,359 um2, and a utilization over
-the core less the macros of 52.82% with the spares and 52.02% without them.
-Repair sizes a few spare flops up (``sg13g2_sdfrbpq_2``).
+Figures (``make spare_report`` on route-28's final database). There are 80
+groups (68 on the grid, one of them on the top-edge row, and 12 beside the
+control units), 1,316 cells and 16,460 um2, 1.55% of the standard-cell area
+of 1,061,582 um2. Utilization over the core less the macros is 52.64% with
+the spares and 51.82% without them. Repair sizes a few spare flops up
+(``sg13g2_sdfrbpq_2``, four in route-28).
 
 Reach. The settings state that every cell has a free group within 160 um
 (Manhattan, cell origin to the group's middle). That figure cannot hold on a
 200 um grid, whose worst point in open rows is already 200 um from a grid
-point, and where a point moved off a macro adds up to half a pitch. Route-26
-measured a mean of 90.7 um and a worst of 282.3 um (``fanout5840``), so
-``make spare_report`` fails on the reach and the miss is listed. The worst
-cells lay in the corner left of count bank 0, above the top row of points,
-which stands 181 um below the core's top edge. The row of points along the
-top edge puts one group there (route-24 measured 251.2 um with it). A stated
-reach of 300 um (the pitch and half a pitch) or a 130 um grid would hold the
-target.
+point, and where a point moved off a macro adds up to half a pitch. Route-28
+measured a mean of 90.0 um and a worst of 251.2 um (``fanout5718``), so
+``make spare_report`` fails on the reach and the miss is listed. Without the
+top-edge row the worst cells lay in the corner left of count bank 0, above
+the top row of grid points, which stands 181 um below the core's top edge
+(282.3 um in route-26). A stated reach of 300 um (the pitch and half a
+pitch) or a 130 um grid would hold the target.
 
 Clock tree
 ----------
