@@ -303,8 +303,15 @@ own check (``check_antennas``, 10% margin) passes them, because it counts
 a driver from every layer. Both are within the 220 that may stand and are
 listed in ``signoff/pending``.
 
-The own checks of ``make signoff`` were still running when this was
-written. ``check_final`` on route-28 had passed::
+The base's own checks of ``make signoff`` passed but ``spare_report``
+and ``antenna_strict`` (above), each damaged case failing as it must:
+floorplan, scan shift through the final netlist, four-state, the Liberty
+models (2,012 figures agree with the flat block at each corner), the slot
+comparison with release 1.0 (all groups equal), power states (idle 17.395
+mW, traffic 19.763 mW), gate enables (worst +1.024 ns, from
+``spill_tready`` to the spill queue's data gate, 44 gates) and the unit
+benches. The drop's list was still running when this was written.
+``check_final`` on route-28::
 
     PASS final utilization 52.6%, 1.6 points over the 51% outline, at most 60%
     PASS core_clk skew 0.374 ns at most 0.40 ns
