@@ -311,10 +311,14 @@ comparison with release 1.0 (all groups equal), power states (idle 17.395
 mW, traffic 19.763 mW), gate enables (worst +1.024 ns, from
 ``spill_tready`` to the spill queue's data gate, 44 gates) and the unit
 benches, with the damaged strict-antenna case, the size report and the
-port figures. Of the drop's list, the frozen-layout check (all groups equal
-to route-28's) and ``pr_check_final`` on sign-off's extraction (core_clk
-skew 0.349 ns, insertion delay 3.890 ns; fabric_clk 0.213 and 2.078 ns)
-had passed when this was written, and the rest were running.
+port figures. The drop's list passed whole: the frozen-layout check (all groups
+equal to route-28's), ``pr_check_final`` on sign-off's extraction (core_clk
+skew 0.349 ns, insertion delay 3.890 ns; fabric_clk 0.213 and 2.078 ns),
+the Liberty models, scan shift, four-state, gate enables (worst +0.696 ns,
+44 gates), power states and the strict antenna check. ``make signoff``
+ended at 09:45 with an error, from the base's ``spare_report`` and
+``antenna_strict`` alone, and both final databases were still those that
+sign-off had read.
 ``check_final`` on route-28::
 
     PASS final utilization 52.6%, 1.6 points over the 51% outline, at most 60%

@@ -52,7 +52,7 @@ workload. `runs/signoff.csv` holds the figures of the recorded runs.
 | spare cells | 1 to 2% of the cell area, a whole group within a stated distance | 80 groups, 1,316 cells, 1.55%; worst reach **251.2 um** against 160 um (`make spare_report`) | kept | open (listed) |
 | size | about 30,000 (base), 32,500 (drop) | 40,103 synthesized, 56,520 placed | 42,044 synthesized, 59,181 placed | closed, the measured size is of record |
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | committed at 0c030a8, `rebuilt` passed | committed at f85ab94, `rebuilt` passed | closed |
-| own checks of `make signoff` | floorplan, clock arrivals, scan shift, four-state, Liberty models, slot and frozen layout, power states, gate enables, port figures, unit benches, each with its damaged case | passed but `spare_report` and `antenna_strict` (listed above): core_clk skew 0.374 ns and insertion delay 3.770 ns, fabric_clk 0.190 and 2.042 ns; models agree on 2,012 figures a corner; slot equal to 1.0's; idle 17.40 mW and 720p30 19.76 mW; worst gate enable +1.024 ns (44 gates) | frozen layout equal to the base (all groups), core_clk skew 0.349 ns and insertion delay 3.890 ns, fabric_clk 0.213 and 2.078 ns on sign-off's extraction, strict antenna and power states (idle 17.51 mW, 720p30 20.39 mW) passed; the rest were running when this was written | closed (base), open until they end (drop) |
+| own checks of `make signoff` | floorplan, clock arrivals, scan shift, four-state, Liberty models, slot and frozen layout, power states, gate enables, port figures, unit benches, each with its damaged case | passed but `spare_report` and `antenna_strict` (listed above): core_clk skew 0.374 ns and insertion delay 3.770 ns, fabric_clk 0.190 and 2.042 ns; models agree on 2,012 figures a corner; slot equal to 1.0's; idle 17.40 mW and 720p30 19.76 mW; worst gate enable +1.024 ns (44 gates) | all passed: frozen layout equal to the base, core_clk skew 0.349 ns and insertion delay 3.890 ns, fabric_clk 0.213 and 2.078 ns on sign-off's extraction, models agree on 2,012 figures a corner, strict antenna, idle 17.51 mW and 720p30 20.39 mW, worst gate enable +0.696 ns (44 gates) | closed; `make signoff` exits with an error on the base's two listed checks |
 | hold cells | reported only | not counted on route-28 (`make hold_cells`, 1,138 on route-19) | not counted | no target |
 | release runs | `signoff run --release` against the committed record | not run on route-28 | not run on pr-20 | open |
 
