@@ -302,8 +302,8 @@ also puts its root buffer, sg13g2_buf_16, at many branch points where a few
 leaves are the whole load, and makes every delay buffer of its latency
 balancing a root buffer too, though each drives one branch. Both are set back
 to sg13g2_buf_8 at once, and the slow tree nets (see Clock arrivals) take
-back the ones that need the larger size. At the root size the delay buffers
-drew about 20 uW each, 2.5 mW of the base's 15 mW clock network (route-26).
+back the ones that need the larger size. The power notes give what the
+delay buffers drew at each size.
 The tree is built without non-default rules, because timing repair after the
 tree is known to stop with ODB-0445 when they are applied, and without the
 builder's dummy loads, since the arrivals are balanced afterwards in any

@@ -40,7 +40,7 @@ command on the extracted final database, at the slow corner for setup and
 both corners for hold. Power is at the typical corner on the bench's
 workload. `runs/signoff.csv` holds the figures of the recorded runs.
 
-| target | specification | base | drop | state |
+| target | specification | base (run route-28, flow of c8d8782, views 0c030a8) | drop (run pr-20, flow of c8d8782, views f85ab94) | state |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | closed |
 | antenna rule in the GDS (own check, `make antenna_strict`, `make pr_antenna_strict`) | cumulative ratio at most 200, a diode or driver counting from the layer that joins it; up to 220 may stand, listed | **2 gate inputs over**: 201.9 (from Metal4, an sg13g2_mux2_1 input) and 200.5 (from Metal5, an sg13g2_nor2b_1 input), listed in `signoff/pending`; none on an SRAM pin or a gate that an SRAM drives | none over | open (base, listed) |
